@@ -1,0 +1,165 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+=====================================
+Quilting-GAS Design Review Findings
+=====================================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements by working concrete cases through it: pipeline
+hazards, reset and clock-domain behaviour, area against the floorplan, and the power and timing
+budgets. A second reading added five cases (R2-1 to R2-5). Each row gives the failing case, its
+severity, the fix taken or the reason for none, and the test or run that covers it. Run names
+refer to the engine bench (tests/README.rst), the tile bench and the protocol models (formal/).
+
+2. Findings
+===========
+
+The findings are listed below in the order they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Local index 4 enters at cycle n and is written at edge n+5. Index 6 (same bank and row,
+       other half) enters at n+4 and its read is clocked at edge n+5. No index match is found,
+       the row reads as X and X is added into vertex 6.
+     - high
+     - A row read in its write cycle is never used. Every update carries the other half of its
+       row, kept current from the writes ahead of it, and a row match at distance 4 takes both
+       halves from the writing update. No update waits.
+     - Accumulate protocol model; tile bench distances 1 to 5 for the same index and the other
+       half; SRAM model returning X for a row read at its write edge.
+   * - DR-2
+     - Three updates to one index arrive back to back. The second must wait, but ready was
+       registered a cycle earlier, so the third is taken while A0 is full and is lost.
+     - medium
+     - Superseded by R2-1: the output queue never delivers one index in two consecutive cycles,
+       so nothing waits inside the tile and every update is written 5 cycles after it moves.
+     - Crossbar protocol model (picker rule); tile bench chains of two to five updates with the
+       latency assertion; engine runs workload and exact_one_tile.
+   * - DR-3
+     - Exact checks only on representable sums cannot see a truncating adder, which stays
+       within any order-free bound.
+     - medium
+     - The tile bench checks full-mantissa sums bit for bit in the order it drives; the engine
+       bench checks bit for bit when one tile scatters (order is kept per tile pair) and on
+       representable graphs; other runs use the bound of the interface specification, section 5.
+     - Runs exact_one_tile and representable; a truncating adder must fail a run.
+   * - DR-4
+     - Counted per tile, updates delivered never equal updates sent. Counted at the queue pop,
+       scatter ends about six cycles before the last bank write.
+     - medium
+     - Engine-wide totals: updates moved into the crossbar input stages against write pulses
+       returned by the tiles, plus the done of every enabled tile.
+     - Run uneven (uneven lengths, a stream that is only an end word), every sum checked after
+       apply.
+   * - DR-5
+     - The throughput window was undefined; one that includes apply gives 5.6 edges per cycle.
+     - medium
+     - Edges over the cycles from the scatter command to scatter end, every stream always valid.
+     - Run workload, figure edges_per_cycle against the specification's 6.0.
+   * - DR-6
+     - Per-source queues put the top near 25,000 cells at depth 3 against the estimate of 16,000.
+     - high
+     - None to the structure, since a shared queue reached only 6.3 edges per cycle. The top's
+       planned size is corrected from the first synthesis and ``XBAR_DEPTH`` set within 3 to 6.
+     - First synthesis cell counts in runs/.
+   * - DR-7
+     - The locked cell count was read as a plan rather than a ceiling.
+     - none
+     - Not adopted: the locked value is a ceiling. Planned sizes are tracked against 20,000,
+       16,000 and 176,000 in the README.
+     - Cell-count table in runs/.
+   * - DR-8
+     - Macros turned R90 to face the tile need 109 um against a 68 um tile, and their M4 stripes
+       run parallel to the M5 straps.
+     - medium
+     - Macros are placed R0 or MY only, pin edges on a corridor toward the tile, M5 straps across
+       the stripes.
+     - Floorplan check (macro orientation); sign-off macros and grid.
+   * - DR-9
+     - The tile's power came from its port-level bench and the window averaged init and apply;
+       with one feed point a bump the 2.0% share holds only at high density.
+     - medium
+     - Both levels take power from the engine workload over the sustained scatter, each bump is
+       fed at the strap points under its pad, and the 2.4% is split 0.4% tile and 2.0% top.
+     - Sign-off ir at both levels.
+   * - DR-10
+     - After scatter starts, rst_n alone returns the core's toggle copy to 0 while the APB toggle
+       stays 1, and the core restarts scatter unasked. presetn alone makes the core read a command.
+     - high
+     - Both ends of every toggle are cleared by either reset, the receiving end is blocked by the
+       synchronized other reset, commands during core reset are refused, and busy is set at the
+       accepted write.
+     - Runs reset_core and reset_apb, sweeping each cycle of both transfers.
+   * - DR-11
+     - From a random start a closed gate passes no edge, so valid bits and enables stay set
+       through reset; in four states the gated clock is X.
+     - high
+     - The synchronized reset is ORed into every gate enable; valid bits and SRAM enables are on
+       ungated clocks.
+     - Gate-level simulation from random starts; the four-state reset run.
+   * - DR-12
+     - BIST started during scatter drops writes in flight while the counts still match; scatter
+       started during BIST writes nowhere.
+     - medium
+     - BIST falls under the busy rule both ways, and init must follow BIST.
+     - Runs commands and bist.
+   * - DR-13
+     - With synchronous assertion, edge_ready stays 1 for three edges after rst_n falls.
+     - medium
+     - Reset synchronizers assert asynchronously; edge_ready, result_valid and pready are gated
+       by their outputs.
+     - Runs reset_core, reset_apb and reset_both (transfers offered during and just after reset).
+   * - DR-14
+     - A plain split of the adder loop puts about 1.3 ns in A3 against about 0.99 ns usable.
+     - medium
+     - Leading-zero anticipation and a compound rounding adder in A3.
+     - Placed timing of the accumulate loop at SS.
+   * - R2-1
+     - The port offers P and then Q for one index in consecutive cycles. A registered ready,
+       set before Q was visible, takes Q, which then adds to the old sum and overwrites P's write.
+     - high
+     - The output queue's picker never selects a FIFO whose head has the index it delivered in
+       the previous cycle (interface specification, section 6). The tile's ready is 1 out of
+       reset and its latency is always 5 cycles.
+     - Crossbar protocol model; accumulate model variant without the rule (expected to fail);
+       tile assertion; runs workload and exact_one_tile.
+   * - R2-2
+     - presetn alone falls near a clk edge. The last toggle stage in the core resets, the edge
+       detector does not, and the running core sees a command.
+     - high
+     - The other domain's reset is synchronized on both edges, blocks the receiving end, and the
+       sending toggle returns to 0 only after the block is active (interface specification,
+       section 9).
+     - Run reset_apb, sweeping the assertion over each cycle of a transfer.
+   * - R2-3
+     - rst_n alone in mid-scatter leaves busy at 1 for ever; presetn alone clears busy while the
+       core still runs, and the next init meets a running core.
+     - medium
+     - rst_n clears busy and the command is abandoned; after presetn, busy is held from the
+       core's busy level until the core is idle (interface specification, section 2.2).
+     - Runs reset_core and reset_apb.
+   * - R2-4
+     - The last edge and the end word arrive back to back after a pause. The end word is
+       reported from the input register while the last edge is still in the multiplier, and the
+       counts agree, so scatter ends early.
+     - high
+     - The end word passes every scatter stage and done is raised only after the last update has
+       moved to the crossbar input stage.
+     - Run uneven (pause before the last edge).
+   * - R2-5
+     - An apply on tile 0 alone adds the stale residuals of the other tiles.
+     - medium
+     - A tile that is not enabled contributes +0 to the engine residual.
+     - Run uneven (apply with all tiles, then with tile 0 alone).

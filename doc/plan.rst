@@ -1,0 +1,200 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : implementation plan, floorplan, clocking and budgets
+.. ----------------------------------------------------------------------------
+
+==============================
+Quilting-GAS Implementation Plan
+==============================
+
+1. Design
+=========
+
+The engine runs one PageRank iteration over 4,096 vertices in the ASAP7 kit at 850 MHz. It is
+built from eight copies of one hardened, logic-only tile (``gas_tile``, 512 vertices each) and a
+top level (``gas_engine``) that holds the 8x8 crossbar, 24 SRAM macros, APB registers on their own
+clock, phase control, the residual reduction and memory BIST. Ports, registers and behaviour are
+specified in the interface specification. This document gives the implementation: levels,
+pipelines, floorplan, clocking, power and the budgets that follow from them.
+
+2. Levels and Names
+===================
+
+The two levels are listed below. Each is signed off on its own, the tile first.
+
+========= ============ =============================== ======================================
+Level     Module       Contents                        Planned cells
+========= ============ =============================== ======================================
+tile      gas_tile     scatter, accumulate, apply,     about 20,000
+                       control, two clock gates
+engine    gas_engine   8 tiles, crossbar, 24 macros,   about 16,000 of its own (corrected
+                       APB, phase control, BIST        from the first synthesis, section 9)
+========= ============ =============================== ======================================
+
+The clocks are ``clk`` (1.176 ns) and ``pclk`` (10 ns), asynchronous to each other. The modes are
+``func`` and ``shift``; in ``shift`` both clocks run at 10 ns with ``scan_en`` held at 1. The
+corners are SS (0.63 V, 100 C) for setup and hold, FF for hold, and TT for power.
+
+3. Pipelines
+============
+
+3.1 Scatter
+-----------
+
+The edge word enters a two-entry skid buffer so that ``edge_ready`` is a register. A head word
+reads its source rank in the next cycle, the read data is registered at the tile input, and a
+three-stage FP32 multiplier scales it by the inverse out-degree. Every word passes the same
+stages; at the last one a head takes its own product and other edges reuse it. The destination
+is hashed and the update leaves from a register. The end word travels the same stages, so the
+tile's done can never precede its last update.
+
+3.2 Accumulate
+--------------
+
+The accumulate loop is the design's critical structure. Its stages are listed below.
+
+===== =====================================================================================
+Stage Work
+===== =====================================================================================
+A0    Update registered; compared with the four updates ahead; read row driven from A0
+A1    Bank read; read data registered at the tile input with no logic before the flip-flop
+A2    Registered forward select of both halves; adder stage 1 (align)
+A3    Adder stage 2 (compound add, leading-zero anticipation, normalize, round); other half
+      updated from distance 1
+A4    Sum register drives the bank write, clocked at the end of A4
+===== =====================================================================================
+
+An update is written 5 cycles after it moves, against the limit of 7. Back-to-back updates to
+one index never reach the tile, because the crossbar's picker holds them one cycle apart, so the
+tile needs no stall. The loop crosses the tile edge twice: the read row leaves from an A0
+register, and the read data is registered at once on return.
+
+The budget of the A1 cycle sets the tile's port budgets on the bank pins.
+
+============================================ ==========
+Segment of the A1 cycle                      Budget (ps)
+============================================ ==========
+Clock period                                 1,176
+Setup uncertainty                            35
+Read access, typical view derated by 10%     240
+Read data wire and buffers, macro to tile    120
+Tile input register setup and clock skew     60
+OCV margin (5% of the path)                  25
+Remaining                                    696
+============================================ ==========
+
+The A0 cycle carries the row from the A0 register through the tile output, the top's BIST
+multiplexer and the wire to the macro's address pins, about 350 ps, which leaves room for the
+macro's setup time.
+
+3.3 Apply
+---------
+
+Apply alternates reads and writes of the rank bank, so it takes about 512 cycles a tile. It
+reads both sum banks, computes ``TELEPORT + DAMPING * sum`` and the absolute change, writes the
+new ranks, clears the sums and streams the result words. The change is added into four
+interleaved partial sums, so the two-stage adder loop is never waited on.
+
+3.4 Crossbar
+------------
+
+Each source has a two-entry skid buffer and one credit counter per destination. Updates cross to
+the destination's output-queue block in two register stages, one at the input stage and one at
+the hop between the bands, and credits return in two. Each destination holds eight FIFOs of
+``XBAR_DEPTH`` entries, one per source. The round-trip of a credit is four cycles, so one FIFO of
+depth 4 can carry one update a cycle from a single source, and at depth 3 it carries three in
+four. The plan's cycle model gives 7.3 edges per cycle at depth 4 with 3-cycle paths and 6.8 with
+4-cycle paths, against the required 6.0.
+
+4. Floorplan
+============
+
+4.1 Engine
+----------
+
+The tiles stand in two rows of four with 12 um channels. The south row is placed R0 and the
+north row MX, so every tile's outer edge faces its band. Each band holds, for each of its four
+tiles, the three macros, the output-queue block, the crossbar input stage and the BIST collars.
+The south band also holds the stream port registers. APB, phase control, the residual adder and
+the BIST controller stand at the west end.
+
+Every macro pin is on the macro's west edge on M4, and its supply stripes run east-west on M4,
+so macros are placed R0 or MY only. In each tile's slot the rank macro is placed MY and the first
+sum macro R0, so that their pin edges face one corridor, and the second sum macro is placed MY
+with its pins on a second corridor. Both corridors open toward the tile's outer edge.
+
+The first estimate of the die follows from the plan's tile size.
+
+=============================== ================================================
+Dimension                       Derivation
+=============================== ================================================
+Tile                            about 68 x 68 um at 58% (20,000 cells)
+Die width                       west end 30 um + 4 x 68 um + 3 x 12 um channels
+Die height                      2 bands of 46 um + 2 x 68 um + 12 um channel
+Die                             about 340 x 240 um
+=============================== ================================================
+
+The tile's size is replaced by that of its first synthesis (section 9), and the die follows.
+
+4.2 Tile
+--------
+
+The tile is a rectangle with signals on M1 to M6. Its outer edge carries the SRAM, stream and
+crossbar pins, in the order of the band's macros, so that the corridors run straight. The clock
+pin is on the inner edge, toward the channel that carries the clock trunk. The 12 x 12 um
+keep-out for the chip's thermal sensor and process monitor sits off center, toward the inner
+edge and away from the accumulate datapath, which is placed between the outer edge and the
+keep-out. It blocks cells and routing on M1 to M6, and the tile's power grid is cut around it.
+
+5. Clocking
+===========
+
+The ``clk`` trunk runs from the west along the channel between the tile rows, with a branch to
+each tile's clock pin on its inner edge and to the register groups in the bands. The tree is
+balanced against the tile's own insertion delay from its timing model. The SRAM clock pins hang
+on the register tree, not on a separate macro tree. Each tile gates its scatter and apply units
+with one clock gate each near its clock root; accumulate stages are gated by their valid bits,
+and the crossbar FIFO entries are gated per entry. The synchronized reset is ORed into every gate
+enable, so a reset reaches every flip-flop.
+
+6. Power
+========
+
+Bumps for VDD and VSS stand at a 50 um pitch over the engine, on M8 and M9 meshes with M7
+straps down to the tiles' M6 supply pins and M5 straps over the macros' M4 pins. The limit of 3%
+at 1.25 times full load is 2.4% at the workload's power, shared as 0.4% inside the tile and 2.0%
+from the bumps to the tile pins. Each sum macro counts 2.0 mW and each rank macro 2.5 mW.
+
+7. Port Budgets
+===============
+
+The engine's port budgets are the specification's: stream inputs 530 ps and stream outputs
+470 ps, APB and ``irq`` 5 ns each way, every port 5 ns in shift mode, driven by BUFx2_ASAP7_75t_R
+and loaded with 5 fF. The stream ports are registered in the south band next to the die edge.
+
+The tile's budgets are derived from the top's floorplan. Every tile port connects to a register
+or a macro in the band in front of it, within about 60 um, so its budgets are set as shares of
+the period, listed below.
+
+=================================== ============ =============================================
+Tile ports                          Budget       Reason
+=================================== ============ =============================================
+Stream and crossbar inputs          40% input    From band registers about 60 um away
+Stream and crossbar outputs         40% output   To band registers
+Bank read data inputs               480 ps input Macro access and wire (section 3.2)
+Bank row, enable and data outputs   45% output   Through the BIST multiplexer to the macro
+Command and configuration inputs    40% input    From band registers; configuration is static
+done, residual, upd_written         40% output   To band registers
+=================================== ============ =============================================
+
+8. Test
+=======
+
+Scan is full, with mux-D flip-flops, four chains per tile and eight at the top, one clock domain
+per chain. The chains are stitched by location after a first global placement. Clock gates are
+transparent under ``scan_en``. Memory BIST runs March C- on all 24 macros from an APB command.
+
+9. Sizes from Synthesis
+=======================
+
+The first synthesis at full size sets the tile's size, the die and ``XBAR_DEPTH``. Its figures
+are recorded in runs/ and copied here once measured.
