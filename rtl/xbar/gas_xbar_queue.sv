@@ -1,0 +1,145 @@
+// ----------------------------------------------------------------------------
+// gas_xbar_queue.sv : destination output queues and round-robin picker
+// ----------------------------------------------------------------------------
+module gas_xbar_queue
+  import gas_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  input  logic [NUM_TILES-1:0]                   write_valid,
+  input  logic [NUM_TILES-1:0][INDEX_BITS+31:0]  write_update,
+  output logic [NUM_TILES-1:0]                   credit_return,
+
+  output logic                                   out_valid,
+  input  logic                                   out_ready,
+  output logic [INDEX_BITS-1:0]                  out_index,
+  output logic [31:0]                            out_value
+);
+
+  localparam int UPDATE_BITS = INDEX_BITS + 32;
+
+  logic [NUM_TILES-1:0]                  fifo_nonempty;
+  logic [NUM_TILES-1:0][UPDATE_BITS-1:0] fifo_head;
+  logic [NUM_TILES-1:0]                  repeat_index;
+  logic [NUM_TILES-1:0]                  eligible;
+  logic [NUM_TILES-1:0]                  eligible_above;
+  logic [NUM_TILES-1:0]                  grant_above;
+  logic [NUM_TILES-1:0]                  grant_any;
+  logic [NUM_TILES-1:0]                  grant;
+  logic [NUM_TILES-1:0]                  pop;
+  logic [NUM_TILES-1:0]                  priority_mask;
+  logic [NUM_TILES-1:0]                  priority_mask_next;
+  logic                                  pick;
+  logic                                  load;
+  logic [UPDATE_BITS-1:0]                picked;
+  logic                                  valid_q;
+  logic [UPDATE_BITS-1:0]                update_q;
+  logic                                  output_clk;
+
+  // ---------------------------------------------------------------------------
+  // Source FIFOs
+  // ---------------------------------------------------------------------------
+  for (genvar s = 0; s < NUM_TILES; s++) begin : g_fifo
+    gas_xbar_fifo u_fifo (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .write      (write_valid[s]),
+      .write_data (write_update[s]),
+      .pop        (pop[s]),
+      .nonempty   (fifo_nonempty[s]),
+      .head       (fifo_head[s])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Picker
+  // ---------------------------------------------------------------------------
+  // A pick loads the output register only as its update moves to the tile, so
+  // that update is the one delivered in the cycle before the pick's own. A head
+  // of the same index is passed over. With the register empty the tile took
+  // nothing last and every head may go.
+  always_comb begin
+    for (int s = 0; s < NUM_TILES; s++)
+      repeat_index[s] = valid_q && (fifo_head[s][UPDATE_BITS-1:32] == update_q[UPDATE_BITS-1:32]);
+  end
+
+  assign eligible       = fifo_nonempty & ~repeat_index;
+  assign eligible_above = eligible & priority_mask;
+  assign pick           = |eligible;
+
+  // lowest set bit, once above the last grant and once over all
+  always_comb begin
+    for (int s = 0; s < NUM_TILES; s++) begin
+      grant_above[s] = eligible_above[s];
+      grant_any[s]   = eligible[s];
+      for (int lower = 0; lower < s; lower++) begin
+        grant_above[s] = grant_above[s] & ~eligible_above[lower];
+        grant_any[s]   = grant_any[s] & ~eligible[lower];
+      end
+    end
+  end
+
+  assign grant = (|eligible_above) ? grant_above : grant_any;
+
+  // sources above the granted one
+  always_comb begin
+    for (int s = 0; s < NUM_TILES; s++) begin
+      priority_mask_next[s] = 1'b0;
+      for (int lower = 0; lower < s; lower++)
+        priority_mask_next[s] = priority_mask_next[s] | grant[lower];
+    end
+  end
+
+  always_comb begin
+    picked = '0;
+    for (int s = 0; s < NUM_TILES; s++)
+      picked = picked | (fifo_head[s] & {UPDATE_BITS{grant[s]}});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pop and credit return
+  // ---------------------------------------------------------------------------
+  // The output register takes a new update when it is empty or its update
+  // moves to the tile in this cycle.
+  assign load = ~valid_q | out_ready;
+  assign pop  = grant & {NUM_TILES{load}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= '1;
+      credit_return <= '0;
+    end else begin
+      if (load && pick)
+        priority_mask <= priority_mask_next;
+      credit_return <= pop;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid_q <= 1'b0;
+    else if (load)
+      valid_q <= pick;
+  end
+
+  gas_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      ((load && pick) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk)
+    update_q <= picked;
+
+  assign out_valid = valid_q & rst_n;
+  assign out_index = update_q[UPDATE_BITS-1:32];
+  assign out_value = update_q[31:0];
+
+endmodule
