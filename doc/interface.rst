@@ -73,9 +73,10 @@ A write to ``COMMAND`` while ``STATUS.core_reset`` is 1 is refused with ``pslver
 **APB reset alone** (``presetn`` low, ``rst_n`` high). Every APB register returns to its reset
 value and ``irq`` falls. The core is not disturbed: a running command continues with the
 settings that it sampled when it started. A completion that falls while the APB domain is in
-reset, or within 4 ``pclk`` periods after ``presetn`` rises, is not reported. After the APB
+reset, or within 4 ``pclk`` periods after ``presetn`` rises, may be lost; one after that window
+is reported. After the APB
 domain leaves reset, ``STATUS.busy`` reads 1 until the core is idle, and ``COMMAND`` writes are
-refused until then. A completion after that window is reported normally.
+refused until then.
 
 **Both resets.** From any state, both resets held for their minimum lengths, in either order of
 release, leave the engine idle with ``STATUS.busy`` 0, ``IRQ_STATUS`` 0 and no command pending.
@@ -397,7 +398,10 @@ fakeram_256x64       1        On rising ``clk`` with ``ce_in``: with ``we_in`` t
                               written and ``rd_out`` holds, else ``rd_out`` takes the word.
 ==================== ======== ===============================================================
 
-An X on an enable or address while the macro is clocked makes the whole array X.
+The models treat unknown inputs pessimistically, so that a gate-level run shows them. An X on a
+write enable, or an X address with the write enabled, makes the whole array X. The rank macro's
+read data is then X too. An X on the register file's read enable or read address makes only its
+read data X. An X mask bit writes X into its bit.
 
 9. Clock-Domain Transfers
 =========================
