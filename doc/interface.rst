@@ -357,7 +357,10 @@ apply    After the last result word has moved, the last bank write is done and `
          holds its final value
 ======== =================================================================================
 
-``edge_ready`` is 1 from the cycle after a scatter command until the end word moves.
+``edge_ready`` is 0 outside a scatter and after the end word has moved. From the cycle after a
+scatter command until the end word moves it is 1, except while the tile is held back by the
+crossbar input stage (``xbar_out_ready`` at 0). ``xbar_out_*`` keeps the valid and ready rule of
+section 3.1. ``upd_written`` pulses for one cycle within two cycles after each update's write.
 Every port handshake output (``edge_ready``, ``result_valid``, ``xbar_out_valid``, ``upd_ready``)
 is 0 while ``rst_n`` is 0, including the first cycle of the reset.
 

@@ -61,3 +61,11 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# The tile's own port-level bench
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "gas_tile_tb"
+files    = ["tests/tile/gas_tile_tb.sv"]
+plusargs = ["+test=latency", "+test=exact", "+test=enables", "+test=scatter", "+test=apply", "+test=reset"]
