@@ -58,8 +58,8 @@ presetn   4 ``pclk`` periods (40 ns)                          every ``pclk`` fli
 While a domain is in reset, no port of that domain accepts or offers a transfer:
 ``edge_ready`` and ``result_valid`` are 0 from the moment ``rst_n`` falls until the core
 synchronizer releases, and ``pready`` is 0 from the moment ``presetn`` falls until the APB
-synchronizer releases. An APB access that starts while ``pready`` is held low completes
-normally once the synchronizer releases. The SRAM contents are not cleared by either reset.
+synchronizer releases. An APB access that starts while ``pready`` is held low, or is under way
+when ``presetn`` falls, is held and completes normally once the synchronizer releases. The SRAM contents are not cleared by either reset.
 
 **Core reset alone** (``rst_n`` low, ``presetn`` high). Every core-domain flip-flop is cleared.
 A running command is abandoned and does not complete: no ``done`` is reported for it, and
@@ -68,7 +68,9 @@ the sums and ranks are undefined until an init completes. ``STATUS.core_reset`` 
 most 3 ``pclk`` periods after ``rst_n`` falls until at most 4 ``pclk`` periods after it rises.
 A write to ``COMMAND`` while ``STATUS.core_reset`` is 1 is refused with ``pslverr``. A
 ``COMMAND`` write accepted in the 3 ``pclk`` periods after ``rst_n`` falls, before
-``STATUS.core_reset`` is seen, is discarded in the same way. APB registers keep their values.
+``STATUS.core_reset`` is seen, is discarded in the same way. A completion already passing to the
+APB domain when ``rst_n`` falls may be reported or lost; when it is reported, the registers that
+it updates hold its correct values. APB registers keep their values.
 
 **APB reset alone** (``presetn`` low, ``rst_n`` high). Every APB register returns to its reset
 value and ``irq`` falls. The core is not disturbed: a running command continues with the
@@ -268,8 +270,9 @@ arbitration. It is fixed for each pair of source and destination tiles: updates 
 tile to one destination tile are added in the order of the source's edge stream. So when only
 one tile scatters, every sum is exact to the model bit for bit. When several tiles scatter, a
 sum of n positive contributions x1 to xn may differ from the model's by at most
-``2 * (n - 1) * 2^-24 * (x1 + ... + xn)``, and each new rank by at most ``DAMPING`` times that
-bound plus one unit in the last place of the rank. The residual is exact, bit for bit, when it is
+``2 * (n - 1) * 2^-24 * (x1 + ... + xn)``, and each new rank by at most
+``DAMPING * (1 + 2^-23)`` times that bound plus two units in the last place of the model's rank.
+The bound holds for an iteration that starts from ranks known exactly, for example after init. The residual is exact, bit for bit, when it is
 computed from the ranks that the result stream returned.
 
 6. Crossbar and Update Ordering
