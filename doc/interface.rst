@@ -96,7 +96,8 @@ shift    Both clocks at 10 ns, ``scan_en`` 1; the scan chains shift
 Every flip-flop except the reset synchronizers is a mux-D scan flip-flop. The engine has 40 scan
 chains: chains 4t to 4t+3 lie in tile t, and chains 32 to 39 lie in the top level (32 to 35 on
 ``clk``, 36 to 39 on ``pclk``). Clock gates are transparent while ``scan_en`` is 1. The chains
-are inserted after synthesis. In the RTL, ``scan_out`` is 0.
+are inserted after synthesis. In the RTL ``scan_out`` is 0; in the netlist each ``scan_out`` is
+the last flip-flop of its chain, and its value in the functional mode is not specified.
 
 3. Engine Ports
 ===============

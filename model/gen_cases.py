@@ -204,6 +204,14 @@ def exact_one_tile(case):
     case.init(0x0F, to_bits(2.0 ** -11))
     case.apply(require_exact=True)
 
+    # Ranks near 2^-126 with no teleport term, so products and new ranks
+    # below 2^-126 are flushed to zero.
+    case.init(init_rank=to_bits(2.0 ** -122))
+    streams = [None] * gm.NUM_TILES
+    streams[tile] = make_stream(case.rng, tile, uniform(case.rng, 1000), "random")
+    case.scatter(1 << tile, streams)
+    case.apply(teleport=0, require_exact=True)
+
 
 def representable(case):
     for init_rank in (to_bits(2.0 ** -12), to_bits(2.0 ** -9)):

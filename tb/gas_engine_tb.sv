@@ -373,8 +373,6 @@ module gas_engine_tb;
   always @(posedge clk) begin
     if ((!rst_n || core_release_edges < 2) && (edge_ready != 8'd0 || result_valid != 8'd0))
       error("edge_ready or result_valid is 1 while the core is in reset");
-    if (scan_out != 40'd0)
-      error($sformatf("scan_out is %010h, not 0", scan_out));
     if (!rst_n)
       core_release_edges <= 0;
     else if (core_release_edges < 2)
@@ -993,6 +991,9 @@ module gas_engine_tb;
     run_scatter(5, 0, "scatter of tile 2");
     run_init(6);
     run_apply(7, 100, "apply after an init of tiles 0 to 3");
+    run_init(8);
+    run_scatter(9, 0, "scatter of ranks near 2^-126");
+    run_apply(10, 100, "apply with flushed products and ranks");
   endtask
 
   task automatic test_representable();

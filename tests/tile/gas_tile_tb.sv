@@ -33,6 +33,7 @@ module gas_tile_tb;
   localparam int FLAG_OFFER_UPDATE       = 3;
   localparam int FLAG_OFFER_EDGE         = 4;
   localparam int FLAG_HOLD_XBAR          = 5;
+  localparam int FLAG_READY_LOW          = 6;
 
   localparam logic [1:0] OP_INIT    = 2'd0;
   localparam logic [1:0] OP_SCATTER = 2'd1;
@@ -41,6 +42,9 @@ module gas_tile_tb;
   localparam int RESET_WHEN_ANY    = 0;
   localparam int RESET_WHEN_XBAR   = 1;
   localparam int RESET_WHEN_RESULT = 2;
+
+  // Edges after a release for which a ready held low through the reset stays low
+  localparam int READY_LOW_AFTER = 8;
 
   // ---------------------------------------------------------------------------
   // Clock and run selection
@@ -331,6 +335,7 @@ module gas_tile_tb;
   int   reset_cycles = 64;
   int   reset_delay = 0;
   int   reset_when = RESET_WHEN_ANY;
+  logic reset_ready_low = 1'b0;
   int   xbar_ready_pct = 100;
   int   result_ready_pct = 100;
   int   xbar_hold_cycles = 0;
@@ -362,6 +367,9 @@ module gas_tile_tb;
   int   update_batch = 0;
   int   edge_batch = 0;
   int   xbar_hold = 0;
+  int   ready_low_set = 0;
+  int   ready_low_cleared = 0;
+  int   ready_low_after = 0;
 
   function automatic int skip_update_batch(int pointer);
     while (pointer < updates.size() && !updates[pointer][120])
@@ -381,22 +389,31 @@ module gas_tile_tb;
   // The top's reset synchronizer asserts asynchronously, so a reset in
   // mid-traffic falls between clock edges, once the ports that it must
   // silence are seen active. It is released at a rising edge.
+  // With the ready held low, the reset also waits for a cycle in which the
+  // waiting word does not move, and that ready stays 0 until a few edges
+  // after the release. A word kept valid through the reset must not return.
   assign rst_n = reset_assertions == reset_releases;
+
+  wire ready_low = ready_low_set != ready_low_cleared;
 
   always @(negedge clk) begin
     logic condition;
     condition = reset_when == RESET_WHEN_ANY
-                || (reset_when == RESET_WHEN_XBAR && xbar_out_valid && edge_ready)
-                || (reset_when == RESET_WHEN_RESULT && result_valid);
+                || (reset_when == RESET_WHEN_XBAR && xbar_out_valid && edge_ready
+                    && !(reset_ready_low && xbar_out_ready))
+                || (reset_when == RESET_WHEN_RESULT && result_valid
+                    && !(reset_ready_low && result_ready));
     if (reset_request_seen != reset_taken && rst_n) begin
       reset_waited <= reset_waited + 1;
       if (reset_waited >= reset_delay && (condition || reset_waited > reset_delay + 4000)) begin
         if (!condition)
           fail("reset condition never met");
-        $display("INFO reset asserted before edge %0d: edge_ready %b xbar_out_valid %b result_valid %b upd_ready %b",
-                 edge_count, edge_ready, xbar_out_valid, result_valid, upd_ready);
+        $display("INFO reset asserted before edge %0d: edge_ready %b xbar_out_valid %b xbar_out_ready %b result_valid %b result_ready %b upd_ready %b",
+                 edge_count, edge_ready, xbar_out_valid, xbar_out_ready, result_valid, result_ready, upd_ready);
         reset_assertions <= reset_assertions + 1;
         reset_taken <= reset_request_seen;
+        if (reset_ready_low)
+          ready_low_set <= ready_low_set + 1;
         reset_waited <= 0;
       end
     end
@@ -527,6 +544,21 @@ module gas_tile_tb;
       xbar_out_ready <= $urandom_range(99) < xbar_ready_pct;
     end
     result_ready <= $urandom_range(99) < result_ready_pct;
+
+    // Ready held low through a reset
+    if (ready_low) begin
+      if (reset_when == RESET_WHEN_XBAR)
+        xbar_out_ready <= 1'b0;
+      if (reset_when == RESET_WHEN_RESULT)
+        result_ready <= 1'b0;
+      if (release_reset) begin
+        ready_low_after = READY_LOW_AFTER;
+      end else if (rst_n && ready_low_after > 0) begin
+        ready_low_after--;
+        if (ready_low_after == 0)
+          ready_low_cleared <= ready_low_set;
+      end
+    end
 
     if (release_reset) begin
       reset_releases <= reset_releases + 1;
@@ -994,10 +1026,11 @@ module gas_tile_tb;
     cmd_request++;
   endtask
 
-  task automatic request_reset(int cycles, int delay, int condition);
+  task automatic request_reset(int cycles, int delay, int condition, logic hold_ready = 1'b0);
     reset_cycles = cycles;
     reset_delay = delay;
     reset_when = condition;
+    reset_ready_low = hold_ready;
     reset_request++;
   endtask
 
@@ -1006,7 +1039,7 @@ module gas_tile_tb;
 
   // Batches asked for while the reset is low start in the first cycle after it
   task automatic reset_in_traffic(int cycles, int delay, int condition, logic [7:0] flags);
-    request_reset(cycles, delay, condition);
+    request_reset(cycles, delay, condition, flags[FLAG_READY_LOW]);
     @(negedge clk);
     while (reset_served != reset_request && rst_n)
       @(negedge clk);

@@ -46,6 +46,7 @@ FLAG_RESET_MID = 0x04
 FLAG_OFFER_UPDATE = 0x08
 FLAG_OFFER_EDGE = 0x10
 FLAG_HOLD_XBAR = 0x20
+FLAG_READY_LOW = 0x40
 
 RESET_CYCLES = 64
 ONE = 0x3F800000
@@ -84,6 +85,7 @@ class Tile:
 
     def __init__(self):
         self.records = []
+        self.last_residual = None
         self.reset()
 
     def reset(self):
@@ -128,7 +130,8 @@ class Tile:
             self.records.append(word)
         self.records.append((RECORD_UPDATE << 124) | (1 << 120))
 
-    def scatter(self, stream, batch=None, flags=0, xbar_pct=100, hold=0, reset_after=0):
+    def scatter(self, stream, batch=None, flags=0, xbar_pct=100, hold=0, reset_after=0,
+                ready_low=False):
         """Stream of (gap, head, source_local, destination, inverse); end word appended."""
         if batch is not None:
             flags |= FLAG_CONCURRENT_UPDATES
@@ -136,6 +139,8 @@ class Tile:
             flags |= FLAG_HOLD_XBAR
         if reset_after:
             flags |= FLAG_RESET_MID
+        if ready_low:
+            flags |= FLAG_READY_LOW
         self.step(STEP_SCATTER, b=hold if hold else RESET_CYCLES, c=reset_after,
                   flags=flags, xbar_pct=xbar_pct)
 
@@ -170,9 +175,11 @@ class Tile:
             expected.append((vertex_owner(destination), destination >> 3, product))
         return expected
 
-    def apply(self, teleport, damping, result_pct=100, reset_after=0, flags=0):
+    def apply(self, teleport, damping, result_pct=100, reset_after=0, flags=0, ready_low=False):
         if reset_after:
             flags |= FLAG_RESET_MID
+        if ready_low:
+            flags |= FLAG_READY_LOW
         self.step(STEP_APPLY, a=teleport, b=damping, c=reset_after, flags=flags,
                   result_pct=result_pct)
         if any(value is None for value in self.sums + self.ranks):
@@ -184,6 +191,7 @@ class Tile:
             change = fp_abs(fp_add(new[index], fp_negate(self.ranks[index])))
             partial[index % 4] = fp_add(partial[index % 4], change)
         residual = fp_add(fp_add(partial[0], partial[1]), fp_add(partial[2], partial[3]))
+        self.last_residual = residual
 
         for k in range(256):
             data = (new[2 * k + 1] << 32) | new[2 * k]
@@ -267,6 +275,16 @@ def hot_indices(rng, rows=2):
 
 def random_batch(rng, count, gaps=(0, 0, 0, 1, 2, 3)):
     return dense_batch(rng, count, list(range(512)), gaps)
+
+
+def cancelling_pairs(rng, count):
+    """Each index gets a value and then its negation, so every sum returns to +0."""
+    batch = []
+    for index in rng.sample(range(512), count):
+        value = random_value(rng)
+        batch.append((1, index, value))
+        batch.append((1, index, fp_negate(value)))
+    return batch
 
 
 def cancellation_batch(rng):
@@ -392,6 +410,14 @@ def run_apply(rng, tile):
     tile.updates(random_batch(rng, 200))
     tile.init(random_value(rng, -13, -11, 0.0))
     tile.apply(random_value(rng, -8, -4, 0.0), random_value(rng, -1, -1, 0.0), result_pct=100)
+
+    # Every rank unchanged under stalls, so the residual is exactly +0
+    rank = random_value(rng, -13, -11, 0.0)
+    tile.init(rank)
+    tile.updates(cancelling_pairs(rng, 64))
+    tile.apply(rank, random_value(rng, -1, -1, 0.0), result_pct=35)
+    if tile.last_residual != POSITIVE_ZERO:
+        raise ValueError("unchanged ranks give a residual other than +0")
     tile.finish()
 
 
@@ -421,6 +447,16 @@ def run_reset(rng, tile):
     tile.scatter(stream, flags=FLAG_EDGES_STARTED, xbar_pct=70,
                  batch=random_batch(rng, 100, gaps=(0, 1)))
     tile.apply(POSITIVE_ZERO, ONE)
+
+    # Resets with the waiting word held valid and its ready low throughout
+    tile.init(random_value(rng, -13, -11, 0.0))
+    tile.scatter(edge_stream(rng, 40), xbar_pct=30, reset_after=40, ready_low=True)
+    tile.idle(20)
+    tile.init(random_value(rng, -13, -11, 0.0))
+    tile.updates(random_batch(rng, 50))
+    tile.apply(random_value(rng, -8, -4, 0.0), random_value(rng, -1, -1, 0.0), result_pct=40,
+               reset_after=60, ready_low=True)
+    tile.idle(20)
     tile.finish()
 
 
