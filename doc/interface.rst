@@ -173,7 +173,10 @@ of local index 2k in bits 31:0 and of local index 2k+1 in bits 63:32.
 4. Registers
 ============
 
-The APB interface is APB3 with no wait states once out of reset (``pready`` is 1). Addresses are
+The APB interface is APB3 with no wait states once out of reset. The access is decoded in its
+setup phase, and ``prdata`` and ``pslverr`` come from registers loaded then, so a read returns
+the register's value at the setup phase. ``prdata`` and ``pslverr`` are valid only in the access
+phase. Addresses are
 byte addresses of 32-bit registers, and ``paddr[1:0]`` is ignored. ``pslverr`` is 1 in the access
 phase of a refused access, and a refused write changes nothing. A read of an unmapped address
 returns 0 with ``pslverr``. A write to a read-only register or an unmapped address is refused.

@@ -61,6 +61,11 @@ module gas_apb_regs
   logic        write_accept;
   logic        command_allowed;
   logic        busy;
+  logic        decoded_q;
+  logic        refused_q;
+  logic        error_q;
+  logic [31:0] read_value;
+  logic [31:0] prdata_q;
 
   logic        busy_q;
   logic        reset_hold_q;
@@ -82,7 +87,7 @@ module gas_apb_regs
   // Access decode
   // ---------------------------------------------------------------------------
   assign word         = paddr[11:2];
-  assign access       = psel & penable & rst_n;
+  assign access       = psel & penable & rst_n & decoded_q;
   assign write_access = access & pwrite;
   assign mapped       = (word <= WORD_UPDATES);
 
@@ -107,10 +112,30 @@ module gas_apb_regs
     endcase
   end
 
-  assign write_accept = write_access & ~write_refused;
+  assign write_accept = write_access & ~refused_q;
 
-  assign pready  = rst_n;
-  assign pslverr = access & (pwrite ? write_refused : ~mapped);
+  // Registered response
+  // The access is decoded in the setup phase and its response comes from
+  // registers, so no path runs from an APB input straight to an output. A
+  // transfer that finds no decode from the cycle before (after a reset) is
+  // held one cycle with pready low.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      decoded_q <= 1'b0;
+      refused_q <= 1'b0;
+      error_q   <= 1'b0;
+      prdata_q  <= 32'd0;
+    end else begin
+      decoded_q <= psel;
+      refused_q <= write_refused;
+      error_q   <= psel & (pwrite ? write_refused : ~mapped);
+      prdata_q  <= (psel & ~pwrite) ? read_value : 32'd0;
+    end
+  end
+
+  assign pready  = rst_n & decoded_q;
+  assign pslverr = error_q;
+  assign prdata  = prdata_q;
 
   // ---------------------------------------------------------------------------
   // Command and busy
@@ -214,22 +239,19 @@ module gas_apb_regs
   // Read data
   // ---------------------------------------------------------------------------
   always_comb begin
-    prdata = 32'd0;
-    if (psel && !pwrite) begin
-      case (word)
-        WORD_ID:          prdata = BLOCK_ID;
-        WORD_STATUS:      prdata = {28'd0, last_op_q, core_reset, busy};
-        WORD_IRQ_STATUS:  prdata = {31'd0, done_q};
-        WORD_IRQ_ENABLE:  prdata = {31'd0, irq_enable_q};
-        WORD_INIT_RANK:   prdata = init_rank_q;
-        WORD_TELEPORT:    prdata = teleport_q;
-        WORD_DAMPING:     prdata = damping_q;
-        WORD_RESIDUAL:    prdata = residual_q;
-        WORD_BIST_RESULT: prdata = bist_result_q;
-        WORD_UPDATES:     prdata = updates_q;
-        default:          prdata = 32'd0;
-      endcase
-    end
+    case (word)
+      WORD_ID:          read_value = BLOCK_ID;
+      WORD_STATUS:      read_value = {28'd0, last_op_q, core_reset, busy};
+      WORD_IRQ_STATUS:  read_value = {31'd0, done_q};
+      WORD_IRQ_ENABLE:  read_value = {31'd0, irq_enable_q};
+      WORD_INIT_RANK:   read_value = init_rank_q;
+      WORD_TELEPORT:    read_value = teleport_q;
+      WORD_DAMPING:     read_value = damping_q;
+      WORD_RESIDUAL:    read_value = residual_q;
+      WORD_BIST_RESULT: read_value = bist_result_q;
+      WORD_UPDATES:     read_value = updates_q;
+      default:          read_value = 32'd0;
+    endcase
   end
 
 endmodule
