@@ -7,7 +7,7 @@ package gas_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
   localparam int NUM_TILES   = 8;
-  localparam int XBAR_DEPTH  = 4;
+  localparam int XBAR_DEPTH  = 3;
   localparam int INDEX_BITS  = 9;
   localparam int VERTEX_BITS = 12;
   localparam int TILE_BITS   = 3;
