@@ -20,9 +20,6 @@ set flops {}
 set kept  {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
-    continue
-  }
   set name [$inst getName]
   set excluded 0
   foreach pattern $scan_exclude {
@@ -30,8 +27,11 @@ foreach inst [$block getInsts] {
       set excluded 1
     }
   }
-  if {$excluded} {
+  if {$excluded && [[$inst getMaster] isSequential]} {
     lappend kept $name
+    continue
+  }
+  if {![regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
     continue
   }
   set twin [$db findMaster SDFHx${drive}_$suffix]
@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
 # Other registers cannot be chained, so the swap refuses them.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$inst getName] in $kept || [$master isBlock]} {
+    continue
+  }
   if {[$master isSequential] && ![regexp {^(DFFHQN|SDFH|ICG)} [$master getName]]} {
     error "scan_swap.tcl: [$inst getName] is a [$master getName], which has no scan twin here"
   }

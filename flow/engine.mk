@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# engine.mk : engine synthesis, floorplan and placement
+# ----------------------------------------------------------------------------
+ifndef PNR
+include tools/tools.mk
+endif
+
+ENGINE_DIR       := build/engine
+ENGINE_LOGS      := $(ENGINE_DIR)/logs
+ENGINE_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ENGINE_SDC       := flow/sdc/engine_func.sdc
+ENGINE_SETTINGS  := flow/engine/settings.tcl flow/common/platform.tcl flow/engine/views.tcl
+ENGINE_SCAN_SWAP ?= flow/common/scan_swap.tcl
+ENGINE_STAMP      = python3 flow/common/stamp.py
+
+# Runs repeat only with the same thread count, so the engine pins it.
+ENGINE_THREADS   := 4
+
+.PHONY: engine-synth engine-floorplan engine-place engine-standin engine-force
+engine-force:
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+# The tile's own views once they exist, else a stand-in made from the tile
+# floorplan of a synthesized tile.
+TILE_VIEW_DIR := $(if $(wildcard build/tile/views/gas_tile.lef),build/tile/views,$(ENGINE_DIR)/standin)
+TILE_LEF      := $(TILE_VIEW_DIR)/gas_tile.lef
+TILE_LIB_SS   := $(TILE_VIEW_DIR)/gas_tile_SS.lib
+STANDIN_DIR   := $(ENGINE_DIR)/standin
+TILE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tile.json"))["files"]))')
+
+$(STANDIN_DIR)/synth.stamp: engine-force
+	@$(ENGINE_STAMP) $@ designs/tile.json $(TILE_RTL) flow/sdc/tile_func.sdc tools/synth.tcl \
+	  flow/tile/floorplan.tcl flow/tile/pins.py flow/tile/pdn.tcl flow/tile/settings.tcl \
+	  flow/engine/standin_abstract.tcl flow/engine/standin_timing.tcl flow/common/platform.tcl \
+	  --text threads=$(ENGINE_THREADS)
+
+$(STANDIN_DIR)/gas_tile.lef $(STANDIN_DIR)/gas_tile_SS.lib &: $(STANDIN_DIR)/synth.stamp
+	@mkdir -p $(STANDIN_DIR)/tile $(ENGINE_LOGS)
+	python3 -c 'import json; print("\n".join(json.load(open("designs/tile.json"))["files"]))' > $(STANDIN_DIR)/tile.f
+	SYNTH_SDC_DIR=/opt/signoff $(SYNTH) tile gas_tile $(STANDIN_DIR)/tile.f flow/sdc/tile_func.sdc $(STANDIN_DIR)/synth \
+	  > $(ENGINE_LOGS)/standin_synth.log 2>&1
+	TILE_NETLIST=$(STANDIN_DIR)/synth/gas_tile.v TILE_OUT=$(STANDIN_DIR)/tile \
+	  $(PNR) -log $(ENGINE_LOGS)/standin_floorplan.log flow/tile/floorplan.tcl > /dev/null
+	STANDIN_DIR=$(STANDIN_DIR) $(PNR) -log $(ENGINE_LOGS)/standin_abstract.log flow/engine/standin_abstract.tcl > /dev/null
+	STANDIN_DIR=$(STANDIN_DIR) CORNER=SS $(PNR) -log $(ENGINE_LOGS)/standin_SS.log flow/engine/standin_timing.tcl > /dev/null
+	STANDIN_DIR=$(STANDIN_DIR) CORNER=TT $(PNR) -log $(ENGINE_LOGS)/standin_TT.log flow/engine/standin_timing.tcl > /dev/null
+	STANDIN_DIR=$(STANDIN_DIR) CORNER=FF $(PNR) -log $(ENGINE_LOGS)/standin_FF.log flow/engine/standin_timing.tcl > /dev/null
+
+engine-standin: $(STANDIN_DIR)/gas_tile.lef $(STANDIN_DIR)/gas_tile_SS.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Each stage reruns when the content of its inputs changes: the stamp is
+# rewritten only then, and make compares its date with the stage's output.
+$(ENGINE_DIR)/synth.stamp: engine-force $(TILE_LEF) $(TILE_LIB_SS)
+	@$(ENGINE_STAMP) $@ design.json $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk \
+	  $(TILE_LEF) $(TILE_LIB_SS) --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/synth/gas_engine.v: $(ENGINE_DIR)/synth.stamp
+	@mkdir -p $(ENGINE_DIR)/synth $(ENGINE_LOGS)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(ENGINE_DIR)/synth.f
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_TILE_LEF=$(TILE_LEF) \
+	  $(SYNTH) engine gas_engine $(ENGINE_DIR)/synth.f $(ENGINE_SDC) $(ENGINE_DIR)/synth $(TILE_LIB_SS) \
+	  > $(ENGINE_LOGS)/synth.log 2>&1
+	@grep -h "FLOW-040" $(ENGINE_LOGS)/synth.log || true
+
+engine-synth: $(ENGINE_DIR)/synth/gas_engine.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, tiles, SRAMs, pins, taps, grid and scan cells
+# ----------------------------------------------------------------------------
+$(ENGINE_DIR)/floorplan.stamp: engine-force $(ENGINE_DIR)/synth/gas_engine.v
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/synth/gas_engine.v $(ENGINE_SETTINGS) $(TILE_LEF) $(TILE_LIB_SS) \
+	  flow/engine/floorplan.tcl flow/engine/die_size.py flow/engine/regions.tcl flow/engine/pdn.tcl \
+	  $(ENGINE_SCAN_SWAP) \
+	  --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/floorplan.odb: $(ENGINE_DIR)/floorplan.stamp
+	@mkdir -p $(ENGINE_LOGS)
+	ENGINE_NETLIST=$(ENGINE_DIR)/synth/gas_engine.v ENGINE_OUT=$(ENGINE_DIR) ENGINE_SCAN_SWAP=$(ENGINE_SCAN_SWAP) \
+	  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS) \
+	  $(PNR) -log $(ENGINE_LOGS)/floorplan.log flow/engine/floorplan.tcl > /dev/null
+	@grep -h "^die_size: \|^scan_swap: " $(ENGINE_LOGS)/floorplan.log
+
+engine-floorplan: $(ENGINE_DIR)/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Chains, placement and picture
+# ----------------------------------------------------------------------------
+$(ENGINE_DIR)/place.stamp: engine-force $(ENGINE_DIR)/floorplan.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/floorplan.odb $(ENGINE_SETTINGS) $(ENGINE_SDC) $(TILE_LIB_SS) \
+	  flow/engine/place.tcl flow/common/scan_stitch.tcl --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/place.odb: $(ENGINE_DIR)/place.stamp
+	ENGINE_OUT=$(ENGINE_DIR) ENGINE_SDC=$(ENGINE_SDC) \
+	  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS) \
+	  $(PNR) -log $(ENGINE_LOGS)/place.log flow/engine/place.tcl > /dev/null
+	@grep -h "^scan_stitch: " $(ENGINE_LOGS)/place.log
+	@cat $(ENGINE_DIR)/reports/place_wns.txt $(ENGINE_DIR)/reports/place_tns.txt
+
+runs/engine_placed.png: $(ENGINE_DIR)/place.odb flow/engine/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_DIR)/place.def PICTURE_PNG=$@ TILE_LEF=$(TILE_LEF) \
+	  openroad -no_splash -exit flow/engine/picture.tcl > $(ENGINE_LOGS)/picture.log 2>&1
+
+# Sign-off feed points where each rail's M9 straps pass under its bump pads
+$(ENGINE_DIR)/power_sources.toml: $(ENGINE_DIR)/place.odb flow/engine/bumps.py flow/engine/settings.tcl
+	python3 flow/engine/bumps.py --settings flow/engine/settings.tcl --def $(ENGINE_DIR)/place.def --output $@
+
+engine-place: $(ENGINE_DIR)/place.odb runs/engine_placed.png $(ENGINE_DIR)/power_sources.toml
+
+# Targets that run a tool keep to the pinned thread count.
+$(STANDIN_DIR)/gas_tile.lef $(ENGINE_DIR)/synth/gas_engine.v $(ENGINE_DIR)/floorplan.odb \
+$(ENGINE_DIR)/place.odb: THREADS := $(ENGINE_THREADS)

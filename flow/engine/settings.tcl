@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : engine floorplan, grid, scan and placement settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set engine_channel             12.0
+set engine_core_margin         1.08
+set engine_macro_gap           2.16
+set engine_macro_halo_x        0.54
+set engine_macro_halo_y        0.54
+set engine_corridor_min        3.24
+set engine_hold_buffers        5
+set engine_hold_buffer_cell    BUFx2_ASAP7_75t_R
+set engine_corridor_use        0.50
+set engine_top_use             0.60
+set engine_repair_growth       0.15
+set engine_region_rounds       6
+set engine_region_fanout       16
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set engine_pin_layer_h         M4
+set engine_pin_layer_v         M5
+set engine_pin_corner          2.0
+
+# ----------------------------------------------------------------------------
+# Routing and grid
+# ----------------------------------------------------------------------------
+set engine_signal_layers       M2-M7
+set engine_tap_distance        25
+set engine_bump_pitch          50.0
+set engine_bump_pad            16.0
+set engine_mesh_width          1.6
+set engine_mesh_pitch          10.0
+set engine_strap_width         0.544
+set engine_strap_pitch         10.8
+set engine_macro_strap_width   0.12
+set engine_macro_strap_pitch   2.16
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set engine_scan_first_chain    32
+set engine_scan_core_chains    4
+set engine_scan_apb_chains     4
+set engine_scan_lane_height    2.0
+set engine_scan_exclude        {*reset_sync*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set engine_place_density       0.70
+set engine_place_seed          1
