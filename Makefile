@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, check and sign off the Quilting-GAS engine
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include formal/model.mk
+-include flow/tile.mk
+-include flow/engine.mk
+
+SIGNOFF ?= signoff
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The landing checks: benches on the RTL at both levels, the tile through
+# global placement with equivalence, early sign-off at both levels and the
+# floorplan check.
+.PHONY: ci ci-function ci-early
+ci: ci-function tile-ci ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/tile.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci-tile
+	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci-engine
+
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+ENGINE_EARLY_DB ?= build/engine/synth/gas_engine.v
+
+ci-early: tile-ci engine-synth
+	$(SIGNOFF) run signoff/tile.toml --early $(TILE_EARLY_DB) --out build/signoff/early-tile
+	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_EARLY_DB) --out build/signoff/early-engine
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	$(SIGNOFF) run signoff/tile.toml
+	$(SIGNOFF) run signoff/engine.toml
+
+.PHONY: help
+help:
+	@echo "make ci       landing checks (benches, tile to global placement, early sign-off)"
+	@echo "make model    protocol models"
+	@echo "make signoff  every level to GDS and through sign-off"
