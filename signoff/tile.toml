@@ -21,6 +21,26 @@ name = "shift"
 sdc  = ["flow/sdc/tile_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan, unread bits and the power window
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["edge_data[44]", "edge_data[45]", "edge_data[46]", "edge_data[56]", "edge_data[57]",
+          "edge_data[58]", "edge_data[59]", "edge_data[60]", "edge_data[61]"]
+reason = "the source vertex's low three bits name the tile that receives the stream, and bits 61 to 56 of an edge word are zero"
+
+# Power over the sustained scatter of the workload run (plan, section 6).
+[power]
+from_ns = "scatter_start_ns"
+to_ns   = "scatter_end_ns"
+
+# ----------------------------------------------------------------------------
 # Port budgets, derived from the engine's floorplan (plan, section 7)
 # ----------------------------------------------------------------------------
 [[timing.port]]

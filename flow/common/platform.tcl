@@ -30,14 +30,17 @@ if {"lef" in $platform_read} {
 # Timing views
 # ----------------------------------------------------------------------------
 # The release of each group is named, because the kit ships a second, newer
-# FF view of the RVT SIMPLE group that the other corners lack.
+# FF view of the RVT SIMPLE group that the other corners lack. A session with
+# several corners names the one being read in liberty_corner.
 foreach flavour $flavours {
   foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
     set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${release}.lib*]
     if {[llength $found] != 1} {
       error "platform.tcl: expected one $corner library for $group $flavour, found [llength $found]"
     }
-    if {"liberty" in $platform_read} {
+    if {"liberty" in $platform_read && [info exists liberty_corner]} {
+      read_liberty -corner $liberty_corner $found
+    } elseif {"liberty" in $platform_read} {
       read_liberty $found
     }
   }

@@ -23,9 +23,55 @@ set scan_exclude     $tile_scan_exclude
 source $flow_dir/common/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
+# Clock gates at the clock root
+# ----------------------------------------------------------------------------
+# Left to the placer, the scatter and apply gates follow their enable logic
+# to the far corner of the tile, and their trees start there. They are held
+# fixed just inside the clock pin through global placement, which draws the
+# enable logic toward them, and are legalized with the other cells after.
+set block      [ord::get_db_block]
+set dbu        [$block getDefUnits]
+set clock_box  [[$block findBTerm clk] getBBox]
+set clock_x    [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set gate_y     [expr {[[$block getCoreArea] yMax] - round($tile_clock_gate_depth * $dbu)}]
+set gate_gap   [expr {round($tile_clock_gate_gap * $dbu)}]
+set clock_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend clock_gates [sta::sta_to_db_inst $cell]
+}
+if {[llength $clock_gates] == 0} {
+  error "place.tcl: no clock gate found"
+}
+
+set gate_x [expr {$clock_x - ([llength $clock_gates] * $gate_gap) / 2}]
+foreach inst $clock_gates {
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $gate_y && [$row_box yMax] > $gate_y
+        && [$row_box xMin] <= $gate_x && [$row_box xMax] > $gate_x} {
+      set step [$row getSpacing]
+      set x [expr {[$row_box xMin] + $step * (($gate_x - [$row_box xMin]) / $step)}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      puts [format "clock gate: %s at %.3f %.3f um" [$inst getName] [expr {double($x) / $dbu}] \
+              [expr {double([$row_box yMin]) / $dbu}]]
+      break
+    }
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "place.tcl: no row for clock gate [$inst getName] at the clock pin"
+  }
+  set gate_x [expr {$gate_x + $gate_gap}]
+}
+
+# ----------------------------------------------------------------------------
 # Global placement and chains
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $tile_place_density -random_seed $tile_place_seed
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
 
 set scan_chains      $tile_scan_chains
 set scan_in_port     scan_in

@@ -27,6 +27,7 @@ set tile_pin_slot         0.144
 # ----------------------------------------------------------------------------
 # M1 carries the cells' pins and rails, so signals start on M2.
 set tile_signal_layers    M2-M6
+set tile_clock_layers     M4-M6
 set tile_supply_pin_layer M6
 set tile_tap_distance     25
 
@@ -43,3 +44,37 @@ set tile_scan_exclude     {*reset_sync*}
 # ----------------------------------------------------------------------------
 set tile_place_density    0.70
 set tile_place_seed       1
+# Clock gates stand this far inside the clock pin's edge, this far apart.
+set tile_clock_gate_depth 1.35
+set tile_clock_gate_gap   2.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers, sized for register clock pins well inside the typical
+# corner's 60 ps; clusters in registers and um.
+set tile_clock_root_buffer      BUFx12f_ASAP7_75t_L
+set tile_clock_buffers          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set tile_clock_cluster_size     30
+set tile_clock_cluster_diameter 30
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Hold is repaired to this margin (ps) over the constraints' own 8 ps.
+set tile_hold_margin            15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each signal layer's tracks that global routing leaves unused.
+set tile_route_adjustment       0.25
+# Detailed routing starts only if setup at SS is no worse than this (ps).
+set tile_route_entry_slack      25
+set tile_route_seed             1
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set tile_filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set tile_physical_cells         {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# route.tcl : tile detailed routing and antenna check
+# ----------------------------------------------------------------------------
+set flow_dir         [file dirname [file dirname [file normalize [info script]]]]
+set out_dir          $::env(TILE_OUT)
+set report_dir       $out_dir/reports
+set tile_constraints $::env(TILE_SDC)
+file mkdir $report_dir
+source $flow_dir/tile/settings.tcl
+source $flow_dir/tile/corners.tcl
+
+read_db $out_dir/global_route.odb
+read_tile_constraints 1
+set_tile_wires
+
+# ----------------------------------------------------------------------------
+# Entry check
+# ----------------------------------------------------------------------------
+# Detailed routing is the long step and mends little timing, so it starts
+# only from routes without overflow and setup near the target.
+estimate_parasitics -global_routing
+set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+if {$worst_setup < -$tile_route_entry_slack} {
+  error [format "route.tcl: setup at SS is %.1f ps, below -%s ps at global route" $worst_setup $tile_route_entry_slack]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -or_seed    $tile_route_seed \
+  -verbose    1
+
+set violations [count_route_violations $report_dir/route_check.rpt]
+puts "route: $violations routing violations"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules, so the count is zero unless
+# the LEF changes. It is kept as a record.
+set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+puts "route: $antennas antenna violations"
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+write_db  $out_dir/route.odb
+write_def $out_dir/route.def
+
+extract_tile $out_dir/route.spef
+report_tile_stage route
