@@ -99,11 +99,13 @@ interleaved partial sums, so the two-stage adder loop is never waited on.
 
 Each source has a two-entry skid buffer and one credit counter per destination. Updates cross to
 the destination's output-queue block in two register stages, one at the input stage and one at
-the hop between the bands, and credits return in two. Each destination holds eight FIFOs of
-``XBAR_DEPTH`` entries, one per source. The round-trip of a credit is four cycles, so one FIFO of
-depth 4 can carry one update a cycle from a single source, and at depth 3 it carries three in
-four. The plan's cycle model gives 7.3 edges per cycle at depth 4 with 3-cycle paths and 6.8 with
-4-cycle paths, against the required 6.0.
+the hop between the bands, and credits return in two. A credit may be spent in the cycle it
+returns, so the credit loop of one source and destination pair is five cycles, and a FIFO of
+``XBAR_DEPTH`` entries carries at most ``XBAR_DEPTH`` updates in five cycles from one source.
+Under uniform traffic each source spreads over eight destinations, so the loop is rarely the
+limit. The crossbar's unit bench delivered 7.0 updates per cycle at depth 3 and 7.3 at depth 4
+with every source always valid, and the engine workload sustains 6.82 edges per cycle at depth 3,
+against the required 6.0.
 
 4. Floorplan
 ============
@@ -127,10 +129,10 @@ The first estimate of the die follows from the plan's tile size.
 =============================== ================================================
 Dimension                       Derivation
 =============================== ================================================
-Tile                            about 68 x 68 um at 58% (20,000 cells)
+Tile                            about 68 x 68 um at 58% (20,000 cells); 65.2 x 64.8 um measured
 Die width                       west end 30 um + 4 x 68 um + 3 x 12 um channels
 Die height                      2 bands of 46 um + 2 x 68 um + 12 um channel
-Die                             about 340 x 240 um
+Die                             about 340 x 240 um; 322 x 233 um measured (section 9)
 =============================== ================================================
 
 The tile's size is replaced by that of its first synthesis (section 9), and the die follows.
@@ -196,5 +198,36 @@ transparent under ``scan_en``. Memory BIST runs March C- on all 24 macros from a
 9. Sizes from Synthesis
 =======================
 
-The first synthesis at full size sets the tile's size, the die and ``XBAR_DEPTH``. Its figures
-are recorded in runs/ and copied here once measured.
+The first synthesis at full size set the tile's size, the die and ``XBAR_DEPTH``. The figures below
+come from the runs recorded in runs/ (tile placement and routing records, engine placement record).
+
+================================ ================ ==============================================
+Figure                           Value            Source
+================================ ================ ==============================================
+Tile, synthesized                15,781 cells     2,849 flip-flops, 2,207 um2
+Tile, routed                     18,017 cells     without taps and fillers
+Tile outline                     65.232 x 64.800  58% starting utilization from synthesis
+Top, synthesized, depth 3        38,769 cells     15,388 flip-flops; depth 4 gave 43,693
+Top, placed, depth 3             56,835 cells     without 11,326 taps and end caps
+Engine, placed                   about 201,000    eight routed tiles and the placed top
+================================ ================ ==============================================
+
+The per-source queues put the top far above the planned 16,000 cells, as the design review
+foresaw. Every depth from 3 to 6 places the engine above 176,000, and depth 3 comes nearest, so
+``XBAR_DEPTH`` is 3. The engine workload still sustains 6.82 edges per cycle at depth 3 (7.07 at
+depth 4), against the required 6.0. About a third of the top's placed cells are repair buffers
+on the long band, link and reset wires, and the top's clock tree and hold buffers are not counted
+yet.
+
+The die follows from the tile and the band height, as listed below.
+
+================================ ================ ==============================================
+Dimension                        Value (um)       Derivation
+================================ ================ ==============================================
+Tile slot pitch                  76.896           tile width and 12 um, rounded down to tracks
+Channel between columns          11.664           slot pitch less tile width
+Channel between rows             12.000           keeps the mirrored row's M6 pins on track
+South and north bands            44.232, 45.288   rank macro height of 42.0 um and a 2.16 um gap
+West end                         12.312           one channel wide
+Die                              322.056 x 233.280 core of 319.896 x 231.120 and a 1.08 um margin
+================================ ================ ==============================================
