@@ -293,6 +293,12 @@ delivered in the previous cycle. If every non-empty FIFO's head has that index, 
 nothing in that cycle. So a tile never receives two updates to one index in consecutive cycles,
 and only back-to-back updates to one index lose a cycle.
 
+Without a further rule, three sources can hold one FIFO back for ever, each delivery in turn
+barring its head. So a FIFO passed over for the index rule is reserved, and the reserved FIFO is
+picked before the round-robin order as soon as it is eligible, which is the next cycle. One FIFO
+is reserved at a time; when several are passed over, the reservation takes them in turn by a
+round robin of its own.
+
 7. Tile Ports
 =============
 

@@ -24,6 +24,18 @@ module gas_xbar_queue
   logic [NUM_TILES-1:0][UPDATE_BITS-1:0] fifo_head;
   logic [NUM_TILES-1:0]                  repeat_index;
   logic [NUM_TILES-1:0]                  eligible;
+  logic [NUM_TILES-1:0]                  favoured;
+  logic [NUM_TILES-1:0]                  candidate;
+  logic                                  any_favoured;
+  logic [NUM_TILES-1:0]                  barred;
+  logic [NUM_TILES-1:0]                  barred_above;
+  logic [NUM_TILES-1:0]                  reserve_above;
+  logic [NUM_TILES-1:0]                  reserve_any;
+  logic [NUM_TILES-1:0]                  reserve_next;
+  logic [NUM_TILES-1:0]                  reserve_mask_next;
+  logic                                  reserve_valid_q;
+  logic [NUM_TILES-1:0]                  reserve_q;
+  logic [NUM_TILES-1:0]                  reserve_mask;
   logic [NUM_TILES-1:0]                  eligible_above;
   logic [NUM_TILES-1:0]                  grant_above;
   logic [NUM_TILES-1:0]                  grant_any;
@@ -66,18 +78,51 @@ module gas_xbar_queue
       repeat_index[s] = valid_q && (fifo_head[s][UPDATE_BITS-1:32] == update_q[UPDATE_BITS-1:32]);
   end
 
-  assign eligible       = fifo_nonempty & ~repeat_index;
-  assign eligible_above = eligible & priority_mask;
+  assign eligible = fifo_nonempty & ~repeat_index;
+
+  // A FIFO passed over for the repeated index is reserved, one at a time,
+  // and goes first as soon as it is eligible, which is the next cycle: the
+  // update delivered instead has another index. Round robin alone can pass a
+  // FIFO over for ever once three sources feed one tile. The reservation
+  // takes the passed-over FIFOs in turn by a round robin of its own.
+  assign favoured       = eligible & reserve_q & {NUM_TILES{reserve_valid_q}};
+  assign any_favoured   = |favoured;
+  assign candidate      = any_favoured ? favoured : eligible;
+  assign eligible_above = candidate & priority_mask;
   assign pick           = |eligible;
+
+  assign barred       = fifo_nonempty & repeat_index;
+  assign barred_above = barred & reserve_mask;
+
+  always_comb begin
+    for (int s = 0; s < NUM_TILES; s++) begin
+      reserve_above[s] = barred_above[s];
+      reserve_any[s]   = barred[s];
+      for (int lower = 0; lower < s; lower++) begin
+        reserve_above[s] = reserve_above[s] & ~barred_above[lower];
+        reserve_any[s]   = reserve_any[s] & ~barred[lower];
+      end
+    end
+  end
+
+  assign reserve_next = (|barred_above) ? reserve_above : reserve_any;
+
+  always_comb begin
+    for (int s = 0; s < NUM_TILES; s++) begin
+      reserve_mask_next[s] = 1'b0;
+      for (int lower = 0; lower < s; lower++)
+        reserve_mask_next[s] = reserve_mask_next[s] | reserve_next[lower];
+    end
+  end
 
   // lowest set bit, once above the last grant and once over all
   always_comb begin
     for (int s = 0; s < NUM_TILES; s++) begin
       grant_above[s] = eligible_above[s];
-      grant_any[s]   = eligible[s];
+      grant_any[s]   = candidate[s];
       for (int lower = 0; lower < s; lower++) begin
         grant_above[s] = grant_above[s] & ~eligible_above[lower];
-        grant_any[s]   = grant_any[s] & ~eligible[lower];
+        grant_any[s]   = grant_any[s] & ~candidate[lower];
       end
     end
   end
@@ -109,11 +154,21 @@ module gas_xbar_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_mask <= '1;
-      credit_return <= '0;
+      priority_mask   <= '1;
+      reserve_valid_q <= 1'b0;
+      reserve_q       <= '0;
+      reserve_mask    <= '1;
+      credit_return   <= '0;
     end else begin
-      if (load && pick)
+      if (load && pick && !any_favoured)
         priority_mask <= priority_mask_next;
+      if (load && pick && any_favoured)
+        reserve_valid_q <= 1'b0;
+      if (load && pick && !reserve_valid_q && (|barred)) begin
+        reserve_valid_q <= 1'b1;
+        reserve_q       <= reserve_next;
+        reserve_mask    <= reserve_mask_next;
+      end
       credit_return <= pop;
     end
   end

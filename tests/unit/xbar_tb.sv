@@ -9,11 +9,13 @@ module xbar_tb;
   localparam int N           = NUM_TILES;
   localparam int SEQ_BITS    = 32 - TILE_BITS;
   localparam int DRAIN_LIMIT = 5000;
+  localparam longint WAIT_LIMIT = 100;
 
   typedef enum int {
     UNIFORM,
     ALL_TO_ONE,
-    HOT_PAIRS
+    HOT_PAIRS,
+    BARRED_HEAD
   } pattern_t;
 
   typedef struct packed {
@@ -122,9 +124,28 @@ module xbar_tb;
   function automatic int choose_dest(int source);
     case (pattern)
       ALL_TO_ONE: return hot_tile;
+      BARRED_HEAD: return 0;
       HOT_PAIRS:  return (random_below(100) < 90) ? (source + hot_tile) % N : random_below(N);
       default:    return random_below(N);
     endcase
+  endfunction
+
+  // Three sources into tile 0: source 0 always offers index 0, source 1
+  // offers index 1 in even cycles and source 2 index 0 in odd cycles, so that
+  // each delivery can bar source 0's head in turn.
+  function automatic bit offer_now(int source);
+    if (pattern != BARRED_HEAD)
+      return random_below(100) < offer_pct;
+    case (source)
+      0:       return 1'b1;
+      1:       return (cycle % 2) == 0;
+      2:       return (cycle % 2) == 1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic int barred_index(int source);
+    return (source == 1) ? 1 : 0;
   endfunction
 
   function automatic bit all_empty();
@@ -171,6 +192,8 @@ module xbar_tb;
           automatic update_t want = expected[source][d].pop_front();
           if ((least_latency[source][d] == 0) || (latency < least_latency[source][d]))
             least_latency[source][d] = latency;
+          if ((pattern == BARRED_HEAD) && (latency > WAIT_LIMIT))
+            fail($sformatf("destination %0d source %0d: update waited %0d cycles", d, source, latency));
           if (got != want)
             fail($sformatf("destination %0d source %0d: got %h, expected %h", d, source, got, want));
         end
@@ -207,11 +230,11 @@ module xbar_tb;
 
     // new offers, held until accepted
     for (int s = 0; s < N; s++) begin
-      if (!offer_valid[s] && traffic_on && (random_below(100) < offer_pct)) begin
+      if (!offer_valid[s] && traffic_on && offer_now(s)) begin
         automatic int d = choose_dest(s);
         offer_valid[s]    = 1'b1;
         offer_dest[s]     = d;
-        offer[s].index    = INDEX_BITS'(choose_index());
+        offer[s].index    = INDEX_BITS'((pattern == BARRED_HEAD) ? barred_index(s) : choose_index());
         offer[s].value    = {TILE_BITS'(s), SEQ_BITS'(next_seq[s][d])};
         next_seq[s][d]++;
       end
@@ -343,6 +366,10 @@ module xbar_tb;
       set_traffic(UNIFORM, 0, 100, 100, 1);
       run_phase($sformatf("uniform, one index %0d", round), 2000);
     end
+
+    // a head barred by the index rule in turn by two other sources
+    set_traffic(BARRED_HEAD, 0, 100, 100, 1 << INDEX_BITS);
+    run_phase("barred head", 2000);
 
     // resets in mid-traffic, of random and of the specified length
     for (int round = 0; round < 6; round++) begin
