@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# model.mk : build and check the Murphi protocol models
+# ----------------------------------------------------------------------------
+MODEL_DIR     := build/model
+MODEL_TIMEOUT := 300
+MODEL_CFLAGS  := -O2 -mcx16
+
+# ----------------------------------------------------------------------------
+# Configurations
+# ----------------------------------------------------------------------------
+# Each edit is a sed script applied to the model source. A run with an
+# expected message must stop on exactly that error.
+XBAR_THREE := s/^  NSRC *:.*/  NSRC          : 3;/;s/^  NDST *:.*/  NDST          : 1;/;s/^  NCHOICE *:.*/  NCHOICE       : 27;/;s/^  WAIT_CHECK *:.*/  WAIT_CHECK    : true;/;s/^  DRAIN_CHECK *:.*/  DRAIN_CHECK   : false;/;s/^  NSEQ *:.*/  NSEQ          : 1;/
+XBAR_SKIPPED_FIRST := $(XBAR_THREE);s/^  SKIPPED_FIRST *:.*/  SKIPPED_FIRST : true;/
+ACCUM_TWO_BANKS := s/^  NBANK *:.*/  NBANK      : 2;/;s/^  NROW *:.*/  NROW       : 1;/
+ACCUM_NO_RULE := s/^  INDEX_RULE *:.*/  INDEX_RULE       : false;/
+ACCUM_NO_RULE_DATA := $(ACCUM_NO_RULE);s/^  DISTANCE1_ASSERT *:.*/  DISTANCE1_ASSERT : false;/
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+# Each one breaks the modelled design so that one check must fire.
+XBAR_M_RULE   := s/^  INDEX_RULE *:.*/  INDEX_RULE    : false;/
+XBAR_M_SHIFT  := s/entry\[k\] := outq\[d\]\.fifo\[g\]\.entry\[k+1\];/entry[k] := outq[d].fifo[g].entry[k];/
+XBAR_M_DROP   := s/      ni\[s\]\.count := ni\[s\]\.count + 1;/      ni[s].count := (ni[s].count = 0 ? 1 : ni[s].count);/
+XBAR_M_READY  := s/(send\[s\] ? 1 : 0)) = 0;/(send[s] ? 1 : 0)) <= 1;/
+XBAR_M_SHORT  := s/fifo\[t\]\.count < XBAR_DEPTH /fifo[t].count < XBAR_DEPTH - 1 /
+XBAR_M_CREDIT := s/credit_ret\[t\]\[1\] := found \& g = t;/credit_ret[t][1] := found;/
+XBAR_M_LEAK   := s/credit_ret\[t\]\[1\] := found \& g = t;/credit_ret[t][1] := found \& g = t \& t = 0;/
+ACCUM_M_ROW   := s/      if same_row(h2\.idx, v) then/      if h2.idx = v then/
+ACCUM_M_DIST4 := s/      if same_row(h2\.idx, v) then/      if h2.idx = sibling(v) then/
+ACCUM_M_ORDER := s/      if same_row(\(h1\|a4\)\.idx, v) then/      if same_row(\1.idx, v) \& !(h2.valid \& same_row(h2.idx, v)) then/
+ACCUM_M_OTHER := /row\[1 - half_of(h2\.idx)\] := h2\.other;/d
+ACCUM_M_DIST1 := s/      if a4\.idx = sibling(a3\.idx) then/      if false then/
+ACCUM_M_HALF  := s/^    mem\[a4\.idx\] := a4\.own;/    mem[sibling(a4.idx)] := a4.own;/
+ACCUM_M_BANK  := $(ACCUM_TWO_BANKS);s/  return row_base(a) = row_base(b);/  return row_base(a) \/ (2 * NBANK) = row_base(b) \/ (2 * NBANK);/
+ACCUM_M_DRAIN := s/^  empty(n0);/  n0 := a0;/;s/^    n1\.valid := true;/    n1.valid := c != NIDX;/
+
+# ----------------------------------------------------------------------------
+# One run: name, source, edit, threads, expected message
+# ----------------------------------------------------------------------------
+# A run without an expected message must end with no error. Expected errors
+# run on one thread where that is fast enough, so that the search and its trace
+# are repeatable.
+define model_run
+	@sed -e '$(3)' formal/$(2).m > $(MODEL_DIR)/$(1).m
+	@if [ -n '$(3)' ] && cmp -s formal/$(2).m $(MODEL_DIR)/$(1).m; then \
+	  echo "model $(1): FAIL, edit did not apply"; exit 1; fi
+	@rumur --threads $(4) --deadlock-detection off --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	@gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread 2> $(MODEL_DIR)/$(1).gcc.log
+	@start=$$(date +%s); status=0; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_DIR)/$(1).log); \
+	if [ -z '$(5)' ]; then \
+	  if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$(1).log; then \
+	    echo "model $(1): pass, $$states states, $$seconds s"; \
+	  else \
+	    echo "model $(1): FAIL (status $$status), see $(MODEL_DIR)/$(1).log"; exit 1; fi; \
+	else \
+	  if [ $$status -eq 1 ] && grep -qF '$(5)' $(MODEL_DIR)/$(1).log; then \
+	    echo "model $(1): expected counterexample, $(5), $$states states, $$seconds s"; \
+	  else \
+	    echo "model $(1): FAIL, expected '$(5)' (status $$status), see $(MODEL_DIR)/$(1).log"; exit 1; fi; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Target
+# ----------------------------------------------------------------------------
+# Every run sits in one recipe, so make -j never runs two verifiers at once
+# and no more than 4 threads are used.
+.PHONY: model
+model:
+	@command -v rumur > /dev/null || { echo "model: FAIL, rumur not found (apt package rumur)"; exit 1; }
+	@command -v gcc > /dev/null || { echo "model: FAIL, gcc not found"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	$(call model_run,xbar_link,xbar_link,,4,)
+	$(call model_run,xbar_skipped_first,xbar_link,$(XBAR_SKIPPED_FIRST),4,)
+	$(call model_run,xbar_three_sources,xbar_link,$(XBAR_THREE),4,FIFO head waited past the limit)
+	$(call model_run,accum_pipe,accum_pipe,,4,)
+	$(call model_run,accum_no_rule,accum_pipe,$(ACCUM_NO_RULE),1,same index at distance 1)
+	$(call model_run,accum_no_rule_data,accum_pipe,$(ACCUM_NO_RULE_DATA),1,update lost or counted twice)
+	$(call model_run,xbar_m_rule,xbar_link,$(XBAR_M_RULE),1,same index delivered in consecutive cycles)
+	$(call model_run,xbar_m_shift,xbar_link,$(XBAR_M_SHIFT),1,update delivered out of order)
+	$(call model_run,xbar_m_drop,xbar_link,$(XBAR_M_DROP),1,sent equals delivered plus in flight)
+	$(call model_run,xbar_m_ready,xbar_link,$(XBAR_M_READY),1,update arrived at a full skid buffer)
+	$(call model_run,xbar_m_short,xbar_link,$(XBAR_M_SHORT),1,update arrived at a full FIFO)
+	$(call model_run,xbar_m_credit,xbar_link,$(XBAR_M_CREDIT),1,credit returned to a full counter)
+	$(call model_run,xbar_m_leak,xbar_link,$(XBAR_M_LEAK),4,queues did not drain after the sources stopped)
+	$(call model_run,accum_m_row,accum_pipe,$(ACCUM_M_ROW),1,poison value kept as other half)
+	$(call model_run,accum_m_dist4,accum_pipe,$(ACCUM_M_DIST4),1,poison value selected as operand)
+	$(call model_run,accum_m_order,accum_pipe,$(ACCUM_M_ORDER),1,update lost or counted twice)
+	$(call model_run,accum_m_other,accum_pipe,$(ACCUM_M_OTHER),1,poison value kept as other half)
+	$(call model_run,accum_m_dist1,accum_pipe,$(ACCUM_M_DIST1),1,update lost or counted twice)
+	$(call model_run,accum_m_half,accum_pipe,$(ACCUM_M_HALF),1,bank sum equals updates accepted less those in flight)
+	$(call model_run,accum_m_bank,accum_pipe,$(ACCUM_M_BANK),1,update lost or counted twice)
+	$(call model_run,accum_m_drain,accum_pipe,$(ACCUM_M_DRAIN),1,pipeline did not drain)
