@@ -154,21 +154,32 @@ These entries were tested in the scratch copy and belong in ``signoff/tile.toml`
 The tile needs no ``[[crossing]]`` entry (crossings found 0) and no ``[power]`` sources, since it
 is fed over its 14 M6 pin shapes of each supply.
 
-6. Open Items
-=============
+6. Second Whole Run
+===================
 
-The items below still fail with the configuration entries of section 5 in place. Their rows for
-the pending list are drafted here::
+After the entries of section 5 were committed and the engine bench's check of ``scan_out`` was
+dropped (commit cfef1cd and later; the specification now leaves ``scan_out`` unspecified in the
+functional mode of the netlist), the whole sign-off ran again on the layout of commit 778fb89 with
+``signoff run signoff/tile.toml -j 4 --record``. It took 14 minutes and ended::
 
-    tile:gatesim:final/*   the engine bench requires scan_out = 0, which only the RTL gives; the scanned netlist fails every run (201 errors, first at 0.588 ns), and 24 of 24 pass with that check taken out
-    tile:power             the workload run fails on the final netlist by the same scan_out check; 3.418 mW over the scatter window with the check taken out
-    tile:ir                the workload run fails by the same scan_out check; 0.217% drop (limit 0.4%) with the check taken out
-    tile:record            runs/signoff.csv has no row for tile yet; a whole run with --record writes it
+    SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+    faults, record
 
-Without the entries of section 5, three more rows are needed::
+The figures of that run are listed below. They were written to ``runs/signoff.csv``.
 
-    tile:equiv:*                  scan is inserted after synthesis and not listed under [[inserted]]; 2849 of 2849 registers and scan_out[3:0] differ
-    tile:rtl:*                    the same; 2849 of 2849 registers and scan_out[3:0] differ from the RTL
-    tile:structure:unread_input   9 unread inputs (edge_data[46:44], edge_data[61:56]) not listed under [[allow]]
+=============================== =============== =============================================
+Figure                          Value           Limit or note
+=============================== =============== =============================================
+Setup slack, worst mode, corner +45.5 ps        0
+Hold slack, worst mode, corner  +12.4 ps        0
+Clock skew, latency at SS       10.0, 177.6 ps
+Clock pin slew at TT            31.0 ps         60 ps
+Power, scatter window           3.379 mW        tile 0 of the engine workload, TT
+IR drop                         0.216%          0.4%
+Cells placed, utilization       18,017, 66.9%
+Mutants                         90% and 75%     engine bench alone; 85% and 70%
+=============================== =============== =============================================
 
-No fault of the sign-off command itself was seen.
+The rtl check rests 129 of its 8,931 compare points on 20,000 random cycles, and drc ran on 36 of
+the die's 49 windows; both are notes of the run, not failures. Nothing is pending at the tile
+level.
