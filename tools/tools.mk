@@ -36,6 +36,10 @@ SIM_VCD      = -vcd
 # $(SIM) .. $(call SIM_RANDOM_START,SEED,MODULE) starts MODULE from drawn values.
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
+# $(SIM_NETLIST_RUN) runs a netlist or RTL bench in four states with the
+# kit's cell models and no timing checks; the project's checks call it.
+SIM_NETLIST_RUN = $(TOOLS_DIR)/sim_netlist.sh
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
