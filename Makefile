@@ -9,6 +9,7 @@ include tools/tools.mk
 -include formal/model.mk
 -include flow/tile.mk
 -include flow/engine.mk
+-include flow/checks.mk
 
 SIGNOFF ?= signoff
 
@@ -36,9 +37,12 @@ ci-early: tile-ci engine-synth
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-signoff:
+# Every level is rebuilt from its sources first. The own checks run after
+# the command, each to its end, so that every miss is reported.
+signoff: tile-final tile-views engine-place
 	$(SIGNOFF) run signoff/tile.toml
 	$(SIGNOFF) run signoff/engine.toml
+	$(MAKE) -k own-checks
 
 .PHONY: help
 help:

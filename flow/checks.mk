@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# checks.mk : the project's own checks beside the sign-off command
+# ----------------------------------------------------------------------------
+ifndef PNR
+include tools/tools.mk
+endif
+
+# SIM_NETLIST_RUN runs a bench on netlists in four states from X (tools/).
+ifndef SIM_NETLIST_RUN
+SIM_NETLIST_RUN = $(error SIM_NETLIST_RUN is not set, tools/tools.mk names the netlist simulation)
+endif
+
+CHECKS_DIR    := build/checks
+CHECKS_PYTHON := python3
+
+# ----------------------------------------------------------------------------
+# Netlists and views
+# ----------------------------------------------------------------------------
+# The engine is judged on its routed netlist once it exists, else on the
+# placed one. Every tile instance is simulated as the routed tile.
+CHECK_TILE_NETLIST   := build/tile/final/gas_tile.v
+CHECK_TILE_DEF       := build/tile/final/gas_tile.def
+CHECK_TILE_SPEF      := build/tile/final/gas_tile.spef
+CHECK_TILE_CHAINS    := build/tile/scan_chains.txt
+CHECK_TILE_LEF       := build/tile/views/gas_tile.lef
+CHECK_TILE_LIB_TT    := build/tile/views/gas_tile_TT.lib
+CHECK_ENGINE_NETLIST ?= $(firstword $(wildcard build/engine/final/gas_engine.v) build/engine/place.v)
+CHECK_ENGINE_DEF     ?= $(firstword $(wildcard build/engine/final/gas_engine.def) build/engine/place.def)
+CHECK_ENGINE_SPEF    ?= $(wildcard build/engine/final/gas_engine.spef)
+CHECK_ENGINE_CHAINS  := build/engine/scan_chains_clk.txt build/engine/scan_chains_pclk.txt
+CHECK_MACRO_MODELS   := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
+CHECK_ENGINE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_BENCH          := tb/gas_tb_pkg.sv tb/gas_engine_tb.sv
+CHECK_CELLS          := $(CHECKS_DIR)/cells.v
+
+# Control outputs that must be known once the resets have acted
+CHECK_ENGINE_CONTROLS := edge_ready result_valid pready pslverr irq
+CHECK_TILE_CONTROLS   := edge_ready result_valid xbar_out_valid upd_ready upd_written done \
+                         sum0_ren sum0_wen sum1_ren sum1_wen rank_ce rank_we
+
+# Data inputs driven unknown in those runs
+CHECK_ENGINE_UNKNOWN  := edge_data pwdata paddr scan_in
+CHECK_TILE_UNKNOWN    := cmd_op cfg_init_rank cfg_teleport cfg_damping edge_data upd_index upd_value \
+                         rank_rdata sum0_rdata sum1_rdata scan_in
+
+# Minimum reset lengths and clock periods of the interface specification
+CHECK_CLOCKS  := clk=1.176 pclk=10
+CHECK_RESETS  := rst_n=75.264 presetn=40
+
+.PHONY: own-checks check-scan check-xprop check-slvt check-power check-bist
+
+own-checks: check-scan check-xprop check-slvt check-bist check-power
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+$(CHECK_CELLS): flow/checks/cell_models.py
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) flow/checks/cell_models.py --output $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+check-scan: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
+	$(CHECKS_PYTHON) flow/checks/scan_shift.py --top gas_tile --netlist $(CHECK_TILE_NETLIST) \
+	  --chains $(CHECK_TILE_CHAINS) --clocks clk --models $(CHECK_CELLS) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/scan_tile
+	$(CHECKS_PYTHON) flow/checks/scan_shift.py --top gas_engine --netlist $(CHECK_ENGINE_NETLIST) \
+	  --chains $(CHECK_ENGINE_CHAINS) --tile-chains $(CHECK_TILE_CHAINS) --tiles 8 --clocks clk pclk \
+	  --models $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_TILE_NETLIST) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/scan_engine
+
+# ----------------------------------------------------------------------------
+# Unknown control outputs after reset
+# ----------------------------------------------------------------------------
+check-xprop: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
+	$(CHECKS_PYTHON) flow/checks/reset_x.py --top gas_engine --ports-from rtl/top/gas_engine.sv \
+	  --files $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_ENGINE_RTL) \
+	  --clock $(CHECK_CLOCKS) --reset $(CHECK_RESETS) \
+	  --outputs $(CHECK_ENGINE_CONTROLS) --unknown-inputs $(CHECK_ENGINE_UNKNOWN) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/xprop_engine_rtl
+	$(CHECKS_PYTHON) flow/checks/reset_x.py --top gas_tile --ports-from $(CHECK_TILE_NETLIST) \
+	  --files $(CHECK_CELLS) $(CHECK_TILE_NETLIST) \
+	  --clock $(filter clk=%,$(CHECK_CLOCKS)) --reset $(filter rst_n=%,$(CHECK_RESETS)) \
+	  --outputs $(CHECK_TILE_CONTROLS) --unknown-inputs $(CHECK_TILE_UNKNOWN) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/xprop_tile
+	$(CHECKS_PYTHON) flow/checks/reset_x.py --top gas_engine --ports-from $(CHECK_ENGINE_NETLIST) \
+	  --files $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST) \
+	  --clock $(CHECK_CLOCKS) --reset $(CHECK_RESETS) \
+	  --outputs $(CHECK_ENGINE_CONTROLS) --unknown-inputs $(CHECK_ENGINE_UNKNOWN) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/xprop_engine_netlist
+
+# ----------------------------------------------------------------------------
+# SLVT share at each level
+# ----------------------------------------------------------------------------
+check-slvt: $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
+	$(CHECKS_PYTHON) flow/common/vt_share.py $(CHECK_TILE_NETLIST)
+	$(CHECKS_PYTHON) flow/common/vt_share.py $(CHECK_ENGINE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Power ratios
+# ----------------------------------------------------------------------------
+# Two simulations or power sessions run side by side on one thread each. A
+# simulation's build takes a second core of its own.
+CHECKS_POWER_JOBS := 2
+CHECKS_POWER_PNR   = $(let THREADS,1,$(PNR))
+
+check-power: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_LEF) $(CHECK_TILE_LIB_TT)
+	$(CHECKS_PYTHON) flow/checks/power_ratios.py \
+	  --sim-files $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_BENCH) \
+	  --engine-netlist $(CHECK_ENGINE_NETLIST) --engine-def $(CHECK_ENGINE_DEF) --engine-sdc flow/sdc/engine_func.sdc \
+	  $(if $(CHECK_ENGINE_SPEF),--engine-spef $(CHECK_ENGINE_SPEF)) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --tile-def $(CHECK_TILE_DEF) --tile-spef $(CHECK_TILE_SPEF) \
+	  --tile-sdc flow/sdc/tile_func.sdc --tile-lef $(CHECK_TILE_LEF) --tile-lib $(CHECK_TILE_LIB_TT) \
+	  --simulator "$(SIM_NETLIST_RUN)" --pnr "$(CHECKS_POWER_PNR)" --jobs $(CHECKS_POWER_JOBS) \
+	  --work $(CHECKS_DIR)/power --output $(CHECKS_DIR)/power.txt
+
+# ----------------------------------------------------------------------------
+# Memory BIST on the netlist
+# ----------------------------------------------------------------------------
+check-bist: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
+	$(CHECKS_PYTHON) flow/checks/bist_netlist.py \
+	  --files $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_BENCH) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/bist
