@@ -163,3 +163,14 @@ The findings are listed below in the order they were raised.
      - medium
      - A tile that is not enabled contributes +0 to the engine residual.
      - Run uneven (apply with all tiles, then with tile 0 alone).
+   * - M-1
+     - Found by the crossbar protocol model after R2-1. Source 0's head has index 0; source 1
+       streams index 1 and source 2 index 0, each every other cycle. Every delivery of index 0
+       bars source 0, and round robin reaches source 2 first after each index-1 delivery, so
+       source 0 waits for ever.
+     - high
+     - A FIFO passed over for the index rule is reserved and picked as soon as it is eligible,
+       one at a time in turn (interface specification, section 6). A plain next-cycle priority
+       was tried first and still starved a FIFO in the RTL.
+     - Crossbar unit bench phase "barred head" (fails on the earlier picker); crossbar protocol
+       model runs of three sources.
