@@ -114,3 +114,79 @@ engine-place: $(ENGINE_DIR)/place.odb runs/engine_placed.png $(ENGINE_DIR)/power
 # Targets that run a tool keep to the pinned thread count.
 $(STANDIN_DIR)/gas_tile.lef $(ENGINE_DIR)/synth/gas_engine.v $(ENGINE_DIR)/floorplan.odb \
 $(ENGINE_DIR)/place.odb: THREADS := $(ENGINE_THREADS)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+# Each stage prints its figures at SS and FF, and writes them with its paths
+# to $(ENGINE_DIR)/reports. The stages load the tile's SS and FF models.
+ENGINE_FINAL   := $(ENGINE_DIR)/final
+ENGINE_ROUTING := flow/engine/settings.tcl flow/engine/layout_settings.tcl flow/engine/corners.tcl \
+                  flow/common/platform.tcl $(ENGINE_SDC) $(TILE_LEF) $(TILE_VIEW_DIR)/gas_tile_SS.lib \
+                  $(TILE_VIEW_DIR)/gas_tile_FF.lib
+ENGINE_STAGE    = ENGINE_OUT=$(ENGINE_DIR) ENGINE_SDC=$(ENGINE_SDC) TILE_VIEW_DIR=$(TILE_VIEW_DIR) $(PNR)
+
+.PHONY: engine-cts engine-route engine-final
+
+$(ENGINE_DIR)/cts.stamp: engine-force $(ENGINE_DIR)/place.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/place.odb $(ENGINE_ROUTING) flow/engine/cts.tcl --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.stamp
+	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/cts.log flow/engine/cts.tcl > /dev/null
+	@grep -h "CTS-0901\|^cts: \|^cts_built: " $(ENGINE_LOGS)/cts.log
+
+engine-cts: $(ENGINE_DIR)/cts.odb
+
+$(ENGINE_DIR)/global_route.stamp: engine-force $(ENGINE_DIR)/cts.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/cts.odb $(ENGINE_ROUTING) flow/engine/global_route.tcl \
+	  --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/global_route.odb: $(ENGINE_DIR)/global_route.stamp
+	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/global_route.log flow/engine/global_route.tcl > /dev/null
+	@grep -h "^Total  \|^global_route" $(ENGINE_LOGS)/global_route.log
+
+$(ENGINE_DIR)/route.stamp: engine-force $(ENGINE_DIR)/global_route.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/global_route.odb $(ENGINE_ROUTING) flow/engine/route.tcl \
+	  --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/route.stamp
+	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/route.log flow/engine/route.tcl > /dev/null
+	@grep -h "^route" $(ENGINE_LOGS)/route.log
+
+engine-route: $(ENGINE_DIR)/route.odb
+
+$(ENGINE_DIR)/final.stamp: engine-force $(ENGINE_DIR)/route.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/route.odb $(ENGINE_ROUTING) flow/engine/finish.tcl --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_FINAL)/gas_engine.odb $(ENGINE_FINAL)/gas_engine.def $(ENGINE_FINAL)/gas_engine.v \
+$(ENGINE_FINAL)/gas_engine.spef &: $(ENGINE_DIR)/final.stamp
+	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/finish.log flow/engine/finish.tcl > /dev/null
+	@grep -h "^finish: \|^final: " $(ENGINE_LOGS)/finish.log
+
+# ----------------------------------------------------------------------------
+# GDS and picture
+# ----------------------------------------------------------------------------
+# Kit cells stay instances of the kit's own, each tile is its own GDS, and
+# the SRAMs, for which the kit has no layout, stay black boxes.
+ENGINE_KIT       := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE       ?= python3
+ENGINE_CELL_LEFS := $(ENGINE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ENGINE_CELL_GDS  := $(ENGINE_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(ENGINE_KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+ENGINE_SRAM_LEFS := $(ENGINE_KIT)/lef/fakeregfile_128x64.lef $(ENGINE_KIT)/lef/fakeram_256x64.lef
+ENGINE_TILE_GDS  := build/tile/final/gas_tile.gds
+
+$(ENGINE_FINAL)/gas_engine.gds: $(ENGINE_FINAL)/gas_engine.def flow/engine/gds.py flow/common/gds.py $(ENGINE_TILE_GDS)
+	$(PYTHON_EXE) flow/engine/gds.py --def $< --top gas_engine --technology $(ENGINE_KIT)/KLayout/asap7.lyt \
+	  --lef $(ENGINE_KIT)/lef/asap7_tech_1x_201209.lef $(ENGINE_CELL_LEFS) $(ENGINE_SRAM_LEFS) $(TILE_LEF) \
+	  --gds $(ENGINE_CELL_GDS) --block gas_tile=$(ENGINE_TILE_GDS) \
+	  --black-box fakeregfile_128x64 fakeram_256x64 --output $@ > $(ENGINE_LOGS)/gds.log 2>&1
+	@grep -h "^gds.py: " $(ENGINE_LOGS)/gds.log
+
+runs/engine_routed.png: $(ENGINE_FINAL)/gas_engine.def flow/engine/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ TILE_LEF=$(TILE_LEF) \
+	  openroad -no_splash -exit flow/engine/picture_routed.tcl > $(ENGINE_LOGS)/picture_routed.log 2>&1
+
+engine-final: $(ENGINE_FINAL)/gas_engine.gds runs/engine_routed.png
+
+$(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/global_route.odb $(ENGINE_DIR)/route.odb \
+$(ENGINE_FINAL)/gas_engine.odb: THREADS := $(ENGINE_THREADS)

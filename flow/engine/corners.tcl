@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# corners.tcl : engine corners, constraints, wires and stage reports
+# ----------------------------------------------------------------------------
+# Sourced by each stage from the clock tree on, after the settings. Setup is
+# repaired at SS, hold at SS and FF. The SRAMs have a typical view only,
+# which serves both corners under the constraints' derates.
+define_corners slow fast
+set platform_read liberty
+set sram_masters  {fakeregfile_128x64 fakeram_256x64}
+foreach {liberty_corner corner} {slow SS fast FF} {
+  source $flow_dir/common/platform.tcl
+  foreach master $sram_masters {
+    read_liberty -corner $liberty_corner $platform_dir/lib/NLDM/$master.lib
+  }
+  read_liberty -corner $liberty_corner $::env(TILE_VIEW_DIR)/gas_tile_${corner}.lib
+}
+unset liberty_corner
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Once the tree is built, the port delays count from the registers' mean
+# clock arrival, so the constraints are read again after it. Repair runs
+# with scan_en free, so that shift paths get hold repair with the functional
+# ones. Reports hold it at 0, as in the functional mode.
+proc read_engine_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  read_sdc $::engine_constraints
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  unset_case_analysis [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Wire values
+# ----------------------------------------------------------------------------
+# Clock wires run on M5 to M7, at about a third of the platform's clock
+# resistance per micron.
+proc set_engine_wires {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::engine_signal_layers -clock $::engine_clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+# Writes STAGE_timing.txt (figures in ps at SS and FF), STAGE_paths.txt,
+# STAGE_electrical.txt and STAGE_clock.txt to the report folder.
+proc report_engine_stage {stage} {
+  set report_dir $::report_dir
+  set_case_analysis 0 [get_ports scan_en]
+  set block [ord::get_db_block]
+
+  set cells 0
+  set fillers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      incr fillers
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP} && ![$master isBlock]} {
+      incr cells
+    }
+  }
+  set figures [list stage $stage cells $cells fillers $fillers]
+  foreach {scene side name} {slow max setup_ss fast max setup_ff slow min hold_ss fast min hold_ff} {
+    set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    lappend figures ${name}_worst_ps [format %.1f [expr {$worst * 1e12}]]
+    lappend figures ${name}_tns_ps   [format %.1f [expr {$total * 1e12}]]
+  }
+  report_design_area > $report_dir/${stage}_area.txt
+  set stream [open $report_dir/${stage}_area.txt]
+  regexp {area ([0-9.]+) um\^2 ([0-9.]+)% utilization} [read $stream] -> area utilization
+  close $stream
+  lappend figures area_um2 $area utilization_pct $utilization
+
+  set stream [open $report_dir/${stage}_timing.txt w]
+  foreach {key value} $figures {
+    puts $stream [format "%-20s %s" $key $value]
+  }
+  close $stream
+  puts "$stage: [join $figures { }]"
+
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1                         > $report_dir/${stage}_paths.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1                         >> $report_dir/${stage}_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                                > $report_dir/${stage}_electrical.txt
+  report_clock_latency -include_internal_latency -digits 1      > $report_dir/${stage}_clock.txt
+  report_clock_skew -digits 1                                   >> $report_dir/${stage}_clock.txt
+  report_clock_skew -include_internal_latency -digits 1         >> $report_dir/${stage}_clock.txt
+  report_cell_usage                                             > $report_dir/${stage}_cells.txt
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Writes STAGE_balance.txt: the late clock arrival (ps) at each tile and SRAM
+# clock pin beside the spread of the clk registers' own, so that the tiles'
+# pins can be read against the registers less the tile's insertion delay.
+proc report_engine_balance {stage} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && ![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 1 && [get_property [lindex $clocks 0] name] eq "clk"} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set stream [open $::report_dir/${stage}_balance.txt w]
+  puts $stream [format "%-36s %8.1f %8.1f %8.1f  (%d registers: least, mean, most)" "clk registers" \
+                  [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  foreach pin [get_pins -hierarchical {u_tile*/clk u_mem*/clk u_mem*/rclk u_mem*/wclk}] {
+    puts $stream [format "%-36s %8.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  close $stream
+}
+
+# ----------------------------------------------------------------------------
+# Routing violations and extraction
+# ----------------------------------------------------------------------------
+# The router's checker runs on the wires as they stand and writes each marker
+# to the report; the count of markers is returned.
+proc count_route_violations {report_file} {
+  drt::check_drc -output_file $report_file
+  set stream [open $report_file]
+  set markers [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $markers
+}
+
+# Extraction drops the router's patches, so a stage writes its database
+# before it calls this.
+proc extract_engine {spef_file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+}

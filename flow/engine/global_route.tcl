@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : engine global routing and timing repair on routes
+# ----------------------------------------------------------------------------
+set flow_dir           [file dirname [file dirname [file normalize [info script]]]]
+set out_dir            $::env(ENGINE_OUT)
+set report_dir         $out_dir/reports
+set engine_constraints $::env(ENGINE_SDC)
+file mkdir $report_dir
+source $flow_dir/engine/settings.tcl
+source $flow_dir/engine/layout_settings.tcl
+source $flow_dir/engine/corners.tcl
+
+read_db $out_dir/cts.odb
+read_engine_constraints 1
+set_engine_wires
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The router stops with an error on overflow, so a database written below
+# has none.
+set_global_routing_layer_adjustment $engine_signal_layers $engine_route_adjustment
+global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_engine_stage global_route_built
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routes
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -hold -hold_margin $engine_hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_engine_stage global_route
+
+write_guides $out_dir/global_route.guide
+write_db  $out_dir/global_route.odb
+write_def $out_dir/global_route.def

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# layout_settings.tcl : engine clock tree, repair, routing and fill settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers as in the tile, with a larger root for the trunk from the
+# west pin; clusters in registers and um.
+set engine_clock_root_buffer      BUFx16f_ASAP7_75t_L
+set engine_clock_buffers          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set engine_clock_cluster_size     30
+set engine_clock_cluster_diameter 30
+set engine_clock_layers           M4-M7
+# Each SRAM's own clock buffer taps the register tree this many levels above
+# the nearest leaf buffer.
+set engine_sram_clock_buffer      BUFx12f_ASAP7_75t_L
+set engine_sram_clock_levels      2
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Hold is repaired to this margin (ps) over the constraints' own 8 ps.
+set engine_hold_margin            15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each signal layer's tracks that global routing leaves unused.
+set engine_route_adjustment       0.25
+# Detailed routing starts only if setup at SS is no worse than this (ps).
+set engine_route_entry_slack      25
+set engine_route_seed             1
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set engine_filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set engine_physical_cells         {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

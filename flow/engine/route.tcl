@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# route.tcl : engine detailed routing and antenna check
+# ----------------------------------------------------------------------------
+set flow_dir           [file dirname [file dirname [file normalize [info script]]]]
+set out_dir            $::env(ENGINE_OUT)
+set report_dir         $out_dir/reports
+set engine_constraints $::env(ENGINE_SDC)
+file mkdir $report_dir
+source $flow_dir/engine/settings.tcl
+source $flow_dir/engine/layout_settings.tcl
+source $flow_dir/engine/corners.tcl
+
+read_db $out_dir/global_route.odb
+read_engine_constraints 1
+set_engine_wires
+
+# ----------------------------------------------------------------------------
+# Entry check
+# ----------------------------------------------------------------------------
+# Detailed routing is the long step and mends little timing, so it starts
+# only from routes without overflow and setup near the target.
+estimate_parasitics -global_routing
+set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+if {$worst_setup < -$engine_route_entry_slack} {
+  error [format "route.tcl: setup at SS is %.1f ps, below -%s ps at global route" $worst_setup $engine_route_entry_slack]
+}
+
+# ----------------------------------------------------------------------------
+# M4 tracks over the mirrored row
+# ----------------------------------------------------------------------------
+# The tile's side pins alternate between M4 and M6, and no origin of the
+# mirrored north row puts both on track: its M6 pins are, its M4 pins stand
+# half a pitch off, and the router finds no access to them (DRT-0073). A
+# second M4 pattern, half a pitch over, is laid across that row's height.
+# Spacing is still held by the rules, not by the tracks.
+set block      [ord::get_db_block]
+set m4_grid    [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set north_tile [[$block findInst u_tile4] getBBox]
+set m4_half    [expr {$m4_origin + $m4_step / 2}]
+set m4_first   [expr {[$north_tile yMin] + (($m4_half - [$north_tile yMin]) % $m4_step + $m4_step) % $m4_step}]
+set m4_lines   [expr {([$north_tile yMax] - $m4_first) / $m4_step + 1}]
+$m4_grid addGridPatternY $m4_first $m4_lines $m4_step
+puts "route: $m4_lines M4 tracks added over the north row"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -or_seed    $engine_route_seed \
+  -verbose    1
+
+set violations [count_route_violations $report_dir/route_check.rpt]
+puts "route: $violations routing violations"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules, so the count is zero unless
+# the LEF changes. It is kept as a record.
+set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+puts "route: $antennas antenna violations"
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+write_db  $out_dir/route.odb
+write_def $out_dir/route.def
+
+extract_engine $out_dir/route.spef
+report_engine_stage route

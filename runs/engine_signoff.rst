@@ -1,0 +1,205 @@
+.. ----------------------------------------------------------------------------
+.. engine_signoff.rst : first whole sign-off run of the engine
+.. ----------------------------------------------------------------------------
+
+==============================
+Engine Sign-off, First Run
+==============================
+
+1. Design
+=========
+
+The engine (``gas_engine``, RTL of commit d249195) has no routed layout yet: global routing of its
+placement overflows (engine clock tree and routing record, section 4). The first whole sign-off run
+was therefore made on the flow's last database, the repaired clock tree of ``build/engine/cts.odb``
+with fillers added and streamed with the tiles' own GDS and the SRAMs as black boxes
+(``build/engine/work/unrouted/final``). It ran from a scratch copy of the configuration
+(``build/engine/work/engine_first.toml``) that names that layout under ``[files]``, keeps the name
+``engine`` and adds the entries of section 4. The run took 32 minutes on 4 threads and ended as
+follows::
+
+    SIGNOFF FAIL engine (not signed off): 13 passed; failed: structure, placement, power, drc, corners,
+    parasitics, clocks, electrical, sdc, constrained, exceptions, levels, record; open: routing, ir,
+    lvs, slack; not applicable: frozen, antenna, rebuilt, faults
+
+The checks that do not need wires passed: lock, design, bench (6.883 edges per cycle), coverage,
+mutants, gatesim (24 of 24 runs), size, equiv and rtl (with ``[[inserted]]``), crossings (with the
+entries of section 4), grid, macros and goals. The engine holds 63,791 placed cells of its own in a
+core of 73,934 um2, 73.9% used with tiles and SRAMs, and 165,588 cells at all levels.
+
+2. Failing Items
+================
+
+2.1 Unread inputs
+-----------------
+
+Structure failed on two inputs::
+
+    fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": paddr[0], paddr[1]
+
+The registers are 32-bit words at byte addresses, and the interface specification states that
+``paddr[1:0]`` is ignored. An ``[[allow]]`` entry (section 4) made structure pass, 7 of 7 items, in
+a run of that check alone (``build/signoff/engine-structure``).
+
+2.2 Checks that need extracted wires
+------------------------------------
+
+Parasitics, slack, clocks, electrical, sdc, exceptions, constrained, corners (one item), power and
+ir could not run::
+
+    error run: extraction found no routed net; see .../engine-first/parasitics/SS.log
+
+The layout has no signal wires, so nothing can be extracted. Slack and ir stand on the pending list
+already. The others need rows until the engine routes (section 5). The clock skew at the port
+registers, the slew limits and the IR drop at the bump feed points are therefore not judged yet,
+and the run between layouts with ``--only slack,electrical,clocks`` was not made, since no second
+layout exists.
+
+2.3 Routing and LVS
+-------------------
+
+Both found every signal net open, as expected of an unrouted layout::
+
+    fail opens: 69070 of 69072 signal nets open: clk (clkbuf_0_clk/A on M1 at 6.507 116.235 um does
+    not reach port clk), edge_data[0] (hold172103/A on M1 at 16.065 2.565 um ...
+    error rules: the layout holds no routed net; give the database from after detailed routing
+
+Their pending rows cover them. LVS traced the tiles to their pins and took the SRAMs as black boxes
+from their LEF pins.
+
+2.4 Pending rows under which nothing fails
+-------------------------------------------
+
+Placement and drc failed only on their own rows::
+
+    fail pending/*: nothing fails under the pending row engine:placement: remove the row
+    fail pending/*: nothing fails under the pending row engine:drc: remove the row
+
+Placement, taps and legality pass on the repaired tree. The deck ran on 159 of the die's 792
+windows of 10 um and found no marker beyond the 126,447 of the 14 rules that stock blocks break, so
+the engine grid (M6 to M7 cuts at 0.078 um, M8 to M9 at 0.114 um) and the merged tiles pass there.
+Both rows must go, and a routed layout can bring drc back.
+
+2.5 Levels
+----------
+
+The tile's run no longer counts::
+
+    fail gas_tile: build/signoff/tile-full/report.json says PASS, but changed since: rtl/xbar/gas_xbar_queue.sv
+
+The tile's run of 00:38 passed on the same tile GDS, but the crossbar queue's RTL, which the engine
+bench around the tile compiles, changed at commit d249195 after it. The tile must be run again on
+the current RTL (its layout need not change).
+
+2.6 Record
+----------
+
+``runs/signoff.csv`` has no row for the engine. A whole run with ``--record`` on the layout that
+lands will write it.
+
+3. Figures
+==========
+
+The run's figures that rest on the layout are listed below. Timing, power and IR figures were not
+produced.
+
+=============================== ======================================
+Figure                          Value
+=============================== ======================================
+Die, core                       322.056 x 233.280 um, 73,934 um2 of core
+Placed cells, cell area         63,791, 10,407 um2 (tiles and SRAMs apart)
+Macro area                      43,929 um2 (8 tiles, 24 SRAMs)
+Cells at all levels             165,588
+Synthesized cells               40,038 (15,524 registers)
+Crossings found                 437, all listed
+DRC markers judged, stock       0, 126,447 (159 of 792 windows)
+Wire length                     0 (unrouted)
+=============================== ======================================
+
+4. Entries for the Configuration
+================================
+
+These entries were tested in the scratch copy, crossings, equiv, rtl and structure passing with them,
+and belong in ``signoff/engine.toml``. The ``[power]`` sources were read and validated but not
+exercised, since power and ir could not run. Their points are the 180 VDD and 144 VSS lines of
+``build/engine/power_sources.toml``, written there for this table, and stand in full in the scratch
+copy::
+
+    [[crossing]]
+    scheme = "synchroniser"
+    from   = ["u_command_cdc.toggle_q", "u_status_cdc.toggle_q", "u_phase_ctrl.busy_q"]
+    reason = "the command and completion toggles and the core's busy level each enter a two-stage synchronizer in the other domain"
+
+    [[crossing]]
+    scheme = "synchroniser"
+    from   = ["u_apb_reset_sync.second_stage", "u_core_reset_sync.second_stage",
+              "u_apb_reset_to_core.second_stage", "u_core_reset_to_apb.second_stage"]
+    reason = "each synchronized reset, and its copy returned to its own domain, is read in the other domain through a two-stage synchronizer"
+
+    [[crossing]]
+    scheme = "qualified"
+    from   = ["u_command_cdc.data_q", "u_apb_regs.teleport_q", "u_apb_regs.init_rank_q", "u_apb_regs.damping_q"]
+    reason = "command and configuration words are held static from the command toggle on, and the core takes them only in the cycle that its synchronized toggle flags the command"
+
+    [[crossing]]
+    scheme = "qualified"
+    from   = ["u_status_cdc.data_q"]
+    reason = "completion data is held from the completion toggle on, and the APB registers take it only in the cycle that its synchronized toggle flags the completion"
+
+    [[crossing]]
+    scheme = "other"
+    from   = ["scan_in"]
+    to     = ["u_tile*.scan_in"]
+    modes  = ["func"]
+    reason = "scan data is not taken in the functional mode: scan_en at 0 holds every scan multiplexer, the tiles' too, on functional data"
+
+    [[allow]]
+    what   = "unread_input"
+    names  = ["paddr[0]", "paddr[1]"]
+    reason = "the registers are 32-bit words at byte addresses, and the interface ignores paddr[1:0]"
+
+    [[inserted]]
+    hold   = { scan_en = 0 }
+    ports  = ["scan_in*", "scan_out*"]
+    stage  = "layout"
+    reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after placement; the RTL ties scan_out low"
+
+    [power]
+    from_ns = "scatter_start_ns"
+    to_ns   = "scatter_end_ns"
+    sources.VDD = [["M9", 30.000, 19.000], ...]   # the sources.VDD line of build/engine/power_sources.toml
+    sources.VSS = [["M9", 55.000, 44.000], ...]   # the sources.VSS line
+
+The existing ``[[crossing]]`` of the raw resets stays. No ``[[allow]]`` is needed beyond the one
+above.
+
+5. Pending Rows
+===============
+
+The rows below are drafted for what still fails with the entries of section 4 in place. The
+existing rows ``engine:placement`` and ``engine:drc`` must be removed, and ``engine:slack``,
+``engine:routing``, ``engine:lvs`` and ``engine:ir`` stay with new reasons::
+
+    engine:slack        global routing of the placed engine overflows (42,388 tracks, M6 23,010), so nothing is extracted; after the tree +31.7 ps setup at SS and +13.4 ps hold at FF on placement estimates
+    engine:routing      global routing overflows by 42,388 tracks (bands along their length, the channel between tiles 0 and 1, the tiles' west pin clusters); 69,070 of 69,072 signal nets are unrouted
+    engine:lvs          the engine is not routed: 69,070 of 69,074 nets open
+    engine:ir           the engine is not routed, so nothing is extracted; the bump feed points (180 VDD, 144 VSS) are in place
+    engine:power        the engine is not routed, so nothing is extracted and the workload's power is not computed
+    engine:parasitics   the engine is not routed: extraction finds no routed net
+    engine:clocks       the engine is not routed; the tree stands (register arrival 367.0 to 411.5 ps at SS on estimates), but clock slew and port register skew need extracted wires
+    engine:electrical   the engine is not routed, so slew and capacitance are not judged on extracted wires
+    engine:sdc          the engine is not routed, so the constraints are not read on an extracted layout
+    engine:constrained  the engine is not routed, so check_setup is not run on an extracted layout
+    engine:exceptions   the engine is not routed, so the exceptions are not matched on an extracted layout
+    engine:corners      the engine is not routed: one of six corner items needs extracted wires
+    engine:levels       the tile's passing run predates the crossbar queue's RTL of commit d249195; the tile must be run again on the current RTL
+    engine:record       runs/signoff.csv has no row for the engine; a whole run with --record on the routed layout writes it
+
+6. Not Run or Open
+==================
+
+Timing, clock slew and skew, electrical limits, power and IR drop were not judged, so the hold into
+the SRAMs, the port register skew and the IR feed at the bumps stay open. The ``[power]`` sources
+were validated only. The drc deck sampled 159 of 792 windows, and a routed layout is still to be
+checked. The run used a scratch configuration and a layout that the flow's own targets do not
+make, because the flow stops at global routing. No fault of the sign-off command itself was seen.
