@@ -74,6 +74,22 @@ estimates. A dash marks a figure that the stage does not produce.
      - -
      - -
      - 56,835 top cells and 11,326 taps, 73%
+   * - Engine clock tree and route (engine_route.rst, d249195)
+     - global route, failed
+     - +31.7
+     - 0
+     - +13.4 (FF)
+     - 42,388
+     - -
+     - 63,791 cells, 74%
+   * - Engine sign-off, first whole run (engine_signoff.rst, unrouted layout)
+     - sign-off FAIL
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - failed: extraction-based checks, routing, lvs, levels, record
 
 2. Records
 ==========
@@ -87,5 +103,7 @@ tile_place.rst      Tile floorplan, pins, grid, scan and placement; checks seen 
 tile_route.rst      Tile clock tree, routing, fill, GDS and views; clock-gate placement
 tile_signoff.rst    First whole sign-off of the tile: failing items, causes and fixes
 engine_place.rst    Engine die derivation, macro arrangement, grid, scan, placement, depth
+engine_route.rst    Engine clock tree, SRAM clocks, global routing overflow and its causes
+engine_signoff.rst  First whole sign-off of the unrouted engine: failing items and entries
 own_checks.rst      The project's own checks: scan flush, reset X, SLVT, BIST, power ratios
 =================== ========================================================================
