@@ -2,9 +2,9 @@
 .. design_review.rst : review findings against the plan and their fixes
 .. ----------------------------------------------------------------------------
 
-=====================================
+===================================
 Quilting-GAS Design Review Findings
-=====================================
+===================================
 
 1. Scope
 ========

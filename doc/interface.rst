@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and behaviour of the engine and tile
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Quilting-GAS Engine Interface Specification
-==========================================
+===========================================
 
 1. Overview
 ===========

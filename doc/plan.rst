@@ -2,9 +2,9 @@
 .. plan.rst : implementation plan, floorplan, clocking and budgets
 .. ----------------------------------------------------------------------------
 
-==============================
+================================
 Quilting-GAS Implementation Plan
-==============================
+================================
 
 1. Design
 =========
@@ -229,5 +229,5 @@ Channel between columns          11.664           slot pitch less tile width
 Channel between rows             12.000           keeps the mirrored row's M6 pins on track
 South and north bands            44.232, 45.288   rank macro height of 42.0 um and a 2.16 um gap
 West end                         12.312           one channel wide
-Die                              322.056 x 233.280 core of 319.896 x 231.120 and a 1.08 um margin
+Die                              322.06 x 233.28  core of 319.896 x 231.120 and a 1.08 um margin
 ================================ ================ ==============================================

@@ -2,9 +2,9 @@
 .. README.rst : table of runs and index of run records
 .. ----------------------------------------------------------------------------
 
-=====================
+======================
 Quilting-GAS Run Table
-=====================
+======================
 
 1. Runs
 =======

@@ -2,9 +2,9 @@
 .. engine_place.rst : engine floorplan, grid, scan and placement run
 .. ----------------------------------------------------------------------------
 
-================================
+==============================
 Engine Floorplan and Placement
-================================
+==============================
 
 1. Design
 =========

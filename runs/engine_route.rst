@@ -2,9 +2,9 @@
 .. engine_route.rst : engine clock tree and first routing run
 .. ----------------------------------------------------------------------------
 
-==================================
+=============================
 Engine Clock Tree and Routing
-==================================
+=============================
 
 1. Design
 =========

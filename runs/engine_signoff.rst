@@ -2,9 +2,9 @@
 .. engine_signoff.rst : first whole sign-off run of the engine
 .. ----------------------------------------------------------------------------
 
-==============================
+==========================
 Engine Sign-off, First Run
-==============================
+==========================
 
 1. Design
 =========

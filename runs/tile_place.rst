@@ -2,9 +2,9 @@
 .. tile_place.rst : tile floorplan, scan and placement run
 .. ----------------------------------------------------------------------------
 
-==============================
+============================
 Tile Floorplan and Placement
-==============================
+============================
 
 1. Design
 =========

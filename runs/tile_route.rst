@@ -2,9 +2,9 @@
 .. tile_route.rst : tile clock tree, routing, fill and GDS run
 .. ----------------------------------------------------------------------------
 
-==============================
+===========================
 Tile Clock Tree and Routing
-==============================
+===========================
 
 1. Design
 =========

@@ -2,9 +2,9 @@
 .. tile_signoff.rst : first whole sign-off run of the routed tile
 .. ----------------------------------------------------------------------------
 
-==============================
+========================
 Tile Sign-off, First Run
-==============================
+========================
 
 1. Design
 =========
