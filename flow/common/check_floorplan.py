@@ -23,11 +23,12 @@ MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Sides of the tile's pins. The outer edge (south) faces the band with the
-# SRAMs, streams and crossbar; the clock enters from the channel (north).
+# SRAMs, streams and crossbar; the clock, command, configuration and
+# residual face the channel between the rows (north).
 PIN_SIDES = [
     ("south", ["edge_*", "result_*", "xbar_out_*", "upd_*", "rank_*", "sum0_*", "sum1_*"]),
-    ("north", ["clk", "rst_n", "scan_en"]),
-    ("west",  ["cmd_*", "done", "cfg_*", "residual*", "scan_in*", "scan_out*"]),
+    ("north", ["clk", "rst_n", "scan_en", "cmd_*", "done", "cfg_*", "residual*"]),
+    ("west",  ["scan_in*", "scan_out*"]),
 ]
 # Bank groups stand west to east in the order of the band's macros.
 BANK_ORDER = [("rank bank", "rank_*"), ("sum bank 0", "sum0_*"), ("sum bank 1", "sum1_*")]

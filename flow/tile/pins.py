@@ -23,17 +23,20 @@ SOUTH_GROUPS = [
     ("update port",   ["upd_*"]),
 ]
 
-# West faces the channel toward the engine's control end: command and
-# configuration near the band, scan data beside the chain it feeds.
-WEST_GROUPS = [
+# North faces the channel between the rows, which both rows share. The
+# command, configuration and residual buses run along it to the control
+# end, west of the clock. Reset and scan enable reach every register like
+# the clock, so they enter beside it.
+NORTH_GROUPS = [
     ("command",       ["cmd_*", "done"]),
     ("configuration", ["cfg_*", "residual*"]),
 ]
-SCAN_PATTERNS = ["scan_in*", "scan_out*"]
-
-# North faces the channel with the clock trunk. Reset and scan enable reach
-# every register like the clock, so they enter beside it.
 NORTH_PINS = ["clk", "rst_n", "scan_en"]
+CLOCK_SHARE = 0.55
+CLOCK_CLEARANCE = 2.5
+
+# West carries only the scan data, each pair beside the chain it feeds.
+SCAN_PATTERNS = ["scan_in*", "scan_out*"]
 
 CORNER_MARGIN = 1.5
 GROUP_GAP_MIN = 0.5
@@ -126,7 +129,7 @@ def main():
     parser.add_argument("--die", required=True, nargs=4, type=float, metavar=("LX", "LY", "UX", "UY"))
     parser.add_argument("--tracks", required=True, nargs="+", help="LAYER:OFFSET:PITCH")
     parser.add_argument("--ns-layers", required=True, nargs=2)
-    parser.add_argument("--we-layers", required=True, nargs=2)
+    parser.add_argument("--we-layers", required=True, nargs="+")
     parser.add_argument("--slot", required=True, type=float)
     parser.add_argument("--chains", required=True, type=int)
     parser.add_argument("--output", required=True)
@@ -165,26 +168,27 @@ def main():
     # North edge
     # ------------------------------------------------------------------------
     north_pins = []
+    clock_x = die_lx + width * CLOCK_SHARE
     for index, name in enumerate(NORTH_PINS):
         if name not in ports:
             sys.exit(f"pins.py: port {name} is missing")
         ports.remove(name)
         layer = args.ns_layers[1]
-        position = die_lx + width * 0.55 + (index - 1) * 1.0
+        position = clock_x + (index - 1) * 1.0
         north_pins.append((name, layer, snap(tracks, layer, position)))
+    north = []
+    for label, patterns in NORTH_GROUPS:
+        names = take(ports, patterns)
+        if not names:
+            sys.exit(f"pins.py: no port matches the group {label} ({' '.join(patterns)})")
+        north.append((label, order_group(names)))
+    north_pins += spread(north, args.ns_layers, tracks,
+                         die_lx + CORNER_MARGIN, clock_x - CLOCK_CLEARANCE, args.slot)
 
     # ------------------------------------------------------------------------
     # West edge
     # ------------------------------------------------------------------------
     wanted = []
-    position = die_ly + CORNER_MARGIN
-    for label, patterns in WEST_GROUPS:
-        names = take(ports, patterns)
-        if not names:
-            sys.exit(f"pins.py: no port matches the group {label} ({' '.join(patterns)})")
-        for name in order_group(names):
-            wanted.append((name, position))
-            position += args.slot / 2
     scan = take(ports, SCAN_PATTERNS)
     if len(scan) != 2 * args.chains:
         sys.exit(f"pins.py: {len(scan)} scan data ports for {args.chains} chains")

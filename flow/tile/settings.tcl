@@ -19,7 +19,8 @@ set tile_keepout_halo     0.54
 # Pins
 # ----------------------------------------------------------------------------
 set tile_pin_layers_ns    {M3 M5}
-set tile_pin_layers_we    {M4 M6}
+# One layer on the west edge keeps its pins on track in the mirrored row.
+set tile_pin_layers_we    {M6}
 set tile_pin_slot         0.144
 
 # ----------------------------------------------------------------------------
