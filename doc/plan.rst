@@ -116,7 +116,9 @@ against the required 6.0.
 The tiles stand in two rows of four with 12 um channels. The south row is placed R0 and the
 north row MX, so every tile's outer edge faces its band. Each band holds, for each of its four
 tiles, the three macros, the output-queue block, the crossbar input stage and the BIST collars.
-The south band also holds the stream port registers. APB, phase control, the residual adder and
+The south band also holds the stream port registers. The registers that carry command,
+configuration, done and residual between the control end and the tiles stand in the channel
+between the rows, which every tile's inner edge faces. APB, phase control, the residual adder and
 the BIST controller stand at the west end.
 
 Every macro pin is on the macro's west edge on M4, and its supply stripes run east-west on M4,
@@ -141,8 +143,11 @@ The tile's size is replaced by that of its first synthesis (section 9), and the 
 --------
 
 The tile is a rectangle with signals on M1 to M6. Its outer edge carries the SRAM, stream and
-crossbar pins, in the order of the band's macros, so that the corridors run straight. The clock
-pin is on the inner edge, toward the channel that carries the clock trunk. The 12 x 12 um
+crossbar pins, in the order of the band's macros, so that the corridors run straight. The clock,
+reset, command, configuration, done and residual pins are on the inner edge, toward the channel
+between the rows that carries the clock trunk, because both rows share that channel and it runs
+to the control end. Only the scan data pins are on the west edge, all on M6, which keeps them on
+track in the mirrored north row as well. The 12 x 12 um
 keep-out for the chip's thermal sensor and process monitor sits off center, toward the inner
 edge and away from the accumulate datapath, which is placed between the outer edge and the
 keep-out. It blocks cells and routing on M1 to M6, and the tile's power grid is cut around it.
@@ -184,8 +189,9 @@ Stream and crossbar inputs          40% input    From band registers about 60 um
 Stream and crossbar outputs         40% output   To band registers
 Bank read data inputs               480 ps input Macro access and wire (section 3.2)
 Bank row, enable and data outputs   45% output   Through the BIST multiplexer to the macro
-Command and configuration inputs    40% input    From band registers; configuration is static
-done, residual, upd_written         40% output   To band registers
+Command and configuration inputs    40% input    From channel registers; configuration is static
+done, residual                      40% output   To channel registers
+upd_written                         40% output   To band registers
 =================================== ============ =============================================
 
 8. Test

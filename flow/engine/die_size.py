@@ -12,11 +12,11 @@ SITE = 0.054
 TILES = 8
 COLUMNS = 4
 
-# Grids that keep pins on their tracks. A tile's south pins (M3, M5) need x
-# on 0.144, and sites 0.054. Its west pins alternate M4 and M6, which an R0
-# tile keeps on track with y on 0.192. A mirrored tile can keep only one of
-# the two: its top edge goes half an M6 track off that grid, so the M6 pins
-# (the more of the two) stay on track. The SRAMs' M4 pins need y on 0.048.
+# Grids that keep pins on their tracks. A tile's south and north pins (M3,
+# M5) need x on 0.144, and sites 0.054. Its west pins are on M6, which an R0
+# tile keeps on track with y on 0.192. A mirrored tile keeps them on track
+# with its top edge half an M6 track off that grid. The SRAMs' M4 pins need
+# y on 0.048.
 TILE_X_STEP = 0.432
 TILE_Y_STEP = 0.192
 MIRROR_STEP = 0.064
@@ -31,12 +31,16 @@ WEST_MODULES = ("u_apb_regs", "u_phase_ctrl", "u_residual_sum", "u_bist_ctrl",
                 "u_command_cdc", "u_status_cdc", "u_core_reset_sync", "u_apb_reset_sync",
                 "u_apb_reset_to_core", "u_core_reset_to_apb", "u_apb_reset_return",
                 "u_core_reset_return", "u_core_busy_to_apb")
+CHANNEL_REGISTERS = ("band_start_q", "band_op_q", "band_init_rank_q", "band_teleport_q",
+                     "band_damping_q", "band_done_q", "band_residual_q")
 
 
 def region_of(name):
     name = name.replace("\\", "")
     if name.startswith(WEST_MODULES):
         return "west"
+    if name.startswith(CHANNEL_REGISTERS):
+        return "channel"
     rules = [
         (r"^u_xbar\.g_(?:source|destination)\[(\d)\]", lambda m: int(m[1]) // COLUMNS),
         (r"^u_mem(\d)\.", lambda m: int(m[1]) // COLUMNS),
@@ -110,14 +114,14 @@ def main():
     # ------------------------------------------------------------------------
     # Cell area by region
     # ------------------------------------------------------------------------
-    area = {"west": 0.0, "south": 0.0, "north": 0.0, None: 0.0}
-    scanned = {"west": 0.0, "south": 0.0, "north": 0.0, None: 0.0}
+    area = {"west": 0.0, "south": 0.0, "north": 0.0, "channel": 0.0, None: 0.0}
+    scanned = {"west": 0.0, "south": 0.0, "north": 0.0, "channel": 0.0, None: 0.0}
     for line in open(args.cells):
         name, cell_area, scan_area = line.split()
         region = region_of(name)
         area[region] += float(cell_area)
         scanned[region] += float(scan_area)
-    named = sum(area[r] for r in ("west", "south", "north"))
+    named = sum(area[r] for r in ("west", "south", "north", "channel"))
     spread = (scanned[None]) / named
     growth = 1 + s["engine_repair_growth"]
     need = {r: scanned[r] * (1 + spread) * growth for r in ("west", "south", "north")}
@@ -227,6 +231,7 @@ def main():
         out.write(f"set west_box     {{{margin_x:.3f} {margin_y:.3f} {left:.3f} {margin_y + core_h:.3f}}}\n")
         out.write(f"set south_band   {{{left:.3f} {margin_y:.3f} {margin_x + core_w:.3f} {south_y:.3f}}}\n")
         out.write(f"set north_band   {{{left:.3f} {north_y + tile_h:.3f} {margin_x + core_w:.3f} {margin_y + core_h:.3f}}}\n")
+        out.write(f"set row_channel  {{{left:.3f} {south_y + tile_h:.3f} {margin_x + core_w:.3f} {north_y:.3f}}}\n")
         out.write(f"set clock_y      {south_y + tile_h + row_channel / 2:.3f}\n")
         out.write(f"set tile_width   {tile_w:.3f}\n")
         out.write(f"set tile_height  {tile_h:.3f}\n")

@@ -19,7 +19,22 @@ set_engine_wires
 # ----------------------------------------------------------------------------
 # The router stops with an error on overflow, so a database written below
 # has none.
-set_global_routing_layer_adjustment $engine_signal_layers $engine_route_adjustment
+foreach {layer adjustment} $engine_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The channel between the rows holds few cells, so few of its tracks are
+# needed for pin access, and its through-routes get nearly all of them.
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set south  [[$block findInst u_tile0] getBBox]
+set north  [[$block findInst u_tile4] getBBox]
+set core   [$block getCoreArea]
+set channel_box [list [expr {double([$core xMin]) / $dbu}] [expr {double([$south yMax]) / $dbu}] \
+                      [expr {double([$core xMax]) / $dbu}] [expr {double([$north yMin]) / $dbu}]]
+foreach {layer adjustment} $engine_channel_adjustment {
+  set_global_routing_region_adjustment $channel_box -layer $layer -adjustment $adjustment
+}
 global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

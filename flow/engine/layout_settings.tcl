@@ -26,8 +26,10 @@ set engine_hold_margin            15
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Share of each signal layer's tracks that global routing leaves unused.
-set engine_route_adjustment       0.25
+# Share of each signal layer's tracks that global routing leaves unused. The
+# lower layers carry the cells' pins and their vias, so they keep more back.
+set engine_route_adjustment       {M2 0.25 M3 0.20 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+set engine_channel_adjustment     {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 # Detailed routing starts only if setup at SS is no worse than this (ps).
 set engine_route_entry_slack      25
 set engine_route_seed             1

@@ -49,6 +49,18 @@ foreach {clock scan_chains} [list clk $engine_scan_core_chains pclk $engine_scan
 # ----------------------------------------------------------------------------
 # Pins and second global placement
 # ----------------------------------------------------------------------------
+# The regions have done their work once the first placement has put each
+# slot's cells in front of its tile. Without them, the second placement
+# spreads the cells that no region holds over the whole free core, not only
+# the channels between the tiles, and repair buffers and later the clock
+# tree and hold buffers may stand anywhere.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # The pins move within their edges' ranges toward the placed cells, and the
 # cells follow the chains and the pins.
 place_pins -hor_layers $engine_pin_layer_h -ver_layers $engine_pin_layer_v -corner_avoidance $engine_pin_corner
@@ -58,15 +70,6 @@ global_placement -timing_driven -incremental -keep_resize_below_overflow 0 \
 estimate_parasitics -placement
 report_wns > $report_dir/global_place_wns.txt
 report_tns > $report_dir/global_place_tns.txt
-
-# The regions have done their work. Without them, repair buffers and later
-# the clock tree and hold buffers may stand anywhere.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 
 # ----------------------------------------------------------------------------
 # Electrical repair

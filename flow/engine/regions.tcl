@@ -21,6 +21,14 @@ set regions {}
 for {set tile 0} {$tile < 8} {incr tile} {
   lassign $slot_box($tile) x1 x2
   set modules [list "u_xbar.g_source\\\[$tile\\\]." "u_xbar.g_destination\\\[$tile\\\]." "u_mem$tile."]
+  # Each band's hop register of a source stands in the slot of that source's
+  # column, where the link from the source arrives, so the broadcast along
+  # the band starts from every column alike.
+  set band   [expr {$tile / 4}]
+  set column [expr {$tile % 4}]
+  foreach source [list $column [expr {$column + 4}]] {
+    lappend modules "u_xbar.g_band\\\[$band\\\].g_source\\\[$source\\\]."
+  }
   if {$tile < 4} {
     set boxes [list [list $x1 $south_y1 $x2 $south_y2]]
     foreach lane [list $tile [expr {$tile + 4}]] {
@@ -32,6 +40,12 @@ for {set tile 0} {$tile < 8} {incr tile} {
   }
   lappend regions [list slot$tile $boxes $modules]
 }
+# The tiles' command, configuration, done and residual pins face the
+# channel between the rows, so their band registers stand in it.
+lassign $row_channel channel_x1 channel_y1 channel_x2 channel_y2
+lappend regions [list channel [list [list $channel_x1 $channel_y1 $channel_x2 $channel_y2]] {
+  band_start_q band_op_q band_init_rank_q band_teleport_q band_damping_q band_done_q band_residual_q
+}]
 # The core reset synchronizer stays free: its output reaches every core
 # register, so it belongs in the middle of the die, not at the west end.
 lappend regions [list west [list $west_box] {

@@ -26,24 +26,6 @@ if {$worst_setup < -$engine_route_entry_slack} {
 }
 
 # ----------------------------------------------------------------------------
-# M4 tracks over the mirrored row
-# ----------------------------------------------------------------------------
-# The tile's side pins alternate between M4 and M6, and no origin of the
-# mirrored north row puts both on track: its M6 pins are, its M4 pins stand
-# half a pitch off, and the router finds no access to them (DRT-0073). A
-# second M4 pattern, half a pitch over, is laid across that row's height.
-# Spacing is still held by the rules, not by the tracks.
-set block      [ord::get_db_block]
-set m4_grid    [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
-set north_tile [[$block findInst u_tile4] getBBox]
-set m4_half    [expr {$m4_origin + $m4_step / 2}]
-set m4_first   [expr {[$north_tile yMin] + (($m4_half - [$north_tile yMin]) % $m4_step + $m4_step) % $m4_step}]
-set m4_lines   [expr {([$north_tile yMax] - $m4_first) / $m4_step + 1}]
-$m4_grid addGridPatternY $m4_first $m4_lines $m4_step
-puts "route: $m4_lines M4 tracks added over the north row"
-
-# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route \

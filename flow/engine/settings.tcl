@@ -14,7 +14,7 @@ set engine_corridor_min        3.24
 set engine_hold_buffers        5
 set engine_hold_buffer_cell    BUFx2_ASAP7_75t_R
 set engine_corridor_use        0.50
-set engine_top_use             0.60
+set engine_top_use             0.45
 set engine_repair_growth       0.15
 set engine_region_rounds       6
 set engine_region_fanout       16
@@ -52,5 +52,5 @@ set engine_scan_exclude        {*reset_sync*}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set engine_place_density       0.70
+set engine_place_density       0.55
 set engine_place_seed          1
