@@ -47,9 +47,9 @@ CHECK_TILE_UNKNOWN    := cmd_op cfg_init_rank cfg_teleport cfg_damping edge_data
 CHECK_CLOCKS  := clk=1.176 pclk=10
 CHECK_RESETS  := rst_n=75.264 presetn=40
 
-.PHONY: own-checks check-scan check-xprop check-slvt check-power check-bist
+.PHONY: own-checks check-scan check-xprop check-slvt check-power check-bist check-flat-timing check-clocks
 
-own-checks: check-scan check-xprop check-slvt check-bist check-power
+own-checks: check-scan check-xprop check-slvt check-bist check-power check-flat-timing check-clocks
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -122,3 +122,86 @@ check-bist: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
 	$(CHECKS_PYTHON) flow/checks/bist_netlist.py \
 	  --files $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_BENCH) \
 	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/bist
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+# Each mode and corner is a session of its own, with every tile instance
+# linked to the routed tile's netlist and parasitics. Only the final engine
+# netlist and SPEF can pass. For a trial before the engine is routed, name
+# another engine netlist (and optionally its SPEF) in FLAT_SCRATCH_NETLIST
+# and FLAT_SCRATCH_SPEF in the environment. Such a run always fails.
+FLAT_DIR               := $(CHECKS_DIR)/flat_timing
+FLAT_RUNS              := func_SS func_FF shift_SS shift_FF
+FLAT_ENGINE_NETLIST    := build/engine/final/gas_engine.v
+FLAT_ENGINE_SPEF       := build/engine/final/gas_engine.spef
+FLAT_MIN_ANNOTATED_PCT := 99.5
+
+# $(call FLAT_SESSION,MODE,CORNER,REPORT,LOG) times one mode at one corner.
+FLAT_SESSION = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/sdc/engine_$(1).sdc FLAT_REPORT=$(3) \
+               FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
+               FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+               FLAT_MIN_ANNOTATED_PCT=$(FLAT_MIN_ANNOTATED_PCT) \
+               $(PNR) -log $(4) flow/checks/flat_timing.tcl > /dev/null
+
+# Every run goes to its end, and the target fails if one did. A session
+# that ends without its report has failed too.
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/summary.txt
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  rm -f $(FLAT_DIR)/$$run.txt; \
+	  $(call FLAT_SESSION,$$mode,$$corner,$(FLAT_DIR)/$$run.txt,$(FLAT_DIR)/$$run.log) || failed=1; \
+	  if [ -s $(FLAT_DIR)/$$run.txt ]; then \
+	    head -n 1 $(FLAT_DIR)/$$run.txt >> $(FLAT_DIR)/summary.txt; \
+	    head -n 1 $(FLAT_DIR)/$$run.txt | grep -q ': PASS ' || failed=1; \
+	  else \
+	    echo "flat_timing $$mode $$corner: FAIL, no report ($(FLAT_DIR)/$$run.log)" >> $(FLAT_DIR)/summary.txt; \
+	    failed=1; \
+	  fi; \
+	done; \
+	cat $(FLAT_DIR)/summary.txt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Utilization, clock skew and insertion delay
+# ----------------------------------------------------------------------------
+# The tile from its own final layout, the engine with the tile's SS timing
+# model as its stages load it, and the latency at the tiles' own registers
+# from a flat session at SS. The flat session's slack does not count here.
+# CLOCK_SCRATCH_DB and CLOCK_SCRATCH_SPEF in the environment name another
+# engine database for a trial, which always fails.
+CLOCKS_DIR         := $(CHECKS_DIR)/clocks
+CLOCKS_REPORT      := $(CHECKS_DIR)/clocks.txt
+CHECK_TILE_ODB     := build/tile/final/gas_tile.odb
+CHECK_TILE_LIB_SS  := build/tile/views/gas_tile_SS.lib
+CLOCK_ENGINE_ODB   := build/engine/final/gas_engine.odb
+
+check-clocks:
+	@mkdir -p $(CLOCKS_DIR)
+	@rm -f $(CLOCKS_DIR)/tile.txt $(CLOCKS_DIR)/engine.txt $(CLOCKS_DIR)/flat_latency.txt $(CLOCKS_REPORT)
+	@failed=0; \
+	CLOCK_LEVEL=tile CLOCK_DB=$(CHECK_TILE_ODB) CLOCK_SPEF=$(CHECK_TILE_SPEF) CLOCK_SDC=flow/sdc/tile_func.sdc \
+	  CLOCK_REPORT=$(CLOCKS_DIR)/tile.txt \
+	  $(PNR) -log $(CLOCKS_DIR)/tile.log flow/checks/clock_report.tcl > /dev/null || failed=1; \
+	CLOCK_LEVEL=engine CLOCK_DB=$(CLOCK_ENGINE_ODB) CLOCK_SPEF=$(FLAT_ENGINE_SPEF) CLOCK_SDC=flow/sdc/engine_func.sdc \
+	  CLOCK_REPORT=$(CLOCKS_DIR)/engine.txt TILE_LIB=$(CHECK_TILE_LIB_SS) \
+	  $(PNR) -log $(CLOCKS_DIR)/engine.log flow/checks/clock_report.tcl > /dev/null || failed=1; \
+	FLAT_LATENCY=$(CLOCKS_DIR)/flat_latency.txt \
+	  $(call FLAT_SESSION,func,SS,$(CLOCKS_DIR)/flat_func_SS.txt,$(CLOCKS_DIR)/flat_func_SS.log) || true; \
+	for part in tile engine; do \
+	  if [ -s $(CLOCKS_DIR)/$$part.txt ]; then cat $(CLOCKS_DIR)/$$part.txt >> $(CLOCKS_REPORT); \
+	  else echo "clocks $$part: FAIL, no figures ($(CLOCKS_DIR)/$$part.log)" >> $(CLOCKS_REPORT); failed=1; fi; \
+	  echo >> $(CLOCKS_REPORT); \
+	done; \
+	if [ -s $(CLOCKS_DIR)/flat_latency.txt ]; then \
+	  echo "clocks flat: engine with every tile's own netlist, func at SS" >> $(CLOCKS_REPORT); \
+	  cat $(CLOCKS_DIR)/flat_latency.txt >> $(CLOCKS_REPORT); \
+	  if grep -q '^inputs: .*scratch' $(CLOCKS_DIR)/flat_latency.txt; then failed=1; fi; \
+	else \
+	  echo "clocks flat: FAIL, no latency figures ($(CLOCKS_DIR)/flat_func_SS.log)" >> $(CLOCKS_REPORT); failed=1; \
+	fi; \
+	grep '^clocks ' $(CLOCKS_REPORT); \
+	exit $$failed

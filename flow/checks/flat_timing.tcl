@@ -1,0 +1,378 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : engine timed flat with every tile's own netlist
+# ----------------------------------------------------------------------------
+set flow_dir          [file dirname [file dirname [file normalize [info script]]]]
+set mode              $::env(FLAT_MODE)
+set corner            $::env(FLAT_CORNER)
+set sdc_file          $::env(FLAT_SDC)
+set report            $::env(FLAT_REPORT)
+set tile_netlist      $::env(FLAT_TILE_NETLIST)
+set tile_spef         $::env(FLAT_TILE_SPEF)
+set min_annotated_pct $::env(FLAT_MIN_ANNOTATED_PCT)
+set tile_count        8
+set sram_masters      {fakeregfile_128x64 fakeram_256x64}
+set ocv_derate        0.05
+set started           [clock seconds]
+set failures          {}
+set notes             {}
+file mkdir [file dirname $report]
+file delete -force $report.body
+
+# ----------------------------------------------------------------------------
+# Report and verdict
+# ----------------------------------------------------------------------------
+# The first line of the report is the run's summary line. figures holds
+# key and value pairs for the table below it.
+set figures {}
+proc finish {} {
+  set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
+  set summary "flat_timing $::mode $::corner: $verdict"
+  foreach {key value} $::figures {
+    if {$key in {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unconstrained top_annotated_pct tile_annotated_pct}} {
+      append summary " $key=$value"
+    }
+  }
+  append summary " ([expr {[clock seconds] - $::started}] s)"
+  if {[llength $::failures]} {
+    append summary "; [join $::failures {; }]"
+  }
+  if {[llength $::notes]} {
+    append summary "; [join $::notes {; }]"
+  }
+  set stream [open $::report w]
+  puts $stream $summary
+  puts $stream ""
+  foreach {key value} $::figures {
+    puts $stream [format "%-24s %s" $key $value]
+  }
+  foreach note $::notes {
+    puts $stream "note: $note"
+  }
+  foreach failure $::failures {
+    puts $stream "fault: $failure"
+  }
+  if {[file exists $::report.body]} {
+    set body [open $::report.body]
+    puts $stream ""
+    puts -nonewline $stream [read $body]
+    close $body
+    file delete $::report.body
+  }
+  close $stream
+  puts $summary
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# A scratch run times another engine netlist, with its own parasitics or
+# none, so that the session can be tried before the engine is routed. It
+# never passes.
+set engine_netlist $::env(FLAT_ENGINE_NETLIST)
+set engine_spef    $::env(FLAT_ENGINE_SPEF)
+set scratch        0
+if {[info exists ::env(FLAT_SCRATCH_NETLIST)] && $::env(FLAT_SCRATCH_NETLIST) ne ""} {
+  set scratch        1
+  set engine_netlist $::env(FLAT_SCRATCH_NETLIST)
+  set engine_spef    [expr {[info exists ::env(FLAT_SCRATCH_SPEF)] ? $::env(FLAT_SCRATCH_SPEF) : ""}]
+  set scratch_text   "scratch run on $engine_netlist, not a result"
+  puts "flat_timing: WARNING $scratch_text"
+  lappend failures $scratch_text
+}
+lappend figures mode $mode corner $corner constraints $sdc_file
+lappend figures engine_netlist $engine_netlist engine_spef [expr {$engine_spef eq "" ? "none" : $engine_spef}]
+lappend figures tile_netlist $tile_netlist tile_spef $tile_spef
+
+set inputs [list $sdc_file $engine_netlist $tile_netlist $tile_spef]
+if {$engine_spef ne ""} {
+  lappend inputs $engine_spef
+} elseif {!$scratch} {
+  lappend failures "no engine SPEF named"
+}
+set missing 0
+foreach input $inputs {
+  if {![file isfile $input]} {
+    lappend failures "missing input $input"
+    set missing 1
+  }
+}
+if {$missing} {
+  finish
+}
+
+# ----------------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------------
+# Each step's messages are caught and passed on to the log. An error ends
+# the run, and a warning fails it.
+proc read_step {label body} {
+  set ::step_output ""
+  if {[catch {uplevel 1 [list with_output_to_variable ::step_output $body]} message]} {
+    puts -nonewline $::step_output
+    set faults [regexp -all -line -inline {^\[ERROR[^\n]*} $::step_output]
+    lappend ::failures "error while reading $label: [expr {[llength $faults] ? [lindex $faults 0] : $message}]"
+    finish
+  }
+  puts -nonewline $::step_output
+  set faults [regexp -all -line -inline {^\[(?:WARNING|ERROR)[^\n]*} $::step_output]
+  if {[llength $faults]} {
+    lappend ::failures "[llength $faults] warnings while reading $label, as [lindex $faults 0]"
+  }
+}
+
+# Liberty alone, with no LEF, so that the timer keeps every tile instance as
+# a hierarchy of its own for read_spef -path. The link says so in a warning,
+# which is expected here.
+read_step "libraries and netlists" {
+  set flavours      {LVT RVT SLVT}
+  set platform_read liberty
+  source $flow_dir/common/platform.tcl
+  foreach master $sram_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+  read_verilog $tile_netlist
+  read_verilog $engine_netlist
+}
+if {[catch {link_design gas_engine} message]} {
+  lappend failures "error while linking: $message"
+  finish
+}
+
+set tiles {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "gas_tile"} {
+    if {[get_property $cell is_hierarchical]} {
+      lappend tiles [get_full_name $cell]
+    } else {
+      lappend failures "[get_full_name $cell] is not linked to the tile netlist (black box or timing model)"
+    }
+  }
+}
+lappend figures tiles [llength $tiles]
+if {[llength $tiles] != $tile_count} {
+  lappend failures "[llength $tiles] tile instances with the tile netlist, $tile_count expected"
+}
+
+# FLAT_FAULT_SKIP_SPEF names one tile instance whose parasitics are left
+# out. It exists only to show that the annotation limit catches it.
+set skipped_tile ""
+if {[info exists ::env(FLAT_FAULT_SKIP_SPEF)]} {
+  set skipped_tile $::env(FLAT_FAULT_SKIP_SPEF)
+  lappend notes "fault injected: no parasitics read for $skipped_tile"
+}
+read_step parasitics {
+  if {$engine_spef ne ""} {
+    read_spef $engine_spef
+  }
+  foreach tile $tiles {
+    if {$tile ne $skipped_tile} {
+      read_spef -path $tile $tile_spef
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitic annotation by level
+# ----------------------------------------------------------------------------
+# Drivers are the leaf output pins and the engine's input ports. Those that
+# the report names as wholly or partly unannotated are counted against the
+# level that holds them.
+proc level_of {name} {
+  set first [lindex [split $name /] 0]
+  if {$first in $::tiles && [string first / $name] > 0} {
+    return tile
+  }
+  return top
+}
+
+set drivers [dict create top 0 tile 0]
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  if {![get_property $pin is_hierarchical]} {
+    dict incr drivers [level_of [get_full_name $pin]]
+  }
+}
+dict incr drivers top [llength [all_inputs]]
+
+set annotation_file [file rootname $report]_annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation_file
+set unannotated [dict create top 0 tile 0]
+set expected    0
+set listed      0
+set stream [open $annotation_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line -> count]} {
+    if {$listed != $expected} {
+      lappend failures "annotation report lists $listed of $expected drivers"
+    }
+    set expected $count
+    set listed   0
+  } elseif {[regexp {^ +(\S+)$} $line -> name]} {
+    dict incr unannotated [level_of $name]
+    incr listed
+  } elseif {$line ne ""} {
+    lappend failures "unparsed line in the annotation report: $line"
+  }
+}
+close $stream
+if {$listed != $expected} {
+  lappend failures "annotation report lists $listed of $expected drivers"
+}
+
+# Delays are found once here, so that the timer's own warning on nets
+# without parasitics comes out ahead of the constraints step. The limit
+# below judges those nets.
+sta::find_delays
+
+foreach level {top tile} {
+  set total [dict get $drivers $level]
+  set share [expr {$total ? 100.0 * ($total - [dict get $unannotated $level]) / $total : 0.0}]
+  lappend figures ${level}_drivers $total ${level}_unannotated [dict get $unannotated $level]
+  lappend figures ${level}_annotated_pct [format %.2f $share]
+  if {$share < $min_annotated_pct} {
+    lappend failures [format "%s annotation %.2f%% below %.2f%%" $level $share $min_annotated_pct]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# FLAT_FAULT_PERIOD_SCALE shortens every clock that the constraints create.
+# It exists only to show that the check fails on a missed clock.
+if {[info exists ::env(FLAT_FAULT_PERIOD_SCALE)]} {
+  set period_scale $::env(FLAT_FAULT_PERIOD_SCALE)
+  lappend notes "fault injected: clock periods scaled by $period_scale"
+  rename create_clock sdc_create_clock
+  proc create_clock {args} {
+    set index [lsearch -exact $args -period]
+    lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $::period_scale}]
+    uplevel 1 [list sdc_create_clock {*}$args]
+  }
+}
+
+# The specification's OCV of 5% on every cell and net, early and late, is
+# set again after the mode's file, so that it holds whatever the file sets.
+read_step constraints {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early [expr {1.0 - $ocv_derate}]
+  set_timing_derate -late  [expr {1.0 + $ocv_derate}]
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+proc picoseconds {seconds} {
+  if {abs($seconds) > 1.0} {
+    return none
+  }
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+foreach {side name} {max setup min hold} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  lappend figures ${name}_wns_ps [picoseconds $worst] ${name}_tns_ps [picoseconds $total]
+  if {[picoseconds $worst] eq "none"} {
+    lappend failures "no $name path is timed"
+  } elseif {$worst < 0} {
+    lappend failures "$name slack [picoseconds $worst] ps"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+# An input port that drives nothing is listed by the timer but ends no path,
+# so it is reported as unread and not counted.
+set endpoint_file [file rootname $report]_unconstrained.txt
+check_setup -verbose -unconstrained_endpoints > $endpoint_file
+set endpoints {}
+set unread    {}
+set expected  0
+set stream [open $endpoint_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
+    set expected $count
+  } elseif {[regexp {^ +(\S+)$} $line -> name]} {
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend unread $name
+    } else {
+      lappend endpoints $name
+    }
+  } elseif {$line ne ""} {
+    lappend failures "unparsed line in the endpoint report: $line"
+  }
+}
+close $stream
+if {[llength $endpoints] + [llength $unread] != $expected} {
+  lappend failures "endpoint report lists [expr {[llength $endpoints] + [llength $unread]}] of $expected endpoints"
+}
+lappend figures unconstrained [llength $endpoints] unread_inputs [llength $unread]
+if {[llength $endpoints]} {
+  lappend failures "[llength $endpoints] unconstrained endpoints, as [lindex $endpoints 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock latency at the registers
+# ----------------------------------------------------------------------------
+# Late clock arrival at every edge-triggered register's clock pin, derates
+# included, for the top's own registers and for each tile's. The SRAMs'
+# clock pins are left out.
+set latency_file [file rootname $report]_latency.txt
+set stream [open $latency_file w]
+puts $stream "inputs: $engine_netlist, [expr {$engine_spef eq {} ? {no engine SPEF} : $engine_spef}],\
+  $tile_netlist, $tile_spef[expr {$scratch ? {, scratch run, not a result} : {}}]"
+puts $stream [format "%-8s %-10s %9s %9s %9s %9s %9s" clock registers count min_ps mean_ps max_ps spread_ps]
+foreach clock [all_clocks] {
+  set clock_name [get_property $clock name]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_property $pin instance] ref_name] in $sram_masters} {
+      continue
+    }
+    set name  [get_full_name $pin]
+    set group [expr {[level_of $name] eq "tile" ? [lindex [split $name /] 0] : "top"}]
+    dict lappend arrivals $group [get_property $pin arrival_max_rise]
+    if {$group ne "top"} {
+      dict lappend arrivals tiles [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach group [concat top tiles $tiles] {
+    if {![dict exists $arrivals $group]} {
+      continue
+    }
+    set values [dict get $arrivals $group]
+    set low    [tcl::mathfunc::min {*}$values]
+    set high   [tcl::mathfunc::max {*}$values]
+    set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $stream [format "%-8s %-10s %9d %9.1f %9.1f %9.1f %9.1f" $clock_name $group [llength $values] \
+                    $low $mean $high [expr {$high - $low}]]
+  }
+}
+close $stream
+if {[info exists ::env(FLAT_LATENCY)]} {
+  file copy -force $latency_file $::env(FLAT_LATENCY)
+}
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+set body $report.body
+set stream [open $body w]
+puts $stream "Clock latency at the registers (ps, late, derated)"
+set latency [open $latency_file]
+puts -nonewline $stream [read $latency]
+close $latency
+puts $stream "\nUnconstrained endpoints: [llength $endpoints] [lrange $endpoints 0 49]"
+puts $stream "Unread inputs: $unread"
+close $stream
+report_checks -path_delay max -format end -group_path_count 20  >> $body
+report_checks -path_delay min -format end -group_path_count 20  >> $body
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $body
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $body
+
+finish
