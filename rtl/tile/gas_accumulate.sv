@@ -4,6 +4,7 @@
 module gas_accumulate (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        upd_valid,
   output logic        upd_ready,
@@ -95,6 +96,23 @@ module gas_accumulate (
 
   logic                upd_move;
 
+  // Gated clocks
+  logic                update_clk;
+  logic                read0_clk;
+  logic                read1_clk;
+  logic                a1_clk;
+  logic                a2_clk;
+  logic                select_clk;
+  logic                add_clk;
+  logic                a3_clk;
+  logic                a4_clk;
+  logic                history1_clk;
+  logic                history2_clk;
+
+  // Bank reads of the last cycle
+  logic                read0_q;
+  logic                read1_q;
+
   // ---------------------------------------------------------------------------
   // Update port
   // ---------------------------------------------------------------------------
@@ -115,18 +133,32 @@ module gas_accumulate (
       a0_valid <= 1'b0;
       a0_read0 <= 1'b0;
       a0_read1 <= 1'b0;
-      a0_index <= '0;
     end else begin
       a0_valid <= upd_move;
       a0_read0 <= upd_move & ~upd_index[0];
       a0_read1 <= upd_move & upd_index[0];
-      if (upd_move) begin
-        a0_index <= upd_index;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every data gate opens only for its stage's load or for reset. The index
+  // registers behind it therefore load on every gated edge, and the value
+  // registers keep their load enable so that they hold through reset.
+  gas_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (upd_move | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    if (!rst_n) begin
+      a0_index <= '0;
+    end else begin
+      a0_index <= upd_index;
+    end
+  end
+
+  always_ff @(posedge update_clk) begin
     if (upd_move) begin
       a0_value <= upd_value;
     end
@@ -140,26 +172,65 @@ module gas_accumulate (
   // ---------------------------------------------------------------------------
   // A1: read data capture, hazard compare
   // ---------------------------------------------------------------------------
-  // The read data goes straight into these registers on every edge, with no
-  // enable mux, because the macro access leaves no time for logic before them.
+  // The read data goes straight into these registers, with no enable mux,
+  // because the macro access leaves no time for logic before them. Their
+  // clocks run only in the cycle after a read of their bank.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read0_q <= 1'b0;
+      read1_q <= 1'b0;
+    end else begin
+      read0_q <= sum0_ren;
+      read1_q <= sum1_ren;
+    end
+  end
+
+  gas_clock_gate u_read0_gate (
+    .clk         (clk),
+    .enable      (read0_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read0_clk)
+  );
+
+  gas_clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read1_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read1_clk)
+  );
+
+  always_ff @(posedge read0_clk) begin
     sum0_rdata_q <= sum0_rdata;
+  end
+
+  always_ff @(posedge read1_clk) begin
     sum1_rdata_q <= sum1_rdata;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a1_valid <= 1'b0;
-      a1_index <= '0;
     end else begin
       a1_valid <= a0_valid;
-      if (a0_valid) begin
-        a1_index <= a0_index;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  gas_clock_gate u_a1_gate (
+    .clk         (clk),
+    .enable      (a0_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (a1_clk)
+  );
+
+  always_ff @(posedge a1_clk) begin
+    if (!rst_n) begin
+      a1_index <= '0;
+    end else begin
+      a1_index <= a0_index;
+    end
+  end
+
+  always_ff @(posedge a1_clk) begin
     if (a0_valid) begin
       a1_value <= a0_value;
     end
@@ -227,29 +298,55 @@ module gas_accumulate (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a2_valid        <= 1'b0;
-      a2_index        <= '0;
+      a2_valid <= 1'b0;
+    end else begin
+      a2_valid <= a1_valid;
+    end
+  end
+
+  gas_clock_gate u_a2_gate (
+    .clk         (clk),
+    .enable      (a1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (a2_clk)
+  );
+
+  always_ff @(posedge a2_clk) begin
+    if (!rst_n) begin
+      a2_index <= '0;
+    end else begin
+      a2_index <= a1_index;
+    end
+  end
+
+  always_ff @(posedge a2_clk) begin
+    if (a1_valid) begin
+      a2_value <= a1_value;
+    end
+  end
+
+  // The selects are cleared behind each update, so their clock also runs in
+  // the cycle after A2 held one.
+  gas_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (a1_valid | a2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
       a2_other_select <= '0;
       a2_other_d1     <= 1'b0;
       for (int k = 0; k < 4; k++) begin
         a2_own_select[k] <= '0;
       end
     end else begin
-      a2_valid        <= a1_valid;
       a2_other_select <= a1_valid ? other_select : '0;
       a2_other_d1     <= a1_valid & other_d1;
       for (int k = 0; k < 4; k++) begin
         a2_own_select[k] <= a1_valid ? own_select : '0;
       end
-      if (a1_valid) begin
-        a2_index <= a1_index;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (a1_valid) begin
-      a2_value <= a1_value;
     end
   end
 
@@ -280,11 +377,19 @@ module gas_accumulate (
     end
   end
 
-  // The adder runs on every cycle. Its enable would become a data mux at the
-  // end of both adder stages, and an idle pipeline already holds its inputs
-  // still (selects cleared, value held), so the enable would save nothing.
+  // The adder's clock runs from an update's A2 cycle to its A4 cycle. The
+  // cycles after its sum take the cleared operands, as an ungated adder
+  // would, so the write data seen at the bank pins is unchanged. An enable
+  // would instead put a data mux at the end of both adder stages.
+  gas_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (a2_valid | a3_valid | a4_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
   gas_fp_add u_add (
-    .clk (clk),
+    .clk (add_clk),
     .en  (1'b1),
     .a   (own_operand),
     .b   (a2_value),
@@ -297,18 +402,29 @@ module gas_accumulate (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a3_valid    <= 1'b0;
-      a3_index    <= '0;
       a3_other_d1 <= 1'b0;
     end else begin
       a3_valid    <= a2_valid;
       a3_other_d1 <= a2_other_d1;
-      if (a2_valid) begin
-        a3_index <= a2_index;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  gas_clock_gate u_a3_gate (
+    .clk         (clk),
+    .enable      (a2_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (a3_clk)
+  );
+
+  always_ff @(posedge a3_clk) begin
+    if (!rst_n) begin
+      a3_index <= '0;
+    end else begin
+      a3_index <= a2_index;
+    end
+  end
+
+  always_ff @(posedge a3_clk) begin
     if (a2_valid) begin
       a3_other <= other_carried;
     end
@@ -322,19 +438,30 @@ module gas_accumulate (
       a4_valid  <= 1'b0;
       a4_write0 <= 1'b0;
       a4_write1 <= 1'b0;
-      a4_index  <= '0;
     end else begin
       a4_valid  <= a3_valid;
       a4_write0 <= a3_valid & ~a3_index[0];
       a4_write1 <= a3_valid & a3_index[0];
-      if (a3_valid) begin
-        a4_index <= a3_index;
-      end
+    end
+  end
+
+  gas_clock_gate u_a4_gate (
+    .clk         (clk),
+    .enable      (a3_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (a4_clk)
+  );
+
+  always_ff @(posedge a4_clk) begin
+    if (!rst_n) begin
+      a4_index <= '0;
+    end else begin
+      a4_index <= a3_index;
     end
   end
 
   // Distance 1: the update now in A4 writes the other half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge a4_clk) begin
     if (a3_valid) begin
       a4_other <= a3_other_d1 ? sum_q : a3_other;
     end
@@ -365,20 +492,41 @@ module gas_accumulate (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hist1_valid <= 1'b0;
-      hist1_index <= '0;
     end else begin
       hist1_valid <= a4_valid;
-      if (a4_valid) begin
-        hist1_index <= a4_index;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  gas_clock_gate u_history1_gate (
+    .clk         (clk),
+    .enable      (a4_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (history1_clk)
+  );
+
+  gas_clock_gate u_history2_gate (
+    .clk         (clk),
+    .enable      (hist1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (history2_clk)
+  );
+
+  always_ff @(posedge history1_clk) begin
+    if (!rst_n) begin
+      hist1_index <= '0;
+    end else begin
+      hist1_index <= a4_index;
+    end
+  end
+
+  always_ff @(posedge history1_clk) begin
     if (a4_valid) begin
       hist1_sum   <= sum_q;
       hist1_other <= a4_other;
     end
+  end
+
+  always_ff @(posedge history2_clk) begin
     if (hist1_valid) begin
       hist2_sum   <= hist1_sum;
       hist2_other <= hist1_other;

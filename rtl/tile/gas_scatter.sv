@@ -7,6 +7,7 @@ module gas_scatter
   input  logic                  clk,
   input  logic                  gated_clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  start,
   output logic                  finish,
@@ -80,6 +81,7 @@ module gas_scatter
   logic [LATE_STAGES-1:0] late_end;
   logic [VERTEX_BITS-1:0] late_destination [LATE_STAGES];
   logic                   multiply_enable;
+  logic                   multiply_clk;
   logic [31:0]            product;
   logic [31:0]            run_product;
   logic                   first_cycle;
@@ -143,9 +145,16 @@ module gas_scatter
   // runs of non-head edges leave it still.
   assign multiply_enable = advance & (|(late_valid[LATE_STAGES-2:0] & late_head[LATE_STAGES-2:0]));
 
+  gas_clock_gate u_multiply_gate (
+    .clk         (gated_clk),
+    .enable      (multiply_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
   gas_fp_mul u_multiply (
-    .clk     (gated_clk),
-    .en      (multiply_enable),
+    .clk     (multiply_clk),
+    .en      (1'b1),
     .a       (operand_rank),
     .b       (operand_degree),
     .product (product)

@@ -138,6 +138,7 @@ module gas_tile
     .clk            (clk),
     .gated_clk      (scatter_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (start_scatter),
     .finish         (scatter_finish),
     .edge_valid     (edge_valid),
@@ -159,6 +160,7 @@ module gas_tile
   gas_accumulate u_accumulate (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .upd_valid      (upd_valid),
     .upd_ready      (accumulate_ready),
     .upd_index      (upd_index),

@@ -49,6 +49,7 @@ module accumulate_tb;
   gas_accumulate dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .upd_valid      (upd_valid),
     .upd_ready      (upd_ready),
     .upd_index      (upd_index),

@@ -11,22 +11,42 @@ accumulate=${ACCUMULATE_SOURCE:-$root/rtl/tile/gas_accumulate.sv}
 seeds=${SEEDS:-"1 2 3"}
 updates=${UPDATES:-200000}
 
-for source in "$adder" "$accumulate" "$root/rtl/lib/gas_sum_bank.sv" "$root/rtl/macros/fakeregfile_128x64.v"; do
+for source in "$adder" "$accumulate" "$root/rtl/lib/gas_sum_bank.sv" "$root/rtl/lib/gas_clock_gate.sv" \
+    "$root/rtl/macros/fakeregfile_128x64.v"; do
   if [ ! -f "$source" ]; then
     echo "run_accumulate: missing $source"
     exit 1
   fi
 done
 
+# The kit's own model of the clock gate relies on timing checks to drive its
+# inner nets, so the simulator gets this latch-and-AND model of the cell.
+mkdir -p "$work"
+cat > "$work/ICGx1_ASAP7_75t_R.sv" <<'EOF'
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+  logic enable_latched;
+  always_latch
+    if (!CLK)
+      enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+EOF
+
 # Explicit X in the macro model becomes a fresh random value, and every
 # register starts random, so a spoiled read shows up as a wrong sum.
-mkdir -p "$work"
 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
   --x-assign unique --x-initial unique \
   --top-module accumulate_tb --Mdir "$work/obj" -o accumulate_tb \
   -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
   "$root/rtl/macros/fakeregfile_128x64.v" \
   "$root/rtl/lib/gas_sum_bank.sv" \
+  "$root/rtl/lib/gas_clock_gate.sv" \
+  "$work/ICGx1_ASAP7_75t_R.sv" \
   "$adder" \
   "$accumulate" \
   "$root/tests/unit/accumulate_tb.sv" > "$work/build.log" 2>&1 || {

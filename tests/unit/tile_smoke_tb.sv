@@ -280,7 +280,7 @@ module tile_smoke_tb;
 
   // The scatter multiplier is clocked only around head edges
   always @(posedge clk)
-    if (rst_n && u_tile.u_scatter.u_multiply.en)
+    if (rst_n && u_tile.u_scatter.u_multiply_gate.enable)
       multiply_cycles <= multiply_cycles + 1;
 
   always @(posedge clk)
