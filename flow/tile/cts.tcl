@@ -27,8 +27,8 @@ estimate_parasitics -placement
 # buffers. The buffer list and clusters alone keep the register pins under
 # 45 ps at SS.
 set clock_gates {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set inst [sta::sta_to_db_inst $cell]
+foreach pattern $tile_root_clock_gates {
+  set inst [sta::sta_to_db_inst [get_cells -filter "ref_name =~ ICG*" $pattern]]
   $inst setPlacementStatus FIRM
   lappend clock_gates $inst
 }

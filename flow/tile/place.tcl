@@ -36,11 +36,12 @@ set clock_x    [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
 set gate_y     [expr {[[$block getCoreArea] yMax] - round($tile_clock_gate_depth * $dbu)}]
 set gate_gap   [expr {round($tile_clock_gate_gap * $dbu)}]
 set clock_gates {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  lappend clock_gates [sta::sta_to_db_inst $cell]
-}
-if {[llength $clock_gates] == 0} {
-  error "place.tcl: no clock gate found"
+foreach pattern $tile_root_clock_gates {
+  set found [get_cells -quiet -filter "ref_name =~ ICG*" $pattern]
+  if {[llength $found] != 1} {
+    error "place.tcl: [llength $found] clock gates match $pattern, one expected"
+  }
+  lappend clock_gates [sta::sta_to_db_inst $found]
 }
 
 set gate_x [expr {$clock_x - ([llength $clock_gates] * $gate_gap) / 2}]

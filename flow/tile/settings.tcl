@@ -45,7 +45,9 @@ set tile_scan_exclude     {*reset_sync*}
 # ----------------------------------------------------------------------------
 set tile_place_density    0.70
 set tile_place_seed       1
-# Clock gates stand this far inside the clock pin's edge, this far apart.
+# The root clock gates of scatter and apply stand this far inside the clock
+# pin's edge, this far apart. The accumulate gates stay beside their stages.
+set tile_root_clock_gates {u_scatter_gate.* u_apply_gate.*}
 set tile_clock_gate_depth 1.35
 set tile_clock_gate_gap   2.0
 
