@@ -4,6 +4,7 @@
 module gas_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   output logic        done,
@@ -53,6 +54,7 @@ module gas_bist_ctrl (
   logic        write_q;
   logic [7:0]  addr_q;
   logic        data_q;
+  logic        march_clk;
 
   // ---------------------------------------------------------------------------
   // March C- elements
@@ -86,15 +88,19 @@ module gas_bist_ctrl (
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+  // Outside a run only the state, the done pulse and the broadcast strobes
+  // move, so the counters, the address and the flags take a gated clock.
+  gas_clock_gate u_march_gate (
+    .clk         (clk),
+    .enable      ((state_q != STATE_IDLE) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q   <= STATE_IDLE;
-      element_q <= 3'd0;
-      count_q   <= 8'd0;
-      second_q  <= 1'b0;
-      drain_q   <= 4'd0;
-      done_q    <= 1'b0;
-      fail_q    <= 24'd0;
+      state_q <= STATE_IDLE;
+      done_q  <= 1'b0;
     end else begin
       done_q <= 1'b0;
 
@@ -104,33 +110,15 @@ module gas_bist_ctrl (
             state_q <= STATE_CLEAR;
         end
 
-        STATE_CLEAR: begin
-          element_q <= 3'd0;
-          count_q   <= 8'd0;
-          second_q  <= 1'b0;
-          state_q   <= STATE_MARCH;
-        end
+        STATE_CLEAR: state_q <= STATE_MARCH;
 
         STATE_MARCH: begin
-          if (paired && !second_q) begin
-            second_q <= 1'b1;
-          end else begin
-            second_q <= 1'b0;
-            count_q  <= count_q + 8'd1;
-            if (count_q == 8'hFF)
-              element_q <= element_q + 3'd1;
-          end
-          if (last_op) begin
-            drain_q <= DRAIN_CYCLES;
+          if (last_op)
             state_q <= STATE_DRAIN;
-          end
         end
 
         STATE_DRAIN: begin
-          if (drain_q != 4'd0) begin
-            drain_q <= drain_q - 4'd1;
-          end else begin
-            fail_q  <= collar_fail;
+          if (drain_q == 4'd0) begin
             done_q  <= 1'b1;
             state_q <= STATE_IDLE;
           end
@@ -138,6 +126,36 @@ module gas_bist_ctrl (
 
         default: state_q <= STATE_IDLE;
       endcase
+    end
+  end
+
+  always_ff @(posedge march_clk) begin
+    if (!rst_n) begin
+      element_q <= 3'd0;
+      count_q   <= 8'd0;
+      second_q  <= 1'b0;
+      drain_q   <= 4'd0;
+      fail_q    <= 24'd0;
+    end else if (state_q == STATE_CLEAR) begin
+      element_q <= 3'd0;
+      count_q   <= 8'd0;
+      second_q  <= 1'b0;
+    end else if (state_q == STATE_MARCH) begin
+      if (paired && !second_q) begin
+        second_q <= 1'b1;
+      end else begin
+        second_q <= 1'b0;
+        count_q  <= count_q + 8'd1;
+        if (count_q == 8'hFF)
+          element_q <= element_q + 3'd1;
+      end
+      if (last_op)
+        drain_q <= DRAIN_CYCLES;
+    end else if (state_q == STATE_DRAIN) begin
+      if (drain_q != 4'd0)
+        drain_q <= drain_q - 4'd1;
+      else
+        fail_q <= collar_fail;
     end
   end
 
@@ -150,15 +168,21 @@ module gas_bist_ctrl (
       clear_q <= 1'b0;
       valid_q <= 1'b0;
       write_q <= 1'b0;
-      addr_q  <= 8'd0;
-      data_q  <= 1'b0;
     end else begin
       mode_q  <= (state_q != STATE_IDLE) && !(state_q == STATE_DRAIN && drain_q == 4'd0);
       clear_q <= (state_q == STATE_CLEAR);
       valid_q <= (state_q == STATE_MARCH);
       write_q <= (state_q == STATE_MARCH) && op_write;
-      addr_q  <= descending ? ~count_q : count_q;
-      data_q  <= op_data;
+    end
+  end
+
+  always_ff @(posedge march_clk) begin
+    if (!rst_n) begin
+      addr_q <= 8'd0;
+      data_q <= 1'b0;
+    end else begin
+      addr_q <= descending ? ~count_q : count_q;
+      data_q <= op_data;
     end
   end
 

@@ -75,6 +75,8 @@ module gas_engine
   logic [31:0]                   phase_init_rank;
   logic [31:0]                   phase_teleport;
   logic [31:0]                   phase_damping;
+  logic                          phase_cfg_load;
+  logic                          phase_apply_busy;
   logic                          residual_start;
   logic                          residual_done;
   logic [31:0]                   residual_value;
@@ -92,6 +94,9 @@ module gas_engine
   logic [NUM_TILES-1:0]          band_written_q;
   logic [NUM_TILES-1:0]          band_moved_q;
   logic [NUM_TILES-1:0][31:0]    band_residual_q;
+  logic                          band_config_clk;
+  logic                          band_residual_clk;
+  logic                          band_bist_clk;
   logic                          result_busy_q;
 
   // BIST broadcast and flags
@@ -258,6 +263,7 @@ module gas_engine
   gas_toggle_cdc #(
     .WIDTH (10)
   ) u_command_cdc (
+    .scan_en            (scan_en),
     .send_clk           (pclk),
     .send_rst_n         (apb_rst_n),
     .send_peer_reset    (~core_rst_n_at_apb),
@@ -274,6 +280,7 @@ module gas_engine
   gas_toggle_cdc #(
     .WIDTH (34)
   ) u_status_cdc (
+    .scan_en            (scan_en),
     .send_clk           (clk),
     .send_rst_n         (core_rst_n),
     .send_peer_reset    (~apb_rst_n_at_core),
@@ -295,6 +302,7 @@ module gas_engine
   gas_phase_ctrl u_phase_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .command_event     (core_command_event),
     .command_op        (core_command_op),
     .command_mask      (core_command_mask),
@@ -307,6 +315,8 @@ module gas_engine
     .cfg_init_rank     (phase_init_rank),
     .cfg_teleport      (phase_teleport),
     .cfg_damping       (phase_damping),
+    .cfg_load          (phase_cfg_load),
+    .apply_busy        (phase_apply_busy),
     .tile_done         (band_done_q),
     .update_moved      (band_moved_q),
     .update_written    (band_written_q),
@@ -326,6 +336,7 @@ module gas_engine
   gas_residual_sum u_residual_sum (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .start    (residual_start),
     .mask     (phase_mask),
     .residual (band_residual_q),
@@ -336,6 +347,7 @@ module gas_engine
   gas_bist_ctrl u_bist_ctrl (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (bist_start),
     .done        (bist_done),
     .fail        (bist_fail),
@@ -353,8 +365,24 @@ module gas_engine
   // ===========================================================================
   // Toward the tiles
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       band_start_q <= '0;
+    else
+      band_start_q <= phase_start;
+  end
+
+  // The settings load in the cycle after a command is accepted, the only
+  // time that they change. The residuals are read only at the end of an
+  // apply. The BIST address, data and flags matter only while the BIST runs.
+  gas_clock_gate u_band_config_gate (
+    .clk         (clk),
+    .enable      (phase_cfg_load || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (band_config_clk)
+  );
+
+  always_ff @(posedge band_config_clk) begin
+    if (!core_rst_n) begin
       for (int b = 0; b < BANDS; b++) begin
         band_op_q[b]        <= 2'd0;
         band_init_rank_q[b] <= 32'd0;
@@ -362,7 +390,6 @@ module gas_engine
         band_damping_q[b]   <= 32'd0;
       end
     end else begin
-      band_start_q <= phase_start;
       for (int b = 0; b < BANDS; b++) begin
         band_op_q[b]        <= phase_op;
         band_init_rank_q[b] <= phase_init_rank;
@@ -372,25 +399,60 @@ module gas_engine
     end
   end
 
+  gas_clock_gate u_band_residual_gate (
+    .clk         (clk),
+    .enable      (phase_apply_busy || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (band_residual_clk)
+  );
+
+  always_ff @(posedge band_residual_clk) begin
+    if (!core_rst_n)
+      band_residual_q <= '0;
+    else
+      for (int t = 0; t < NUM_TILES; t++)
+        band_residual_q[t] <= tile_residual[t];
+  end
+
+  gas_clock_gate u_band_bist_gate (
+    .clk         (clk),
+    .enable      (bist_mode || band_bist_mode_q[0] || band_bist_mode_q[1] || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (band_bist_clk)
+  );
+
+  always_ff @(posedge band_bist_clk) begin
+    if (!core_rst_n) begin
+      for (int b = 0; b < BANDS; b++) begin
+        band_bist_addr_q[b] <= 8'd0;
+        band_bist_data_q[b] <= 1'b0;
+      end
+      band_fail_q <= 24'd0;
+    end else begin
+      for (int b = 0; b < BANDS; b++) begin
+        band_bist_addr_q[b] <= bist_addr;
+        band_bist_data_q[b] <= bist_data;
+      end
+      band_fail_q <= collar_fail;
+    end
+  end
+
   // From the tiles and the crossbar input stages
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      band_done_q     <= '0;
-      band_written_q  <= '0;
-      band_moved_q    <= '0;
-      band_residual_q <= '0;
-      result_busy_q   <= 1'b0;
+      band_done_q    <= '0;
+      band_written_q <= '0;
+      band_moved_q   <= '0;
+      result_busy_q  <= 1'b0;
     end else begin
       band_done_q    <= tile_done;
       band_written_q <= tile_written;
       band_moved_q   <= xbar_in_valid & xbar_in_ready;
-      for (int t = 0; t < NUM_TILES; t++)
-        band_residual_q[t] <= tile_residual[t];
       result_busy_q  <= (|result_port_valid) | (|result_link_valid);
     end
   end
 
-  // BIST broadcast and flags
+  // BIST strobes
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       for (int b = 0; b < BANDS; b++) begin
@@ -398,20 +460,14 @@ module gas_engine
         band_bist_clear_q[b] <= 1'b0;
         band_bist_valid_q[b] <= 1'b0;
         band_bist_write_q[b] <= 1'b0;
-        band_bist_addr_q[b]  <= 8'd0;
-        band_bist_data_q[b]  <= 1'b0;
       end
-      band_fail_q <= 24'd0;
     end else begin
       for (int b = 0; b < BANDS; b++) begin
         band_bist_mode_q[b]  <= bist_mode;
         band_bist_clear_q[b] <= bist_clear;
         band_bist_valid_q[b] <= bist_valid;
         band_bist_write_q[b] <= bist_write;
-        band_bist_addr_q[b]  <= bist_addr;
-        band_bist_data_q[b]  <= bist_data;
       end
-      band_fail_q <= collar_fail;
     end
   end
 
@@ -1161,6 +1217,7 @@ module gas_engine
   gas_tile_memories u_mem0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[0]),
     .sum0_raddr (sum0_raddr[0]),
     .sum0_rdata (sum0_rdata[0]),
@@ -1192,6 +1249,7 @@ module gas_engine
   gas_tile_memories u_mem1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[1]),
     .sum0_raddr (sum0_raddr[1]),
     .sum0_rdata (sum0_rdata[1]),
@@ -1223,6 +1281,7 @@ module gas_engine
   gas_tile_memories u_mem2 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[2]),
     .sum0_raddr (sum0_raddr[2]),
     .sum0_rdata (sum0_rdata[2]),
@@ -1254,6 +1313,7 @@ module gas_engine
   gas_tile_memories u_mem3 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[3]),
     .sum0_raddr (sum0_raddr[3]),
     .sum0_rdata (sum0_rdata[3]),
@@ -1285,6 +1345,7 @@ module gas_engine
   gas_tile_memories u_mem4 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[4]),
     .sum0_raddr (sum0_raddr[4]),
     .sum0_rdata (sum0_rdata[4]),
@@ -1316,6 +1377,7 @@ module gas_engine
   gas_tile_memories u_mem5 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[5]),
     .sum0_raddr (sum0_raddr[5]),
     .sum0_rdata (sum0_rdata[5]),
@@ -1347,6 +1409,7 @@ module gas_engine
   gas_tile_memories u_mem6 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[6]),
     .sum0_raddr (sum0_raddr[6]),
     .sum0_rdata (sum0_rdata[6]),
@@ -1378,6 +1441,7 @@ module gas_engine
   gas_tile_memories u_mem7 (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .sum0_ren   (sum0_ren[7]),
     .sum0_raddr (sum0_raddr[7]),
     .sum0_rdata (sum0_rdata[7]),

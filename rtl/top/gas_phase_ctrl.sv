@@ -6,6 +6,7 @@ module gas_phase_ctrl
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Command from the APB side
   input  logic                 command_event,
@@ -22,6 +23,8 @@ module gas_phase_ctrl
   output logic [31:0]          cfg_init_rank,
   output logic [31:0]          cfg_teleport,
   output logic [31:0]          cfg_damping,
+  output logic                 cfg_load,
+  output logic                 apply_busy,
 
   // Tile returns, from the band registers
   input  logic [NUM_TILES-1:0] tile_done,
@@ -77,6 +80,11 @@ module gas_phase_ctrl
   logic [31:0]          value_q;
   logic                 accept;
   logic                 count_clear;
+  logic                 count_active;
+  logic                 value_load;
+  logic                 capture_clk;
+  logic                 count_clk;
+  logic                 value_clk;
 
   logic [3:0]           moved_count;
   logic [3:0]           written_count;
@@ -101,7 +109,14 @@ module gas_phase_ctrl
   assign accept      = command_event & (state_q == STATE_IDLE);
   assign count_clear = (state_q == STATE_ISSUE) & (op_q == OP_SCATTER);
 
-  always_ff @(posedge clk) begin
+  gas_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       op_q        <= OP_INIT;
       mask_q      <= '0;
@@ -122,6 +137,11 @@ module gas_phase_ctrl
   assign cfg_init_rank = init_rank_q;
   assign cfg_teleport  = teleport_q;
   assign cfg_damping   = damping_q;
+
+  // The settings change only at an accepted command, so the band copies
+  // need to load only in the cycle after it.
+  assign cfg_load   = (state_q == STATE_ISSUE);
+  assign apply_busy = busy_q & (op_q == OP_APPLY);
 
   // ---------------------------------------------------------------------------
   // Done collection
@@ -155,7 +175,20 @@ module gas_phase_ctrl
   assign moved_low_sum   = {1'b0, moved_low_q} + 17'(moved_count_q);
   assign written_low_sum = {1'b0, written_low_q} + 17'(written_count_q);
 
-  always_ff @(posedge clk) begin
+  // With no count, carry or clear pending, every total keeps its value, so
+  // the totals stop. The comparison stays on the free clock, because it
+  // settles one cycle after the last change.
+  assign count_active = (|update_moved) | (|update_written) | (|moved_count_q) | (|written_count_q) |
+                        moved_carry_q | written_carry_q | count_clear;
+
+  gas_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       moved_count_q   <= 4'd0;
       written_count_q <= 4'd0;
@@ -165,7 +198,6 @@ module gas_phase_ctrl
       written_low_q   <= 16'd0;
       written_high_q  <= 16'd0;
       written_carry_q <= 1'b0;
-      totals_equal_q  <= 1'b1;
     end else begin
       moved_count_q   <= moved_count;
       written_count_q <= written_count;
@@ -184,9 +216,15 @@ module gas_phase_ctrl
         written_carry_q <= written_low_sum[16];
         written_high_q  <= written_high_q + 16'(written_carry_q);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      totals_equal_q <= 1'b1;
+    else
       totals_equal_q <= (moved_low_q == written_low_q) && (moved_high_q == written_high_q) &&
                         !moved_carry_q && !written_carry_q;
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -198,7 +236,6 @@ module gas_phase_ctrl
       start_q  <= '0;
       settle_q <= 2'd0;
       busy_q   <= 1'b0;
-      value_q  <= 32'd0;
     end else begin
       start_q <= '0;
 
@@ -206,7 +243,6 @@ module gas_phase_ctrl
         STATE_IDLE: begin
           if (accept) begin
             busy_q  <= 1'b1;
-            value_q <= 32'd0;
             state_q <= STATE_ISSUE;
           end
         end
@@ -236,7 +272,6 @@ module gas_phase_ctrl
           if (settle_q != 2'd0) begin
             settle_q <= settle_q - 2'd1;
           end else if (totals_equal_q) begin
-            value_q <= {written_high_q, written_low_q};
             state_q <= STATE_FINISH;
           end
         end
@@ -247,17 +282,13 @@ module gas_phase_ctrl
         end
 
         STATE_REDUCE: begin
-          if (residual_done) begin
-            value_q <= residual_value;
+          if (residual_done)
             state_q <= STATE_FINISH;
-          end
         end
 
         STATE_BIST: begin
-          if (bist_done) begin
-            value_q <= {1'b1, 7'd0, bist_fail};
+          if (bist_done)
             state_q <= STATE_FINISH;
-          end
         end
 
         STATE_FINISH: begin
@@ -268,6 +299,31 @@ module gas_phase_ctrl
         default: state_q <= STATE_IDLE;
       endcase
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion value
+  // ---------------------------------------------------------------------------
+  assign value_load = accept | (state_q == STATE_SETTLE) | (state_q == STATE_REDUCE) | (state_q == STATE_BIST);
+
+  gas_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (value_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    if (!rst_n)
+      value_q <= 32'd0;
+    else if (accept)
+      value_q <= 32'd0;
+    else if ((state_q == STATE_SETTLE) && (settle_q == 2'd0) && totals_equal_q)
+      value_q <= {written_high_q, written_low_q};
+    else if ((state_q == STATE_REDUCE) && residual_done)
+      value_q <= residual_value;
+    else if ((state_q == STATE_BIST) && bist_done)
+      value_q <= {1'b1, 7'd0, bist_fail};
   end
 
   assign tile_start     = start_q;

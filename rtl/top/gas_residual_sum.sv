@@ -6,6 +6,7 @@ module gas_residual_sum
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    start,
   input  logic [NUM_TILES-1:0]    mask,
@@ -27,6 +28,7 @@ module gas_residual_sum
   logic                 done_q;
   logic                 adder_enable;
   logic [31:0]          adder_sum;
+  logic                 step_clk;
 
   // ---------------------------------------------------------------------------
   // Step control
@@ -34,19 +36,38 @@ module gas_residual_sum
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= 1'b0;
+      done_q    <= 1'b0;
+    end else begin
+      done_q <= 1'b0;
+      if (start) begin
+        running_q <= 1'b1;
+      end else if (running_q && (phase_q == LAST_PHASE) && (tile_q == 3'(NUM_TILES - 1))) begin
+        running_q <= 1'b0;
+        done_q    <= 1'b1;
+      end
+    end
+  end
+
+  // The operands, the total and the adder move only from the start to the
+  // last step, so their clock stops outside the reduction.
+  gas_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || running_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (!rst_n) begin
       tile_q    <= 3'd0;
       phase_q   <= 2'd0;
       total_q   <= 32'd0;
       operand_q <= 32'd0;
-      done_q    <= 1'b0;
     end else begin
-      done_q <= 1'b0;
-
       if (start) begin
-        running_q <= 1'b1;
-        tile_q    <= 3'd0;
-        phase_q   <= 2'd0;
-        total_q   <= 32'd0;
+        tile_q  <= 3'd0;
+        phase_q <= 2'd0;
+        total_q <= 32'd0;
       end else if (running_q) begin
         phase_q <= phase_q + 2'd1;
 
@@ -61,10 +82,6 @@ module gas_residual_sum
         if (phase_q == LAST_PHASE) begin
           total_q <= adder_sum;
           tile_q  <= tile_q + 3'd1;
-          if (tile_q == 3'(NUM_TILES - 1)) begin
-            running_q <= 1'b0;
-            done_q    <= 1'b1;
-          end
         end
       end
     end
@@ -78,7 +95,7 @@ module gas_residual_sum
   assign adder_enable = running_q | ~rst_n;
 
   gas_fp_add u_adder (
-    .clk (clk),
+    .clk (step_clk),
     .en  (adder_enable),
     .a   (total_q),
     .b   (operand_q),

@@ -4,6 +4,7 @@
 module gas_tile_memories (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Sum bank 0
   input  logic        sum0_ren,
@@ -55,6 +56,7 @@ module gas_tile_memories (
   logic        rank_compare_q;
   logic        expected_q;
   logic [63:0] background;
+  logic        bist_clk;
 
   // ---------------------------------------------------------------------------
   // BIST input register
@@ -64,42 +66,58 @@ module gas_tile_memories (
   // input in BIST mode comes from a flip-flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mode_q      <= 1'b0;
-      clear_q     <= 1'b0;
-      sum_ren_q   <= 1'b0;
-      sum_wen_q   <= 1'b0;
-      sum_addr_q  <= 7'd0;
-      rank_ce_q   <= 1'b0;
-      rank_we_q   <= 1'b0;
-      rank_addr_q <= 8'd0;
-      data_q      <= 1'b0;
+      mode_q    <= 1'b0;
+      clear_q   <= 1'b0;
+      sum_ren_q <= 1'b0;
+      sum_wen_q <= 1'b0;
+      rank_ce_q <= 1'b0;
+      rank_we_q <= 1'b0;
     end else begin
-      mode_q      <= bist_mode;
-      clear_q     <= bist_clear;
-      sum_ren_q   <= bist_valid & ~bist_write & ~bist_addr[7];
-      sum_wen_q   <= bist_valid & bist_write & ~bist_addr[7];
-      sum_addr_q  <= bist_addr[6:0];
-      rank_ce_q   <= bist_valid;
-      rank_we_q   <= bist_valid & bist_write;
-      rank_addr_q <= bist_addr;
-      data_q      <= bist_data;
+      mode_q    <= bist_mode;
+      clear_q   <= bist_clear;
+      sum_ren_q <= bist_valid & ~bist_write & ~bist_addr[7];
+      sum_wen_q <= bist_valid & bist_write & ~bist_addr[7];
+      rank_ce_q <= bist_valid;
+      rank_we_q <= bist_valid & bist_write;
     end
   end
-
-  assign background = {64{data_q}};
 
   // Compare strobes, aligned with the read data of the cycle after the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_compare_q  <= 1'b0;
       rank_compare_q <= 1'b0;
-      expected_q     <= 1'b0;
     end else begin
       sum_compare_q  <= sum_ren_q;
       rank_compare_q <= rank_ce_q & ~rank_we_q;
-      expected_q     <= data_q;
     end
   end
+
+  // Address and data reach the macros and collars only in BIST mode, and
+  // the collar flags change only then, so they take a clock that runs only
+  // while the mode is set here or at the band register.
+  gas_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_mode || mode_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
+    if (!rst_n) begin
+      sum_addr_q  <= 7'd0;
+      rank_addr_q <= 8'd0;
+      data_q      <= 1'b0;
+      expected_q  <= 1'b0;
+    end else begin
+      sum_addr_q  <= bist_addr[6:0];
+      rank_addr_q <= bist_addr;
+      data_q      <= bist_data;
+      expected_q  <= data_q;
+    end
+  end
+
+  assign background = {64{data_q}};
 
   // ---------------------------------------------------------------------------
   // Sum banks
@@ -159,7 +177,7 @@ module gas_tile_memories (
   // Collars
   // ---------------------------------------------------------------------------
   gas_bist_collar u_sum0_collar (
-    .clk       (clk),
+    .clk       (bist_clk),
     .rst_n     (rst_n),
     .clear     (clear_q),
     .compare   (sum_compare_q),
@@ -169,7 +187,7 @@ module gas_tile_memories (
   );
 
   gas_bist_collar u_sum1_collar (
-    .clk       (clk),
+    .clk       (bist_clk),
     .rst_n     (rst_n),
     .clear     (clear_q),
     .compare   (sum_compare_q),
@@ -179,7 +197,7 @@ module gas_tile_memories (
   );
 
   gas_bist_collar u_rank_collar (
-    .clk       (clk),
+    .clk       (bist_clk),
     .rst_n     (rst_n),
     .clear     (clear_q),
     .compare   (rank_compare_q),

@@ -4,6 +4,8 @@
 module gas_toggle_cdc #(
   parameter int WIDTH = 1
 ) (
+  input  logic             scan_en,
+
   // Sending domain
   input  logic             send_clk,
   input  logic             send_rst_n,
@@ -23,6 +25,7 @@ module gas_toggle_cdc #(
   logic             toggle_q;
   logic [WIDTH-1:0] data_q;
   logic             send_clear;
+  logic             data_clk;
   logic             toggle_sync;
   logic             last_q;
   logic             receive_blocked;
@@ -37,13 +40,25 @@ module gas_toggle_cdc #(
   assign send_clear = send_peer_reset | (~send_rst_n & send_peer_holding);
 
   always_ff @(posedge send_clk) begin
-    if (send_clear) begin
+    if (send_clear)
       toggle_q <= 1'b0;
-      data_q   <= '0;
-    end else if (send_rst_n && send_event) begin
+    else if (send_rst_n && send_event)
       toggle_q <= ~toggle_q;
-      data_q   <= send_data;
-    end
+  end
+
+  // The held data changes only where the toggle does
+  gas_clock_gate u_data_gate (
+    .clk         (send_clk),
+    .enable      (send_clear || send_event || !send_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (send_clear)
+      data_q <= '0;
+    else if (send_rst_n && send_event)
+      data_q <= send_data;
   end
 
   // ---------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module gas_xbar_fifo
   parameter int WIDTH = INDEX_BITS + 32
 ) (
   input  logic             clk,
+  input  logic             control_clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             write,
@@ -31,21 +32,28 @@ module gas_xbar_fifo
   assign write_ptr_inc = (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
   assign read_ptr_inc  = (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
-  always_ff @(posedge clk) begin
+  // The pointers and the entry gates run on control_clk, which the owner may
+  // gate as long as it runs in every cycle that writes or pops. The valid
+  // flag stays on the free clock.
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
-      nonempty  <= 1'b0;
     end else begin
       if (write)
         write_ptr <= write_ptr_inc;
       if (pop)
         read_ptr <= read_ptr_inc;
-      if (write)
-        nonempty <= 1'b1;
-      else if (pop)
-        nonempty <= (read_ptr_inc != write_ptr);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      nonempty <= 1'b0;
+    else if (write)
+      nonempty <= 1'b1;
+    else if (pop)
+      nonempty <= (read_ptr_inc != write_ptr);
   end
 
   // ---------------------------------------------------------------------------
@@ -58,7 +66,7 @@ module gas_xbar_fifo
     logic [WIDTH-1:0] data;
 
     gas_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (control_clk),
       .enable      ((write && (write_ptr == PTR_BITS'(k))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

@@ -34,6 +34,7 @@ module gas_xbar_input
   logic [NUM_TILES-1:0]                  returned;
   logic [NUM_TILES-1:0]                  credit_available;
   logic [NUM_TILES-1:0][CREDIT_BITS-1:0] credit;
+  logic                                  credit_clk;
   logic                                  bus_clk;
 
   // ---------------------------------------------------------------------------
@@ -46,14 +47,15 @@ module gas_xbar_input
     .DEPTH (2),
     .WIDTH (SKID_BITS)
   ) u_skid (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .write      (accept),
-    .write_data ({in_dest, in_index, in_value}),
-    .pop        (send),
-    .nonempty   (skid_nonempty),
-    .head       (skid_head)
+    .clk         (clk),
+    .control_clk (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .write       (accept),
+    .write_data  ({in_dest, in_index, in_value}),
+    .pop         (send),
+    .nonempty    (skid_nonempty),
+    .head        (skid_head)
   );
 
   always_comb begin
@@ -107,7 +109,16 @@ module gas_xbar_input
   // ---------------------------------------------------------------------------
   // Credit counters
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // A count moves only on a send, which needs a skid entry, or on a return,
+  // so the counters and the broadcast data gate below them stop otherwise.
+  gas_clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      (skid_nonempty || (|returned) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     for (int d = 0; d < NUM_TILES; d++) begin
       if (!rst_n)
         credit[d] <= CREDIT_BITS'(XBAR_DEPTH);
@@ -129,7 +140,7 @@ module gas_xbar_input
   end
 
   gas_clock_gate u_bus_gate (
-    .clk         (clk),
+    .clk         (credit_clk),
     .enable      (send || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bus_clk)

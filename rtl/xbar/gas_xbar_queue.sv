@@ -48,21 +48,39 @@ module gas_xbar_queue
   logic [UPDATE_BITS-1:0]                picked;
   logic                                  valid_q;
   logic [UPDATE_BITS-1:0]                update_q;
+  logic                                  queue_active;
+  logic                                  queue_clk;
   logic                                  output_clk;
+
+  // ---------------------------------------------------------------------------
+  // Queue clock
+  // ---------------------------------------------------------------------------
+  // Every pointer, picker and output-register change needs a write or a
+  // nonempty FIFO, so the queue clock, and the entry and output gates below
+  // it, stop while the queue is empty. Both terms come from flip-flops.
+  assign queue_active = (|write_valid) | (|fifo_nonempty);
+
+  gas_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Source FIFOs
   // ---------------------------------------------------------------------------
   for (genvar s = 0; s < NUM_TILES; s++) begin : g_fifo
     gas_xbar_fifo u_fifo (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .write      (write_valid[s]),
-      .write_data (write_update[s]),
-      .pop        (pop[s]),
-      .nonempty   (fifo_nonempty[s]),
-      .head       (fifo_head[s])
+      .clk         (clk),
+      .control_clk (queue_clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .write       (write_valid[s]),
+      .write_data  (write_update[s]),
+      .pop         (pop[s]),
+      .nonempty    (fifo_nonempty[s]),
+      .head        (fifo_head[s])
     );
   end
 
@@ -152,13 +170,12 @@ module gas_xbar_queue
   assign load = ~valid_q | out_ready;
   assign pop  = grant & {NUM_TILES{load}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       priority_mask   <= '1;
       reserve_valid_q <= 1'b0;
       reserve_q       <= '0;
       reserve_mask    <= '1;
-      credit_return   <= '0;
     end else begin
       if (load && pick && !any_favoured)
         priority_mask <= priority_mask_next;
@@ -169,8 +186,14 @@ module gas_xbar_queue
         reserve_q       <= reserve_next;
         reserve_mask    <= reserve_mask_next;
       end
-      credit_return <= pop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_return <= '0;
+    else
+      credit_return <= pop;
   end
 
   // ---------------------------------------------------------------------------
@@ -184,7 +207,7 @@ module gas_xbar_queue
   end
 
   gas_clock_gate u_output_gate (
-    .clk         (clk),
+    .clk         (queue_clk),
     .enable      ((load && pick) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
