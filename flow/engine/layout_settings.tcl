@@ -33,6 +33,7 @@ set engine_channel_adjustment     {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.
 # Detailed routing starts only if setup at SS is no worse than this (ps).
 set engine_route_entry_slack      25
 set engine_route_seed             1
+set engine_route_repair_rounds    3
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -37,6 +37,33 @@ set violations [count_route_violations $report_dir/route_check.rpt]
 puts "route: $violations routing violations"
 
 # ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# The router can end with a few markers in one crowded spot. Each round takes
+# the wires off every net that a marker names and routes those nets again
+# around the wires that stand, on their own guides.
+set block [ord::get_db_block]
+for {set round 1} {$violations > 0 && $round <= $engine_route_repair_rounds} {incr round} {
+  set stream [open $report_dir/route_check.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  detailed_route \
+    -output_drc $report_dir/route_drc_repair$round.rpt \
+    -or_seed    $engine_route_seed \
+    -verbose    1
+  set violations [count_route_violations $report_dir/route_check.rpt]
+  puts "route: repair round $round, $cleared nets routed again, $violations routing violations"
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # The kit's technology LEF has no antenna rules, so the count is zero unless

@@ -7,7 +7,9 @@
 # ----------------------------------------------------------------------------
 set engine_channel             12.0
 set engine_core_margin         1.08
-set engine_macro_gap           2.16
+# The gap between a rank macro and its tile carries the routes along the
+# band past the macro, where the SRAM closes M1 to M4.
+set engine_macro_gap           6.48
 set engine_macro_halo_x        0.54
 set engine_macro_halo_y        0.54
 set engine_corridor_min        3.24
