@@ -19,8 +19,10 @@ SYNTH           = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 # ----------------------------------------------------------------------------
 # $(PNR) -log LOG SCRIPT.tcl runs an OpenROAD script.
 # PNR_EXE is the binary that the stock flow takes as OPENROAD_EXE.
+# LAYOUT_TOOL_SETUP names the settings of this tool beyond OpenROAD's
+# commands, which a layout script sources once the design is loaded.
 PNR_EXE := $(shell command -v laypnr)
-PNR      = $(PNR_EXE) -no_splash -exit -threads $(THREADS)
+PNR      = LAYOUT_TOOL_SETUP=$(TOOLS_DIR)/layout_setup.tcl $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Simulation
