@@ -74,7 +74,7 @@ engine-synth: $(ENGINE_DIR)/synth/gas_engine.v
 # ----------------------------------------------------------------------------
 $(ENGINE_DIR)/floorplan.stamp: engine-force $(ENGINE_DIR)/synth/gas_engine.v
 	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/synth/gas_engine.v $(ENGINE_SETTINGS) $(TILE_LEF) $(TILE_LIB_SS) \
-	  flow/engine/floorplan.tcl flow/engine/die_size.py flow/engine/regions.tcl flow/engine/pdn.tcl \
+	  flow/engine/floorplan.tcl tools/layout_setup.tcl flow/engine/die_size.py flow/engine/regions.tcl flow/engine/pdn.tcl \
 	  $(ENGINE_SCAN_SWAP) \
 	  --text threads=$(ENGINE_THREADS)
 

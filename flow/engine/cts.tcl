@@ -174,6 +174,53 @@ close $stream
 puts "cts: $index SRAM clock buffers on the register tree"
 
 # ----------------------------------------------------------------------------
+# Early clock for the core reset synchronizer
+# ----------------------------------------------------------------------------
+# The synchronized reset reaches every register of the top through a buffer
+# tree of about a nanosecond, so its launch is the core's most critical
+# edge. Both synchronizer stages move from their leaf net to the net a set
+# number of levels above it, which clocks them about 80 ps ahead of the
+# registers that the reset reaches.
+set early_lines {}
+foreach pattern $engine_early_clock_registers {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin eq ""} {
+      continue
+    }
+    if {[$clock_pin getNet] eq "NULL"} {
+      error "cts.tcl: [$inst getName] has no clock net"
+    }
+    set tap [$clock_pin getNet]
+    for {set level 0} {$level < $engine_early_clock_levels && [clock_driver $tap] ne ""} {incr level} {
+      set tap [input_net [clock_driver $tap]]
+    }
+    if {$level != $engine_early_clock_levels} {
+      error "cts.tcl: [$inst getName] is only $level levels below its clock root"
+    }
+    set leaf [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    lappend early_lines [format "%-44s from %s, was %s" [$inst getName] [$tap getName] $leaf]
+  }
+}
+if {[llength $early_lines] == 0} {
+  error "cts.tcl: no register matches $engine_early_clock_registers"
+}
+set stream [open $report_dir/cts_early_clocks.txt w]
+puts $stream [join $early_lines "\n"]
+close $stream
+puts "cts: [llength $early_lines] registers clocked $engine_early_clock_levels levels above their leaf"
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 read_engine_constraints 1

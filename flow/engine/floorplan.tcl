@@ -11,6 +11,11 @@ source $flow_dir/engine/views.tcl
 
 read_verilog $::env(ENGINE_NETLIST)
 link_design gas_engine
+
+# Settings of the layout tool that its database keeps for every stage
+if {[info exists ::env(LAYOUT_TOOL_SETUP)]} {
+  source $::env(LAYOUT_TOOL_SETUP)
+}
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -16,6 +16,9 @@ set engine_clock_layers           M4-M7
 # the nearest leaf buffer.
 set engine_sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set engine_sram_clock_levels      2
+# The core reset synchronizer taps the tree this many levels above its leaf.
+set engine_early_clock_registers  {u_core_reset_sync.*}
+set engine_early_clock_levels     2
 
 # ----------------------------------------------------------------------------
 # Timing repair
