@@ -58,6 +58,25 @@ def region_of(name):
     return None
 
 
+# An SRAM's signal pins are M4 squares on its pin edge, one on every M4
+# track, and the router leaves each on M4 to a via on the first M3 track
+# outside the edge. With that track within a fifth of a pitch of the edge,
+# all 688 faults of one detailed route lay at such pin edges, and none at
+# edges with the track a quarter to three quarters of a pitch away. A slot's
+# origin is on the M3 grid, so each macro moves by a site, away from its
+# neighbour, where its edge's phase falls outside that range.
+M3_OFFSET = 0.009
+M3_PITCH = 0.036
+
+
+def on_track(x, width, mirrored):
+    edge = x + width if mirrored else x
+    phase = ((edge - M3_OFFSET) / M3_PITCH) % 1.0
+    if 0.25 - 1e-6 <= phase <= 0.75 + 1e-6:
+        return x
+    return x + SITE if mirrored else x - SITE
+
+
 def read_settings(path):
     settings = {}
     for line in open(path):
@@ -146,9 +165,9 @@ def main():
     corridor_a = up(corridor_a + 2 * s["engine_macro_halo_x"], SITE)
     corridor_b = up(corridor_b + 2 * s["engine_macro_halo_x"], SITE)
     centre_a = (pins["rank"][1] + pins["sum0"][0]) / 2
-    rank_x = near(centre_a - corridor_a / 2 - rank_w, SITE)
-    sum0_x = near(centre_a + corridor_a / 2, SITE)
-    sum1_x = sum0_x + sum_w
+    rank_x = on_track(near(centre_a - corridor_a / 2 - rank_w, SITE), rank_w, True)
+    sum0_x = on_track(near(centre_a + corridor_a / 2, SITE), sum_w, False)
+    sum1_x = on_track(sum0_x + sum_w, sum_w, True)
     corridor_b_x = sum1_x + sum_w
     pitch = down(tile_w + channel, TILE_X_STEP)
     queue_width = pitch - (corridor_b_x + corridor_b)
