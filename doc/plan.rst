@@ -25,7 +25,7 @@ The two levels are listed below. Each is signed off on its own, the tile first.
 Level     Module       Contents                        Planned cells
 ========= ============ =============================== ======================================
 tile      gas_tile     scatter, accumulate, apply,     about 20,000
-                       control, two clock gates
+                       control, 14 clock gates
 engine    gas_engine   8 tiles, crossbar, 24 macros,   about 16,000 of its own (corrected
                        APB, phase control, BIST        from the first synthesis, section 9)
 ========= ============ =============================== ======================================
@@ -162,6 +162,28 @@ on the register tree, not on a separate macro tree. Each tile gates its scatter 
 with one clock gate each near its clock root; accumulate stages are gated by their valid bits,
 and the crossbar FIFO entries are gated per entry. The synchronized reset is ORed into every gate
 enable, so a reset reaches every flip-flop.
+
+Every other register group that holds data loads through a gate of its own, so that an idle
+engine clocks only its valid bits, SRAM enables, state registers and handshake toggles. The gates
+and their enables are listed below. Each enable comes from flip-flops or a decoded state, never
+from read data or an adder result.
+
+=============================== ======================================== ==========================
+Registers                       Gate opens                               Level
+=============================== ======================================== ==========================
+Accumulate stage data           the stage before holds a valid entry     tile, one gate a stage
+Bank read data                  a bank read in the cycle before          tile, one gate a bank
+Adder stages                    a valid entry in stages 2 to 4           tile
+Scatter multiplier              a head edge in the multiplier            tile, below scatter
+Output queue pointers, picker   a FIFO holds or receives an update       top, one gate a queue
+Input stage credits             an update waits or a credit returns      top, one gate a source
+Band configuration copies       command issue                            top
+Band residual copies            an apply command runs                    top
+BIST addresses, data, counters  BIST runs                                top
+Command capture, totals         a command or a count moves               top
+Residual reduction              the reduction runs                       top
+Handshake data                  its event or clear                       top, each domain
+=============================== ======================================== ==========================
 
 6. Power
 ========

@@ -176,3 +176,28 @@ around a root nearer the free registers. The hold margin of 15 ps ended as 12.4 
 sign-off, which flat timing at the engine may reduce by a few ps. The ``rtl`` check proves 8,803 of
 8,931 points and rests the other 128 (apply's multiplier) on random runs. Power and IR figures rest
 on a scratch copy of the engine bench. The views model the functional mode only.
+
+8. Inner-Edge Pins and Gated Accumulate
+=======================================
+
+Two later changes rebuilt the tile from its floorplan. The 132 command, configuration, done and
+residual pins left the west edge, where they had stood within 10 um of the outer corner on M4 and
+M6 in turn, for the inner (north) edge on M3 and M5, west of the clock pin; only the eight scan
+pins stay on the west edge, all on M6 (commit 5c27bad). The engine's global route had its
+tightest spot at that corner, and the M4 pins had no access point in the mirrored north row. The
+accumulate stages, read-data registers, adder and scatter multiplier were then given clock gates
+of their own (commit 2f97c5b), and only the scatter and apply gates are held at the clock pin
+(commit 5c45585). The floorplan check reads 652 pins on the south edge, 135 on the north and 8 on
+the west. The stage figures of both layouts are listed below (``make tile-final``, 4 threads).
+
+=========================== ============ ============ ============ ============ ======= ======
+Layout and stage            Setup SS     Setup FF     Hold SS      Hold FF      Cells   Util.
+=========================== ============ ============ ============ ============ ======= ======
+Inner-edge pins, final      +48.3        +117.4       +31.4        +10.2        17,890  66%
+Gated, after the tree       +33.5        +107.3       +36.8        +14.8        17,929  67%
+Gated, global route         +25.0        +111.6       +38.5        +15.0        17,996  67%
+Gated, final                +35.1        +116.1       +37.7        +13.6        17,996  67%
+=========================== ============ ============ ============ ============ ======= ======
+
+Both layouts routed with no violation and no antenna fault. The gated tile is the one signed off
+(tile sign-off record, section 7).

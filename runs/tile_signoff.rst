@@ -183,3 +183,38 @@ Mutants                         90% and 75%     engine bench alone; 85% and 70%
 The rtl check rests 129 of its 8,931 compare points on 20,000 random cycles, and drc ran on 36 of
 the die's 49 windows; both are notes of the run, not failures. Nothing is pending at the tile
 level.
+
+7. Third Whole Run
+==================
+
+The tile was laid out again after two changes: its command, configuration and residual pins moved
+to the inner edge with the scan pins alone on M6 at the west edge (commit 5c27bad), and the
+accumulate stages, read-data registers, adder and scatter multiplier were put behind their own
+clock gates (commits 2f97c5b and 5c45585). The whole sign-off then ran on the new layout with
+``signoff run signoff/tile.toml -j 4 --record``. It took 15 minutes and ended::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+    faults, record
+
+The figures of that run are listed below against those of the second run. They were written to
+``runs/signoff.csv``.
+
+=============================== =============== =============== ==============================
+Figure                          Second run      Third run       Limit or note
+=============================== =============== =============== ==============================
+Setup slack, worst mode, corner +45.5 ps        +43.7 ps        0
+Hold slack, worst mode, corner  +12.4 ps        +12.0 ps        0, at FF
+Clock skew, latency at SS       10.0, 177.6 ps  22.7, 181.1 ps
+Power, scatter window           3.379 mW        3.206 mW        tile 0 of the engine workload, TT
+IR drop                         0.216%          0.197%          0.4%
+Cells placed, utilization       18,017, 66.9%   17,996, 66.8%
+Synthesized cells, registers    15,781, 2,849   15,766, 2,851
+Coverage, lines and branches    99.2%, 98.0%    99.2%, 98.1%    90%
+Mutants, own bench alone        90% and 75%     90% and 80%     85% and 70%, all and control
+Mutants, with the tile bench    .               96.7% and 85%
+=============================== =============== =============== ==============================
+
+The skew grew because the twelve accumulate gates stand beside their stages and their branches
+are balanced by the tree builder, not held at the clock pin like the two root gates. The four
+surviving mutants are those of the second run (tests/README.rst, section 7). The drc check ran on
+36 of the die's 49 windows, which is a note of the run, not a failure.
