@@ -218,6 +218,13 @@ def representable(case):
         case.init(init_rank=init_rank)
         full_scatter(case, 800, "power")
         case.apply(require_exact=True)
+    # A rank whose fraction ends in binary 11, scaled by powers of two, times
+    # a damping of 0.75 lies exactly halfway between two FP32 values, so a
+    # vertex with one update checks the multiplier's round-to-even and its
+    # sticky bit. Vertices with more updates have order-free sums.
+    case.init(init_rank=to_bits(2.0 ** -12) | 3)
+    full_scatter(case, 800, "power")
+    case.apply(teleport=0, damping=to_bits(0.75))
 
 
 def backpressure(case):

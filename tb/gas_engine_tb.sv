@@ -998,10 +998,12 @@ module gas_engine_tb;
 
   task automatic test_representable();
     power_on();
-    for (int iteration = 0; iteration < 2; iteration++) begin
+    for (int iteration = 0; iteration < 3; iteration++) begin
       run_init(3 * iteration);
       run_scatter(3 * iteration + 1, 0, "representable scatter");
-      run_apply(3 * iteration + 2, 100, "representable apply");
+      // The last apply rounds products that lie halfway between two values,
+      // and stalls its pipeline by backpressure while they are in it.
+      run_apply(3 * iteration + 2, iteration == 2 ? 50 : 100, "representable apply");
     end
   endtask
 
