@@ -155,8 +155,17 @@ $(ENGINE_DIR)/route.odb: $(ENGINE_DIR)/route.stamp
 
 engine-route: $(ENGINE_DIR)/route.odb
 
-$(ENGINE_DIR)/final.stamp: engine-force $(ENGINE_DIR)/route.odb
-	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/route.odb $(ENGINE_ROUTING) flow/engine/finish.tcl --text threads=$(ENGINE_THREADS)
+# Repair on the extracted wires of the route, and incremental routing
+$(ENGINE_DIR)/eco.stamp: engine-force $(ENGINE_DIR)/route.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/route.odb $(ENGINE_DIR)/route.spef $(ENGINE_ROUTING) flow/engine/eco.tcl \
+	  --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.stamp
+	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/eco.log flow/engine/eco.tcl > /dev/null
+	@grep -h "^eco" $(ENGINE_LOGS)/eco.log
+
+$(ENGINE_DIR)/final.stamp: engine-force $(ENGINE_DIR)/eco.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/eco.odb $(ENGINE_ROUTING) flow/engine/finish.tcl --text threads=$(ENGINE_THREADS)
 
 $(ENGINE_FINAL)/gas_engine.odb $(ENGINE_FINAL)/gas_engine.def $(ENGINE_FINAL)/gas_engine.v \
 $(ENGINE_FINAL)/gas_engine.spef &: $(ENGINE_DIR)/final.stamp
@@ -188,5 +197,5 @@ runs/engine_routed.png: $(ENGINE_FINAL)/gas_engine.def flow/engine/picture_route
 
 engine-final: $(ENGINE_FINAL)/gas_engine.gds runs/engine_routed.png
 
-$(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/global_route.odb $(ENGINE_DIR)/route.odb \
+$(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/global_route.odb $(ENGINE_DIR)/route.odb $(ENGINE_DIR)/eco.odb \
 $(ENGINE_FINAL)/gas_engine.odb: THREADS := $(ENGINE_THREADS)

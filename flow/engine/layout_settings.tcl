@@ -39,6 +39,13 @@ set engine_route_seed             1
 set engine_route_repair_rounds    3
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# A clock pin slower than this (ps, SS) has its leaf split; the limit of
+# 60 ps at TT reads about 72 ps at SS on the engine's slowest leaf.
+set engine_eco_clock_slew         72
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 set engine_filler_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
