@@ -64,10 +64,15 @@ def main():
     layer = "M9"
     die, straps = read_straps(args.def_file, layer)
 
-    # VDD bumps stand at (pitch/2 + i pitch, pitch/2 + j pitch) and VSS bumps
-    # half a pitch off in both directions; a pad must lie on the die.
-    first = {"VDD": pitch / 2, "VSS": pitch}
+    # VDD bumps stand at (pitch/2 + i pitch, y0 + j pitch) and VSS bumps half
+    # a pitch off in both directions, with the rows symmetric about the die's
+    # middle, as the grid script places its mesh; a pad must lie on the die.
+    first_y = ((die[3] - pitch / 2) / 2) % (pitch / 2)
+    first_x = {"VDD": pitch / 2, "VSS": pitch}
+    first = {"VDD": first_y, "VSS": first_y + pitch / 2}
     half = pad / 2
+    if first_y < half:
+        sys.exit(f"bumps.py: the first bump row at {first_y:.2f} um leaves its pad off the die")
     points = {net: [] for net in NETS}
     bumps = {net: 0 for net in NETS}
     for net in NETS:
@@ -75,7 +80,7 @@ def main():
             sys.exit(f"bumps.py: no {layer} straps of {net} in {args.def_file}")
         y = first[net]
         while y + half <= die[3]:
-            x = first[net]
+            x = first_x[net]
             while x + half <= die[2]:
                 under = [s for s in straps[net]
                          if s[0] + s[3] / 2 > x - half and s[0] - s[3] / 2 < x + half and s[1] <= y <= s[2]]

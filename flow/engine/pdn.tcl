@@ -20,15 +20,22 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Strap positions
 # ----------------------------------------------------------------------------
 # The mesh repeats every fifth of the bump pitch. VDD bumps stand at
-# (25 + 50i, 25 + 50j) and VSS bumps half a pitch off in both directions, so
+# (25 + 50i, y0 + 50j) and VSS bumps half a pitch off in both directions, so
 # two straps of each rail run under every pad of that rail, 5 um from its
-# centre. Offsets place strap centres from the core's corner.
+# centre. The rows of bumps stand symmetric about the channel between the
+# tile rows, which puts a row of each rail over each band: with the first
+# VDD row at 25 um, the south band's SRAMs drew their ground current from a
+# row 24 um away and dropped 2.34% against 2.0%. Offsets place strap centres
+# from the core's corner.
 lassign $core_box core_x core_y
+lassign $die_box die_x die_y die_x2 die_y2
 set bump_first    [expr {$engine_bump_pitch / 2}]
+set bump_first_y  [expr {fmod(($die_y2 - $engine_bump_pitch / 2) / 2, $engine_bump_pitch / 2)}]
 set mesh_spacing  [expr {$engine_mesh_pitch / 2 - $engine_mesh_width}]
 set mesh_start    [expr {$bump_first - $engine_mesh_pitch / 2}]
+set mesh_start_y  [expr {$bump_first_y - $engine_mesh_pitch / 2}]
 set mesh_offset_x [expr {fmod($mesh_start - $core_x + 10 * $engine_mesh_pitch, $engine_mesh_pitch)}]
-set mesh_offset_y [expr {fmod($mesh_start - $core_y + 10 * $engine_mesh_pitch, $engine_mesh_pitch)}]
+set mesh_offset_y [expr {fmod($mesh_start_y - $core_y + 10 * $engine_mesh_pitch, $engine_mesh_pitch)}]
 
 # ----------------------------------------------------------------------------
 # Core grid
