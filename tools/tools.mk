@@ -22,7 +22,7 @@ SYNTH           = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 # LAYOUT_TOOL_SETUP names the settings of this tool beyond OpenROAD's
 # commands, which a layout script sources once the design is loaded.
 PNR_EXE := $(shell command -v laypnr)
-PNR      = LAYOUT_TOOL_SETUP=$(TOOLS_DIR)/layout_setup.tcl $(PNR_EXE) -no_splash -exit -threads $(THREADS)
+PNR      = env LAYOUT_TOOL_SETUP=$(TOOLS_DIR)/layout_setup.tcl $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Simulation
