@@ -90,6 +90,94 @@ estimates. A dash marks a figure that the stage does not produce.
      - -
      - 0 judged markers
      - failed: extraction-based checks, routing, lvs, levels, record
+   * - Tile layout, inner-edge pins (tile_route.rst section 8, 5c27bad)
+     - GDS
+     - +48.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 17,890 cells, 66%
+   * - Tile layout, gated accumulate (tile_route.rst section 8, 5c45585)
+     - GDS
+     - +35.1
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 17,996 cells, 67%
+   * - Tile sign-off, third whole run (tile_signoff.rst section 7, layout of 5c45585)
+     - SIGNOFF PASS
+     - +43.7
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 17,996 cells, 66.8%, IR drop 0.197%
+   * - Engine global routing trials (engine_layout.rst section 2)
+     - global route
+     - +24.8
+     - 0
+     - +9.9 (FF)
+     - 12,875, then 1 gcell edge
+     - -
+     - tile pins on the inner edge, channel registers, regions dropped early
+   * - Engine detailed route, gap 6.48 um (engine_layout.rst section 3, 7e2f805)
+     - detailed route
+     - +61.7
+     - 0
+     - +8.4 (FF)
+     - 1 gcell edge
+     - 0
+     - 80,943 cells, RTL before the gating
+   * - Engine on the gated RTL (engine_layout.rst section 4, 44ee9d6)
+     - global route, refused
+     - -60.2
+     - -219.8
+     - -4.2 (FF)
+     - 1 gcell edge
+     - -
+     - 83,851 cells; reset tree of slew buffers
+   * - Engine detailed route, gated RTL (engine_layout.rst section 3, 58cb5a3)
+     - detailed route, failed
+     - +103.4
+     - 0
+     - +11.8 (FF)
+     - 1 gcell edge
+     - 536 to 714
+     - faults at the second sum macros' pin edges
+   * - Engine routed to GDS (engine_layout.rst, 810247c)
+     - GDS
+     - +103.4
+     - 0
+     - +11.8 (FF)
+     - 1 gcell edge
+     - 0
+     - 60,179 cells, 71%
+   * - Engine sign-off, first run on a routed layout (engine_signoff.rst section 5, 810247c)
+     - sign-off FAIL
+     - +115.1
+     - 0
+     - +9.9
+     - -
+     - 0 judged markers
+     - slew 22 pins, clock slew 10 pins, VSS drop 2.34%; stale pending rows
+   * - Engine with ECO and symmetric bumps (engine_layout.rst section 5, 1e8ba97)
+     - GDS
+     - +69.0
+     - 0
+     - +10.7 (FF)
+     - 1 gcell edge
+     - 0
+     - 61,575 cells, 71%
+   * - Own checks on the routed engine (own_checks.rst section 5, layout of 1e8ba97)
+     - own checks
+     - +35.1 (flat)
+     - 0
+     - +10.7 (flat, FF)
+     - -
+     - -
+     - power ratios idle 10.2%, two scattering 36.8% (FAIL)
 
 2. Records
 ==========
@@ -104,6 +192,7 @@ tile_route.rst      Tile clock tree, routing, fill, GDS and views; clock-gate pl
 tile_signoff.rst    First whole sign-off of the tile: failing items, causes and fixes
 engine_place.rst    Engine die derivation, macro arrangement, grid, scan, placement, depth
 engine_route.rst    Engine clock tree, SRAM clocks, global routing overflow and its causes
-engine_signoff.rst  First whole sign-off of the unrouted engine: failing items and entries
-own_checks.rst      The project's own checks: scan flush, reset X, SLVT, BIST, power ratios
+engine_layout.rst   Engine floorplan fixes, detailed routing, gated-RTL timing, ECO, GDS
+engine_signoff.rst  Whole sign-off runs of the engine: unrouted, first routed, ECO layout
+own_checks.rst      The project's own checks: scan, reset X, SLVT, BIST, power, flat timing
 =================== ========================================================================

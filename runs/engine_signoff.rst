@@ -203,3 +203,39 @@ the SRAMs, the port register skew and the IR feed at the bumps stay open. The ``
 were validated only. The drc deck sampled 159 of 792 windows, and a routed layout is still to be
 checked. The run used a scratch configuration and a layout that the flow's own targets do not
 make, because the flow stops at global routing. No fault of the sign-off command itself was seen.
+
+7. First Run on a Routed Layout
+===============================
+
+The routed engine of commit 810247c (engine layout record, section 3) was run whole with
+``signoff run signoff/engine.toml -j 6 --record``, on the configuration in the repository, with
+the RTL of commit 44ee9d6 and the tile of the tile's third whole run. It took 36 minutes and ended::
+
+    SIGNOFF FAIL engine (not signed off): 15 passed; failed: mutants, routing, power, lvs, corners,
+    parasitics, slack, sdc, constrained, exceptions, levels, record; open: ir, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+
+Nine of the failures were the pending rows of the unrouted layout, under which nothing failed any
+more: lvs, parasitics, slack (+115.1 ps setup, +9.9 ps hold), corners, power, sdc, constrained,
+exceptions and routing. Levels and record failed only on their rows too. The real misses are
+listed below.
+
+=============== ================================================================ =====================
+Check           Report line                                                      Fix
+=============== ================================================================ =====================
+electrical      ``slew/func/SS: 22 pins over; worst _51943_/B2 0.6065 ns (at     ECO stage on the
+                most 0.32)``                                                      extracted wires
+clocks          ``slew/func/TT: 126.1 ps (at most 60),                          the same stage splits
+                u_residual_sum.operand_q[0]$_SDFFE_PP0P_/CLK; 10 of 15524 pins   the slow clock leaf
+                over``
+ir              ``drop/VSS: 2.3374 % (at most 2), 16.4 mV at u_mem1.u_sum0.u_macro bump rows symmetric
+                (129.676, 26.064)``                                              about the die's middle
+mutants         ``fail all: 83.333 % (at least 85), 25 of 30 caught``            a rounding case under
+                                                                                 backpressure
+=============== ================================================================ =====================
+
+The mutants check ran on the bench as it stood when the run began, before the third iteration of
+the representable run was added; a run of that check alone on the new bench passed at 26 of 30 and
+18 of 20. The VDD drop was 1.62%. Power at full load was 189.2 mW with the macros' 172.7 mW, from
+Liberty and the stated macro figures, so it is an estimate. The drc deck ran on 165 of 825
+windows and found no marker beyond the 14 rules that stock blocks break too.

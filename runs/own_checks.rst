@@ -202,3 +202,91 @@ gave PASS, so the verdict follows the limits both ways.
   are not simulated here (timing is the sign-off command's). Both clocks shift in phase.
 - BIST faults were injected only through the SRAM models, not into the collars.
 - ``make own-checks`` stops at its first failing target unless make runs with ``-k``.
+
+5. Runs on the Routed Engine
+============================
+
+The checks ran again with ``make -k own-checks`` and ``make check-power`` on the routed engine of
+the layout of commit 1e8ba97 (``build/engine/final/gas_engine.v``, sha256 7aacd41353bf, RTL of
+commit 44ee9d6) with the gated tile of commit 5c45585 (``build/tile/final/gas_tile.v``, sha256
+cfdcfaf8d43c) in every instance. Flat timing and the clock report are new in this run. The
+results are listed below.
+
+=================== ======== ===========================================================================
+Check               Verdict  Figure
+=================== ======== ===========================================================================
+check-scan          PASS     4 tile chains and 40 engine chains shift at their listed lengths
+check-xprop         PASS     5 engine and 12 tile control outputs known at every edge after the resets
+check-slvt          PASS     0.0% SLVT at both levels
+check-bist          PASS     every macro passes March C- on the netlist
+check-flat-timing   PASS     func SS +35.1 ps setup, func FF +10.7 ps hold; shift SS and FF pass
+check-clocks        PASS     figures below
+check-power         FAIL     idle 10.2% (limit 15%), two scattering 36.8% (limit 35%)
+=================== ======== ===========================================================================
+
+5.1 Flat timing
+---------------
+
+Every run linked the eight tile instances to the routed tile's netlist and read the tile's SPEF
+with ``-path`` for each, with 100.00% of the top's drivers and 99.91% of the tile's annotated
+(19 full-adder carry outputs of each tile have no parasitics). No endpoint was unconstrained. The
+worst setup path lies inside a tile and equals the tile's own +35.1 ps at SS, and the worst hold
+path at FF equals the top's +10.7 ps, so the tiles' timing models and the top's tree agree with
+the flat view here.
+
+==================== ============ ============ ============ ============
+Mode and corner      Setup WNS    Setup TNS    Hold WNS     Hold TNS
+==================== ============ ============ ============ ============
+func, SS             +35.1        0            +36.1        0
+func, FF             +362.2       0            +10.7        0
+shift, SS            +4,267.9     0            +36.1        0
+shift, FF            +4,616.1     0            +10.7        0
+==================== ============ ============ ============ ============
+
+The check was seen to fail on bad inputs while it was written: with the clock periods scaled by
+0.9 (func SS, -85.9 ps), with one tile's SPEF left out (tile annotation 87.67%, hold -9.5 ps at
+FF), with a missing tile SPEF, with a truncated SPEF, with the tile's SPEF given as the engine's
+and with a tile netlist that lacks the tile (u_tile0 not linked). Those runs used an engine
+netlist written from the clock-tree stage with estimated parasitics, since no routed engine
+existed yet.
+
+5.2 Clocks and utilization
+--------------------------
+
+The clock figures at SS are listed below (``build/checks/clocks.txt``). Latency is the late
+arrival at register clock pins, with clock gates and SRAMs apart. The top's earliest registers are
+the two stages of the core reset synchronizer, which the tree clocks early on purpose (engine
+layout record, section 4).
+
+=============================== ============ ============ ============ ============ ===========
+Level and registers             Count        Min (ps)     Mean (ps)    Max (ps)     Spread (ps)
+=============================== ============ ============ ============ ============ ===========
+Tile alone, clk                 2,851        183.7        200.6        207.1        23.4
+Engine top, clk                 15,267       316.2        395.5        439.4        123.2
+Engine top, pclk                257          97.7         101.7        106.2        8.5
+Tiles in the engine, flat, clk  22,808       363.6        386.0        402.2        38.5
+=============================== ============ ============ ============ ============ ===========
+
+Standard cells use 69.2% of the tile's free core area and 33.2% of the engine's, tiles and SRAMs
+apart.
+
+5.3 Power ratios
+----------------
+
+With the accumulate stages and the top's register groups gated (commits 2f97c5b and 44ee9d6) and
+the top routed with its clock tree, the ratios are listed below (``build/checks/power.txt``). The
+run on the placed engine of the same RTL, without a top clock tree, is given beside them.
+
+============ =========== =========== =========== ========= ========= ======== =========
+Run          Top (mW)    Tiles (mW)  Cells (mW)  Ratio     Placed    Limit    Verdict
+============ =========== =========== =========== ========= ========= ======== =========
+workload     16.936      26.163      43.100      1.000     1.000     .        full load
+idle         2.856       1.527       4.384       0.102     0.062     0.15     pass
+two_scatter  6.875       8.968       15.842      0.368     0.335     0.35     FAIL
+============ =========== =========== =========== ========= ========= ======== =========
+
+An idle tile now takes 0.191 mW (was 0.92), an accumulating-only tile 0.77 to 0.80 mW (was 1.30)
+and a scattering tile about 2.1 mW. At the top the clock tree takes 2.18 mW while idle and 3.08
+mW in two_scatter, against 4.76 mW at full load, and it is what moves the two-tile ratio over its
+limit: the trunk and the branches up to the 322 clock gates and the 611 registers on the free
+clock toggle in every cycle. The miss of 0.75 mW stands open in ``signoff/pending``.
