@@ -227,35 +227,38 @@ transparent under ``scan_en``. Memory BIST runs March C- on all 24 macros from a
 =======================
 
 The first synthesis at full size set the tile's size, the die and ``XBAR_DEPTH``. The figures below
-come from the runs recorded in runs/ (tile placement and routing records, engine placement record).
+come from the runs recorded in runs/ (tile routing and sign-off records, engine layout record);
+the first column of each pair is that of the first synthesis, the second that of the frozen RTL
+and the landing layout.
 
-================================ ================ ==============================================
-Figure                           Value            Source
-================================ ================ ==============================================
-Tile, synthesized                15,781 cells     2,849 flip-flops, 2,207 um2
-Tile, routed                     18,017 cells     without taps and fillers
-Tile outline                     65.232 x 64.800  58% starting utilization from synthesis
-Top, synthesized, depth 3        38,769 cells     15,388 flip-flops; depth 4 gave 43,693
-Top, placed, depth 3             56,835 cells     without 11,326 taps and end caps
-Engine, placed                   about 201,000    eight routed tiles and the placed top
-================================ ================ ==============================================
+================================ ================ ================ ==================================
+Figure                           First            Landing          Note
+================================ ================ ================ ==================================
+Tile, synthesized                15,781 cells     15,766 cells     2,851 flip-flops, 14 clock gates
+Tile, routed                     18,017 cells     17,996 cells     without taps and fillers
+Tile outline                     65.232 x 64.800  65.070 x 64.800  58% starting utilization
+Top, synthesized, depth 3        38,769 cells     40,222 cells     15,524 flip-flops, 322 clock gates
+Top, routed                      .                61,575 cells     13,787 of them hold buffers
+Engine, all levels               about 201,000    165,652          eight routed tiles and the top
+================================ ================ ================ ==================================
 
 The per-source queues put the top far above the planned 16,000 cells, as the design review
-foresaw. Every depth from 3 to 6 places the engine above 176,000, and depth 3 comes nearest, so
-``XBAR_DEPTH`` is 3. The engine workload still sustains 6.82 edges per cycle at depth 3 (7.07 at
-depth 4), against the required 6.0. About a third of the top's placed cells are repair buffers
-on the long band, link and reset wires, and the top's clock tree and hold buffers are not counted
-yet.
+foresaw. Every depth from 3 to 6 places the engine above 176,000 at the first synthesis, and
+depth 3 comes nearest, so ``XBAR_DEPTH`` is 3. The engine workload sustains 6.88 edges per cycle
+at depth 3 (7.07 at depth 4), against the required 6.0. The hold buffers stand mostly on the
+scan inputs of chained flip-flops and at the SRAM inputs.
 
-The die follows from the tile and the band height, as listed below.
+The die follows from the tile and the band height, as listed below for the landing layout.
 
 ================================ ================ ==============================================
 Dimension                        Value (um)       Derivation
 ================================ ================ ==============================================
 Tile slot pitch                  76.896           tile width and 12 um, rounded down to tracks
-Channel between columns          11.664           slot pitch less tile width
+Channel between columns          11.826           slot pitch less tile width
 Channel between rows             12.000           keeps the mirrored row's M6 pins on track
-South and north bands            44.232, 45.288   rank macro height of 42.0 um and a 2.16 um gap
+South and north bands            48.648, 49.512   band cells at 45% of the free band area, and at
+                                                  least the rank macro's 42.0 um and a 6.48 um gap
 West end                         12.312           one channel wide
-Die                              322.06 x 233.28  core of 319.896 x 231.120 and a 1.08 um margin
+Die                              322.06 x 241.92  core of 319.896 x 239.760 and a 1.08 um margin
 ================================ ================ ==============================================
+

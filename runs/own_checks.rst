@@ -290,3 +290,27 @@ and a scattering tile about 2.1 mW. At the top the clock tree takes 2.18 mW whil
 mW in two_scatter, against 4.76 mW at full load, and it is what moves the two-tile ratio over its
 limit: the trunk and the branches up to the 322 clock gates and the 611 registers on the free
 clock toggle in every cycle. The miss of 0.75 mW stands open in ``signoff/pending``.
+
+The top's power by kind of cell is listed below, from a scratch run of the same check that also
+wrote each instance's power (TT, extracted wires, the dump of each run's window).
+
+=============================== ========== ============ ==========
+Cells of the top                Idle (mW)  Two (mW)     Full (mW)
+=============================== ========== ============ ==========
+Clock tree buffers              1.580      2.311        3.678
+SRAM clock buffers (24)         0.542      0.542        0.542
+Repair and hold buffers         .          0.895        3.622
+Unnamed logic                   .          0.923        3.202
+Output queues                   0.143      0.727        1.916
+Input stages                    0.183      0.477        1.239
+Stream port registers           0.025      0.237        0.942
+Clock gates                     0.054      0.230        0.540
+All cells of the top            2.855      6.873        16.936
+=============================== ========== ============ ==========
+
+Two causes stand out. The SRAM clock buffers drive the macros' clock pins in every cycle, bank in
+use or not. The top holds 13,787 hold buffers in 8,139 chains, and 5,387 of those chains end on the
+scan input of a flip-flop, where they switch with the data of the flip-flop before it in the chain
+in every functional cycle. Gating each SRAM clock by
+its bank's enable would save up to about 0.5 mW in the two-tile run, and fewer hold buffers on the
+chains the rest; neither has been tried.
