@@ -179,8 +179,8 @@ puts "cts: $index SRAM clock buffers on the register tree"
 # The synchronized reset reaches every register of the top through a buffer
 # tree of about a nanosecond, so its launch is the core's most critical
 # edge. Both synchronizer stages move from their leaf net to the net a set
-# number of levels above it, which clocks them about 80 ps ahead of the
-# registers that the reset reaches.
+# number of levels above it, which clocks them ahead of the registers that
+# the reset reaches, within the skew window of the port registers.
 set early_lines {}
 foreach pattern $engine_early_clock_registers {
   foreach inst [$block getInsts] {

@@ -17,8 +17,10 @@ set engine_clock_layers           M4-M7
 set engine_sram_clock_buffer      BUFx12f_ASAP7_75t_L
 set engine_sram_clock_levels      2
 # The core reset synchronizer taps the tree this many levels above its leaf.
+# Two levels clocked it 70 ps ahead of the mean, outside the port registers'
+# skew window of 58.8 ps; one level gains about 40 ps for the reset tree.
 set engine_early_clock_registers  {u_core_reset_sync.*}
-set engine_early_clock_levels     2
+set engine_early_clock_levels     1
 
 # ----------------------------------------------------------------------------
 # Timing repair
