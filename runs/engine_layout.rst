@@ -14,8 +14,9 @@ routing record). This record follows the engine from that floorplan to a routed,
 streamed layout with ``make engine-final`` (make fragment ``flow/engine.mk``, 4 threads), and the
 trials that led there. Each trial changed what the one before it showed to be the cause, and was
 judged at global or detailed routing before the next. The layout that lands is that of commit
-810247c with the RTL of commit 44ee9d6, repaired on its extracted wires by the new ECO stage
-(section 5).
+4ecf598 with the RTL of commit 44ee9d6: the routed engine of section 3, repaired on its extracted
+wires by the ECO stage (section 5), with bump rows over both bands and the core reset
+synchronizer clocked one level early (section 6).
 
 All timing below is the flow's own, at SS and FF with 5% derates, 10% on the SRAMs and the
 constraints' uncertainty. The SRAM read access rests on a typical-only view, so figures through
@@ -104,15 +105,18 @@ Run and stage                       Setup SS     Setup FF     Hold SS      Hold 
 =================================== ============ ============ ============ ============ =======
 Gated RTL, global route repaired    -60.2        +268.2       +31.2        -4.2         83,851
 Both fixes, global route repaired   +94.5        +352.6       +38.5        +15.0        58,792
-Landing layout, tree repaired       +38.2        +345.5       +37.3        +13.7        53,775
-Landing layout, global route        +101.5       +353.0       +39.8        +15.0        60,179
-Landing layout, detailed route      +103.4       +380.8       +41.9        +11.8        60,179
-Landing layout, ECO                 +103.4       +380.8       +41.9        +11.8        60,186
+810247c, tree repaired              +38.2        +345.5       +37.3        +13.7        53,775
+810247c, global route               +101.5       +353.0       +39.8        +15.0        60,179
+810247c, detailed route             +103.4       +380.8       +41.9        +11.8        60,179
+Landing layout, tree repaired       +67.2        +345.6       +33.4        +14.1        55,071
+Landing layout, global route        +28.9        +341.3       +38.4        +14.9        61,532
+Landing layout, detailed route      +45.5        +349.0       +40.9        +11.6        61,532
+Landing layout, ECO                 +45.5        +349.0       +40.7        +8.4         61,540
 =================================== ============ ============ ============ ============ =======
 
 Cells are the top's own, without taps, fillers, tiles and SRAMs. The landing layout uses 71% of
-the core with tiles and SRAMs, and its top cells 32.6% of the free area as planned by the
-floorplan.
+the core with tiles and SRAMs. Its grid moved with the bump rows (section 6), so its placement
+differs from that of 810247c, and so do its figures.
 
 5. ECO on Extracted Wires
 =========================
@@ -122,12 +126,31 @@ the worst 607 ps, on long nets from band registers (``band_fail_q``, ``band_done
 buffers that repair had placed after the last electrical repair on estimates. The new stage
 ``flow/engine/eco.tcl`` runs between routing and the fillers: it reads the route's extraction,
 repairs slew and load, legalizes, takes the wires off every net whose pins changed or whose cells
-moved, and routes them again with the route stage's repair rounds. On the landing layout it
+moved, and routes them again with the route stage's repair rounds. On the layout of 810247c it
 inserted 7 buffers, changed 14 nets, routed with no fault, and left no pin over a limit in the
 flow's own extraction. The first version also ran the mirroring step, which turned 4,383 cells and
 rerouted 9,345 nets for nothing; it was taken out.
 
-6. Not Run or Open
+The same run had 10 register clock pins at 126 ps against 60 ps at TT, all on one leaf of the
+gated residual reduction, whose gate stood at the west end while the placer had drawn its
+registers into the channel between the rows. The stage therefore also splits every clock leaf
+with a pin over 72 ps at SS: the far half of its registers moves to a copy of the leaf buffer,
+fed from the leaf's own input and placed among them. On that leaf the worst clock pin slew at TT
+fell to 48 ps. On the landing layout the stage split one leaf (3 of 7 registers), changed 22
+nets and routed them clean, at a cost of 3.2 ps of hold at FF.
+
+6. Bump Rows and the Reset Synchronizer
+=======================================
+
+The first routed sign-off read 2.34% of VSS drop at the south band's SRAMs, whose nearest VSS
+bump row stood 24 um away at the band's upper edge, while a VDD row crossed the band. The rows of
+both rails now stand symmetric about the die's middle, at the same 50 um pitch, so that each band
+has a row of each rail (``flow/engine/pdn.tcl``, ``flow/engine/bumps.py``); the next run read
+1.61%. That run then found the core reset synchronizer, a port register of ``rst_n``, clocked 70
+ps ahead of the port registers' mean against a window of 58.8 ps. With the noise cures off the
+reset paths had +150 ps, so the synchronizer now hangs one level above its leaf, not two.
+
+7. Not Run or Open
 ==================
 
 Detailed routing was judged by the router's own checker and the sign-off command, not by a deck of

@@ -239,3 +239,36 @@ the representable run was added; a run of that check alone on the new bench pass
 18 of 20. The VDD drop was 1.62%. Power at full load was 189.2 mW with the macros' 172.7 mW, from
 Liberty and the stated macro figures, so it is an estimate. The drc deck ran on 165 of 825
 windows and found no marker beyond the 14 rules that stock blocks break too.
+
+8. Run on the ECO Layout
+========================
+
+The engine with the ECO stage and the symmetric bump rows (layout of commit 1e8ba97, feed points
+of commit a33488f) ran whole in 37 minutes and ended::
+
+    SIGNOFF FAIL engine (not signed off): 16 passed; failed: routing, power, ir, lvs, corners,
+    parasitics, slack, electrical, sdc, constrained, exceptions, levels, record; open: clocks;
+    not applicable: frozen, antenna, rebuilt, faults
+
+Every failure but one was a pending row of the unrouted layout under which nothing failed; the
+ECO had cleared every slew fault, the clock pins' slew, and the IR drop, and the mutants passed on
+the new bench. The one real miss is listed below::
+
+    fail port_skew/func/SS/clk: 0.070239 ns (at most 0.0588),
+    u_core_reset_sync.second_stage$_DFF_PN0_/CLK at 0.3002, mean 0.3704; 1 of 1593 port registers over
+
+The core reset synchronizer takes the ``rst_n`` port, so it counts as a port register, and the
+tree had clocked it two levels above its leaf to speed the reset tree. With the layout tool's noise
+cures off the reset paths had +150 ps, so one level now serves, and the pending rows were cleared.
+The figures of the run are listed below.
+
+=============================== ============== ==============================================
+Figure                          Value          Limit or note
+=============================== ============== ==============================================
+Setup slack, worst              +83.5 ps       func at SS
+Hold slack, worst               +8.7 ps        func and shift at FF
+IR drop                         1.61%          2.0%; VDD and VSS at 180 feed points each
+Clock skew, port register skew  112.4, 70.2 ps port register window 58.8 ps
+Cells at all levels             165,652
+DRC markers judged              0              165 of 825 windows; stock classes not judged
+=============================== ============== ==============================================

@@ -206,11 +206,11 @@ gave PASS, so the verdict follows the limits both ways.
 5. Runs on the Routed Engine
 ============================
 
-The checks ran again with ``make -k own-checks`` and ``make check-power`` on the routed engine of
-the layout of commit 1e8ba97 (``build/engine/final/gas_engine.v``, sha256 7aacd41353bf, RTL of
-commit 44ee9d6) with the gated tile of commit 5c45585 (``build/tile/final/gas_tile.v``, sha256
-cfdcfaf8d43c) in every instance. Flat timing and the clock report are new in this run. The
-results are listed below.
+The checks ran with ``make -k own-checks`` on the routed engine of the landing layout (commit
+4ecf598, ``build/engine/final/gas_engine.v``, sha256 1cce2d9f0d4b, RTL of commit 44ee9d6) with
+the gated tile of commit 5c45585 (``build/tile/final/gas_tile.v``, sha256 cfdcfaf8d43c) in every
+instance. Flat timing and the clock report are new. The same checks on the layout of commit
+1e8ba97 gave the same verdicts, with +10.7 ps of flat hold at FF. The results are listed below.
 
 =================== ======== ===========================================================================
 Check               Verdict  Figure
@@ -219,7 +219,7 @@ check-scan          PASS     4 tile chains and 40 engine chains shift at their l
 check-xprop         PASS     5 engine and 12 tile control outputs known at every edge after the resets
 check-slvt          PASS     0.0% SLVT at both levels
 check-bist          PASS     every macro passes March C- on the netlist
-check-flat-timing   PASS     func SS +35.1 ps setup, func FF +10.7 ps hold; shift SS and FF pass
+check-flat-timing   PASS     func SS +35.1 ps setup, func FF +8.4 ps hold; shift SS and FF pass
 check-clocks        PASS     figures below
 check-power         FAIL     idle 10.2% (limit 15%), two scattering 36.8% (limit 35%)
 =================== ======== ===========================================================================
@@ -231,16 +231,16 @@ Every run linked the eight tile instances to the routed tile's netlist and read 
 with ``-path`` for each, with 100.00% of the top's drivers and 99.91% of the tile's annotated
 (19 full-adder carry outputs of each tile have no parasitics). No endpoint was unconstrained. The
 worst setup path lies inside a tile and equals the tile's own +35.1 ps at SS, and the worst hold
-path at FF equals the top's +10.7 ps, so the tiles' timing models and the top's tree agree with
-the flat view here.
+path at FF equals the top's +8.4 ps, so the tiles' timing models and the top's tree agree with the
+flat view here.
 
 ==================== ============ ============ ============ ============
 Mode and corner      Setup WNS    Setup TNS    Hold WNS     Hold TNS
 ==================== ============ ============ ============ ============
-func, SS             +35.1        0            +36.1        0
-func, FF             +362.2       0            +10.7        0
-shift, SS            +4,267.9     0            +36.1        0
-shift, FF            +4,616.1     0            +10.7        0
+func, SS             +35.1        0            +37.7        0
+func, FF             +353.7       0            +8.4         0
+shift, SS            +4,267.9     0            +37.7        0
+shift, FF            +4,616.0     0            +8.4         0
 ==================== ============ ============ ============ ============
 
 The check was seen to fail on bad inputs while it was written: with the clock periods scaled by
@@ -255,19 +255,19 @@ existed yet.
 
 The clock figures at SS are listed below (``build/checks/clocks.txt``). Latency is the late
 arrival at register clock pins, with clock gates and SRAMs apart. The top's earliest registers are
-the two stages of the core reset synchronizer, which the tree clocks early on purpose (engine
-layout record, section 4).
+the two stages of the core reset synchronizer, which the tree clocks one level early on purpose
+(engine layout record, section 6).
 
 =============================== ============ ============ ============ ============ ===========
 Level and registers             Count        Min (ps)     Mean (ps)    Max (ps)     Spread (ps)
 =============================== ============ ============ ============ ============ ===========
 Tile alone, clk                 2,851        183.7        200.6        207.1        23.4
-Engine top, clk                 15,267       316.2        395.5        439.4        123.2
+Engine top, clk                 15,267       365.1        401.6        442.9        77.8
 Engine top, pclk                257          97.7         101.7        106.2        8.5
-Tiles in the engine, flat, clk  22,808       363.6        386.0        402.2        38.5
+Tiles in the engine, flat, clk  22,808       368.8        392.2        407.1        38.4
 =============================== ============ ============ ============ ============ ===========
 
-Standard cells use 69.2% of the tile's free core area and 33.2% of the engine's, tiles and SRAMs
+Standard cells use 69.2% of the tile's free core area and 33.4% of the engine's, tiles and SRAMs
 apart.
 
 5.3 Power ratios
@@ -280,19 +280,17 @@ run on the placed engine of the same RTL, without a top clock tree, is given bes
 ============ =========== =========== =========== ========= ========= ======== =========
 Run          Top (mW)    Tiles (mW)  Cells (mW)  Ratio     Placed    Limit    Verdict
 ============ =========== =========== =========== ========= ========= ======== =========
-workload     16.936      26.163      43.100      1.000     1.000     .        full load
-idle         2.856       1.527       4.384       0.102     0.062     0.15     pass
-two_scatter  6.875       8.968       15.842      0.368     0.335     0.35     FAIL
+workload     17.040      26.163      43.203      1.000     1.000     .        full load
+idle         2.858       1.527       4.386       0.102     0.062     0.15     pass
+two_scatter  6.925       8.968       15.893      0.368     0.335     0.35     FAIL
 ============ =========== =========== =========== ========= ========= ======== =========
 
 An idle tile now takes 0.191 mW (was 0.92), an accumulating-only tile 0.77 to 0.80 mW (was 1.30)
-and a scattering tile about 2.1 mW. At the top the clock tree takes 2.18 mW while idle and 3.08
-mW in two_scatter, against 4.76 mW at full load, and it is what moves the two-tile ratio over its
-limit: the trunk and the branches up to the 322 clock gates and the 611 registers on the free
-clock toggle in every cycle. The miss of 0.75 mW stands open in ``signoff/pending``.
+and a scattering tile about 2.1 mW. The miss of 0.77 mW stands open in ``signoff/pending``.
 
-The top's power by kind of cell is listed below, from a scratch run of the same check that also
-wrote each instance's power (TT, extracted wires, the dump of each run's window).
+The top's power by kind of cell is listed below, from a scratch run of the same check on the
+layout of commit 1e8ba97 that also wrote each instance's power (TT, extracted wires, the dump of
+each run's window).
 
 =============================== ========== ============ ==========
 Cells of the top                Idle (mW)  Two (mW)     Full (mW)
