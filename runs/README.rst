@@ -178,6 +178,38 @@ estimates. A dash marks a figure that the stage does not produce.
      - -
      - -
      - power ratios idle 10.2%, two scattering 36.8% (FAIL)
+   * - Engine sign-off, ECO layout (engine_signoff.rst section 8, 1e8ba97)
+     - sign-off FAIL
+     - +83.5
+     - 0
+     - +8.7
+     - -
+     - 0 judged markers
+     - port register skew 70.2 ps at the reset synchronizer; stale pending rows
+   * - Engine landing layout (engine_layout.rst section 6, 4ecf598)
+     - GDS
+     - +45.5
+     - 0
+     - +8.4 (FF)
+     - 1 gcell edge
+     - 0
+     - 61,540 cells, 71%
+   * - Engine sign-off, landing layout (engine_signoff.rst section 9, 4ecf598)
+     - SIGNOFF PASS
+     - +63.6
+     - 0
+     - +6.4
+     - -
+     - 0 judged markers
+     - 165,652 cells at all levels, IR drop 1.61%
+   * - Own checks, landing layout (own_checks.rst section 5, 4ecf598)
+     - own checks
+     - +35.1 (flat)
+     - 0
+     - +8.4 (flat, FF)
+     - -
+     - -
+     - power ratios idle 10.2%, two scattering 36.8% (FAIL)
 
 2. Records
 ==========

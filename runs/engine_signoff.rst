@@ -272,3 +272,33 @@ Clock skew, port register skew  112.4, 70.2 ps port register window 58.8 ps
 Cells at all levels             165,652
 DRC markers judged              0              165 of 825 windows; stock classes not judged
 =============================== ============== ==============================================
+
+9. Run on the Landing Layout
+============================
+
+With the synchronizer one level early and the pending rows cleared, the landing layout of commit
+4ecf598 ran whole with ``signoff run signoff/engine.toml -j 6 --record`` in 35 minutes and
+ended::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of that run are listed below. They were written to ``runs/signoff.csv``.
+
+=============================== ============== ==============================================
+Figure                          Value          Limit or note
+=============================== ============== ==============================================
+Setup slack, worst              +63.6 ps       all modes at SS, TT and FF
+Hold slack, worst               +6.4 ps        at FF
+Port register skew              30.2 ps        58.8 ps
+IR drop                         1.61%          2.0%; 180 feed points on each rail
+Power at full load              189.4 mW       172.7 mW of it the SRAMs and the tiles, as macros
+Coverage, lines and branches    99.4%, 97.8%   90%
+Mutants, all and control        86.7%, 90.0%   85% and 70%
+Cells at all levels             165,652        top 61,540 placed, 40,222 synthesized
+DRC markers judged              0              165 of 825 windows; stock classes not judged
+=============================== ============== ==============================================
+
+The deck sampled 165 of the die's 825 windows, which the command sets, and the SRAMs stay black
+boxes taken as their LEF pins, since the kit has no layout for them. Power and IR drop rest on
+the SRAMs' typical-only Liberty and the stated macro figures, so they are estimates. The levels
+check read the tile's third whole run on the same GDS and RTL.
