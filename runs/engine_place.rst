@@ -270,7 +270,7 @@ are repair buffers on the long band, link and reset wires.
 8. Faults and Open Points
 =========================
 
-The lead's constraints were fixed in two places. In shift mode the scan ports were named with a
+The engine's constraints were fixed in two places. In shift mode the scan ports were named with a
 wildcard inside the bus index (``scan_in[1?]``), which matches nothing in the sign-off timer, so
 chains 10 to 29 had no port delay; the bits are now listed by a loop. In functional mode the scan
 ports had only false paths and no delays, which the early run's ``constrained`` check failed on (40
