@@ -57,3 +57,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_edges_per_cycle"
 min = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 78700                        # eight tiles, 12 um channels and the bands of the frozen RTL (77,911.8 um2), within 1%

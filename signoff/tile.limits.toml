@@ -20,3 +20,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4260                        # the outline at 58% starting utilization of the frozen RTL (4,216.5 um2), within 1%
