@@ -18,26 +18,34 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on one tree with the tiles' clock
-# pins, balanced by the tiles' insertion delay, and clock them far ahead of
-# the registers that drive their inputs. They are taken off the net here and
-# hung on the register tree once it stands.
-set sram_clock_pins {}
+# Each SRAM clock pin is driven by its own clock gate in the bank wrapper.
+# The tree builder would put those gates on one tree with the tiles' clock
+# pins, balanced by the tiles' insertion delay, and clock the SRAMs far ahead
+# of the registers that drive their inputs. The gates are taken off the net
+# here and hung on the register tree once it stands.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [string match *clk [[$iterm getMTerm] getName]]} {
-      lappend sram_clock_pins [list $iterm [$net getName]]
-      $iterm disconnect
+    if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts.tcl: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate       [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates [list $gate $iterm [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
   }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -52,13 +60,14 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $engine_clock_cluster_diameter
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the
+# Each SRAM clock gate is placed beside its clock pin and fed from the
 # register tree a set number of levels above the nearest leaf buffer of an
-# ungated branch. On the leaf net itself, the 25 fF of each SRAM
-# clock pin slowed the leaf and its registers, and the SRAMs then took their
-# inputs up to 140 ps after the registers that drive them.
+# ungated branch. On the leaf net itself, the 25 fF of each SRAM clock pin
+# slowed the leaf and its registers, and the SRAMs then took their inputs up
+# to 140 ps after the registers that drive them. The gate is sized to drive
+# the pin as the buffer that it replaces did.
 proc clock_driver {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -111,21 +120,12 @@ foreach net [$block getNets] {
   }
 }
 
-set sram_pins   [dict create]
-set sram_clocks [dict create]
-foreach entry $sram_clock_pins {
-  lassign $entry iterm clock_net
-  dict lappend sram_pins [[$iterm getInst] getName] $iterm
-  dict set sram_clocks [[$iterm getInst] getName] $clock_net
-}
-
-set buffer_master [[ord::get_db] findMaster $engine_sram_clock_buffer]
+set gate_master [[ord::get_db] findMaster $engine_sram_clock_gate]
 set report_lines {}
-set index 0
-dict for {name pins} $sram_pins {
-  set macro     [$block findInst $name]
-  set clock_net [dict get $sram_clocks $name]
-  lassign [[lindex $pins 0] getAvgXY] found x y
+foreach entry $sram_gates {
+  lassign $entry gate pin clock_net
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -137,33 +137,26 @@ dict for {name pins} $sram_pins {
     }
   }
   if {$best eq ""} {
-    error "cts.tcl: no ungated register leaf for $name"
+    error "cts.tcl: no ungated register leaf for [$gate getName]"
   }
   set tap [input_net $best]
   for {set level 1} {$level < $engine_sram_clock_levels && [clock_driver $tap] ne ""} {incr level} {
     set tap [input_net [clock_driver $tap]]
   }
 
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  set net    [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $tap
 
   # Beside the pin edge, outside the macro; legalized below.
   set box [$macro getBBox]
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - [$buffer_master getWidth] - $dbu}]
+    set gate_x [expr {[$box xMin] - [$gate_master getWidth] - $dbu}]
   } else {
-    set buffer_x [expr {[$box xMax] + $dbu}]
+    set gate_x [expr {[$box xMax] + $dbu}]
   }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  lappend report_lines [format "%-28s %-22s from %s" $name [$buffer getName] [$tap getName]]
-  incr index
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
+  lappend report_lines [format "%-40s %-10s from %s" [$gate getName] [[$pin getMTerm] getName] [$tap getName]]
 }
 global_connect
 detailed_placement
@@ -171,7 +164,7 @@ detailed_placement
 set stream [open $report_dir/cts_sram_clocks.txt w]
 puts $stream [join $report_lines "\n"]
 close $stream
-puts "cts: $index SRAM clock buffers on the register tree"
+puts "cts: [llength $report_lines] SRAM clock gates on the register tree"
 
 # ----------------------------------------------------------------------------
 # Early clock for the core reset synchronizer

@@ -12,9 +12,9 @@ set engine_clock_buffers          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f
 set engine_clock_cluster_size     30
 set engine_clock_cluster_diameter 30
 set engine_clock_layers           M4-M7
-# Each SRAM's own clock buffer taps the register tree this many levels above
-# the nearest leaf buffer.
-set engine_sram_clock_buffer      BUFx12f_ASAP7_75t_L
+# Each SRAM clock gate taps the register tree this many levels above the
+# nearest leaf buffer, sized to drive the macro's clock pin.
+set engine_sram_clock_gate        ICGx5_ASAP7_75t_L
 set engine_sram_clock_levels      2
 # The core reset synchronizer taps the tree this many levels above its leaf.
 # Two levels clocked it 70 ps ahead of the mean, outside the port registers'

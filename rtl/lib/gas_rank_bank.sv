@@ -1,8 +1,9 @@
 // ----------------------------------------------------------------------------
-// gas_rank_bank.sv : 256x64 rank bank with BIST port select
+// gas_rank_bank.sv : 256x64 rank bank, BIST select and clock gate
 // ----------------------------------------------------------------------------
 module gas_rank_bank (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        ce,
   input  logic        we,
@@ -21,6 +22,7 @@ module gas_rank_bank (
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic        macro_clk;
 
   // ---------------------------------------------------------------------------
   // Port select
@@ -33,8 +35,17 @@ module gas_rank_bank (
   // ---------------------------------------------------------------------------
   // Macro
   // ---------------------------------------------------------------------------
+  // The macro acts only on an edge with its enable high, so its clock runs
+  // only in those cycles. Its clock pin is the largest load on the tree.
+  gas_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

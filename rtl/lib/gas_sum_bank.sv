@@ -1,8 +1,9 @@
 // ----------------------------------------------------------------------------
-// gas_sum_bank.sv : 128x64 sum bank with BIST port select
+// gas_sum_bank.sv : 128x64 sum bank, BIST select and clock gates
 // ----------------------------------------------------------------------------
 module gas_sum_bank (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        ren,
   input  logic [6:0]  raddr,
@@ -27,6 +28,8 @@ module gas_sum_bank (
   logic [1:0]  macro_half_mask;
   logic [63:0] macro_wmask;
   logic [63:0] macro_wdata;
+  logic        read_clk;
+  logic        write_clk;
 
   // ---------------------------------------------------------------------------
   // Port select
@@ -44,12 +47,28 @@ module gas_sum_bank (
   // ---------------------------------------------------------------------------
   // Macro
   // ---------------------------------------------------------------------------
+  // Each port acts only on an edge with its enable high, so each port's
+  // clock runs only in those cycles.
+  gas_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  gas_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),

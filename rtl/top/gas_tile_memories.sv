@@ -124,6 +124,7 @@ module gas_tile_memories (
   // ---------------------------------------------------------------------------
   gas_sum_bank u_sum0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ren        (sum0_ren),
     .raddr      (sum0_raddr),
     .rdata      (sum0_rdata),
@@ -141,6 +142,7 @@ module gas_tile_memories (
 
   gas_sum_bank u_sum1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ren        (sum1_ren),
     .raddr      (sum1_raddr),
     .rdata      (sum1_rdata),
@@ -161,6 +163,7 @@ module gas_tile_memories (
   // ---------------------------------------------------------------------------
   gas_rank_bank u_rank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (rank_ce),
     .we         (rank_we),
     .addr       (rank_addr),
