@@ -25,6 +25,7 @@ module gas_stream_reg #(
   logic             main_free;
   logic             main_load;
   logic             skid_load;
+  logic             control_clk;
   logic             main_clk;
   logic             skid_clk;
   logic [WIDTH-1:0] main_data;
@@ -43,7 +44,16 @@ module gas_stream_reg #(
 
   assign skid_valid_next = ~main_free & (skid_valid | in_move);
 
-  always_ff @(posedge clk) begin
+  // With no input offered, both entries empty and ready set, every control
+  // register holds, so the stage clock stops.
+  gas_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (in_valid | main_valid | skid_valid | ~ready_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -60,14 +70,14 @@ module gas_stream_reg #(
   // Data entries
   // ---------------------------------------------------------------------------
   gas_clock_gate u_main_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (main_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   gas_clock_gate u_skid_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (skid_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)

@@ -56,6 +56,7 @@ module gas_tile_memories (
   logic        rank_compare_q;
   logic        expected_q;
   logic [63:0] background;
+  logic        control_clk;
   logic        bist_clk;
 
   // ---------------------------------------------------------------------------
@@ -63,8 +64,18 @@ module gas_tile_memories (
   // ---------------------------------------------------------------------------
   // The sum banks have 128 rows, so they take only the lower half of the
   // rank bank's address sweep. Enables are decoded here so that every macro
-  // input in BIST mode comes from a flip-flop.
-  always_ff @(posedge clk) begin
+  // input in BIST mode comes from a flip-flop. Each of these registers and
+  // the compare strobes below takes 0 when its inputs are 0, so their clock
+  // stops while every input and every one of them is 0.
+  gas_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (bist_mode || bist_clear || bist_valid || mode_q || clear_q || sum_ren_q || sum_wen_q ||
+                  rank_ce_q || rank_we_q || sum_compare_q || rank_compare_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       mode_q    <= 1'b0;
       clear_q   <= 1'b0;
@@ -83,7 +94,7 @@ module gas_tile_memories (
   end
 
   // Compare strobes, aligned with the read data of the cycle after the read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       sum_compare_q  <= 1'b0;
       rank_compare_q <= 1'b0;

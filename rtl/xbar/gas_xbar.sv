@@ -63,19 +63,21 @@ module gas_xbar
 
       assign band_valid = |bus_valid[s][BAND_TILES*b +: BAND_TILES];
 
-      always_ff @(posedge clk) begin
+      // The valid bits share the data's gate, which also runs in the cycle
+      // after the last update so that they clear.
+      gas_clock_gate u_hop_gate (
+        .clk         (clk),
+        .enable      (band_valid || (|hop_valid[b][s]) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (hop_clk)
+      );
+
+      always_ff @(posedge hop_clk) begin
         if (!rst_n)
           hop_valid[b][s] <= '0;
         else
           hop_valid[b][s] <= bus_valid[s][BAND_TILES*b +: BAND_TILES];
       end
-
-      gas_clock_gate u_hop_gate (
-        .clk         (clk),
-        .enable      (band_valid || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (hop_clk)
-      );
 
       always_ff @(posedge hop_clk)
         update <= bus_update[s];

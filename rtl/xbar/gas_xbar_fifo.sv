@@ -32,9 +32,9 @@ module gas_xbar_fifo
   assign write_ptr_inc = (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
   assign read_ptr_inc  = (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
-  // The pointers and the entry gates run on control_clk, which the owner may
-  // gate as long as it runs in every cycle that writes or pops. The valid
-  // flag stays on the free clock.
+  // The flag runs on clk, and the pointers and the entry gates on
+  // control_clk. The owner may gate either as long as it runs in every cycle
+  // that writes or pops.
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       write_ptr <= '0;

@@ -34,8 +34,25 @@ module gas_xbar_input
   logic [NUM_TILES-1:0]                  returned;
   logic [NUM_TILES-1:0]                  credit_available;
   logic [NUM_TILES-1:0][CREDIT_BITS-1:0] credit;
+  logic                                  stage_active;
+  logic                                  stage_clk;
   logic                                  credit_clk;
   logic                                  bus_clk;
+
+  // ---------------------------------------------------------------------------
+  // Stage clock
+  // ---------------------------------------------------------------------------
+  // Every register of the stage holds while no update arrives or waits, no
+  // credit returns and the bus is idle, because each one's next value then
+  // equals its present one. The stage clock stops in those cycles.
+  assign stage_active = in_valid | skid_nonempty | (|credit_return) | (|returned) | (|bus_valid);
+
+  gas_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Skid buffer
@@ -47,8 +64,8 @@ module gas_xbar_input
     .DEPTH (2),
     .WIDTH (SKID_BITS)
   ) u_skid (
-    .clk         (clk),
-    .control_clk (clk),
+    .clk         (stage_clk),
+    .control_clk (stage_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (accept),
@@ -68,7 +85,7 @@ module gas_xbar_input
 
   // Ready is taken from the occupancy after this edge, so the registered
   // ready never admits an update that has no entry.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       occupancy <= 2'd0;
       ready_q   <= 1'b1;
@@ -81,7 +98,7 @@ module gas_xbar_input
   // ---------------------------------------------------------------------------
   // Credit return hop
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n)
       returned <= '0;
     else
@@ -112,7 +129,7 @@ module gas_xbar_input
   // A count moves only on a send, which needs a skid entry, or on a return,
   // so the counters and the broadcast data gate below them stop otherwise.
   gas_clock_gate u_credit_gate (
-    .clk         (clk),
+    .clk         (stage_clk),
     .enable      (skid_nonempty || (|returned) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (credit_clk)
@@ -132,7 +149,7 @@ module gas_xbar_input
   // ---------------------------------------------------------------------------
   // Broadcast register
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n)
       bus_valid <= '0;
     else

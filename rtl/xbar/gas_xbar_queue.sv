@@ -56,9 +56,11 @@ module gas_xbar_queue
   // Queue clock
   // ---------------------------------------------------------------------------
   // Every pointer, picker and output-register change needs a write or a
-  // nonempty FIFO, so the queue clock, and the entry and output gates below
-  // it, stop while the queue is empty. Both terms come from flip-flops.
-  assign queue_active = (|write_valid) | (|fifo_nonempty);
+  // nonempty FIFO, and the credit returns and the output valid clear one
+  // cycle after their last pop or load. The queue clock, and the entry and
+  // output gates below it, stop otherwise. Every term comes from a
+  // flip-flop.
+  assign queue_active = (|write_valid) | (|fifo_nonempty) | (|credit_return) | valid_q;
 
   gas_clock_gate u_queue_gate (
     .clk         (clk),
@@ -72,7 +74,7 @@ module gas_xbar_queue
   // ---------------------------------------------------------------------------
   for (genvar s = 0; s < NUM_TILES; s++) begin : g_fifo
     gas_xbar_fifo u_fifo (
-      .clk         (clk),
+      .clk         (queue_clk),
       .control_clk (queue_clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
@@ -189,7 +191,7 @@ module gas_xbar_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n)
       credit_return <= '0;
     else
@@ -199,7 +201,7 @@ module gas_xbar_queue
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n)
       valid_q <= 1'b0;
     else if (load)
