@@ -282,6 +282,30 @@ foreach {side name} {max setup min hold} {
 }
 
 # ----------------------------------------------------------------------------
+# Accumulate loop
+# ----------------------------------------------------------------------------
+# The read-modify-write loop leaves each tile: its read address and enable
+# reach the sum banks, their read data returns to a tile register in the
+# next cycle, and the add and forwarding close inside the tile. The three
+# parts are reported apart, at the mode's corner.
+set loop_address [get_pins -quiet {u_mem*.u_sum*.u_macro/raddr_in* u_mem*.u_sum*.u_macro/ren_in}]
+set loop_read    [get_pins -quiet {u_mem*.u_sum*.u_macro/rdata_out*}]
+set loop_add     [get_cells -quiet -hierarchical {u_accumulate.*}]
+if {[llength $loop_address] == 0 || [llength $loop_read] == 0 || [llength $loop_add] == 0} {
+  lappend failures "no sum bank read pins or accumulate registers found for the accumulate loop"
+} else {
+  foreach {name paths} [list loop_address [find_timing_paths -to $loop_address -path_delay max] \
+                             loop_read    [find_timing_paths -through $loop_read -path_delay max] \
+                             loop_add     [find_timing_paths -to $loop_add -path_delay max]] {
+    if {[llength $paths] == 0} {
+      lappend failures "no $name path is timed"
+      continue
+    }
+    lappend figures ${name}_setup_ps [picoseconds [[lindex $paths 0] slack]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 # An input port that drives nothing is listed by the timer but ends no path,
