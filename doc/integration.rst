@@ -1,0 +1,425 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : placing, timing, powering and testing one engine
+.. ----------------------------------------------------------------------------
+
+======================================
+Quilting-GAS Engine Integration Notes
+======================================
+
+1. Design
+=========
+
+The Quilting-GAS engine (module ``gas_engine``) runs one PageRank iteration over a partition of
+4,096 vertices at 850 MHz in the ASAP7 kit. It is one hard block that holds eight hardened tiles
+(``gas_tile``), 24 SRAM macros, the 8x8 crossbar, the APB registers on their own clock, phase
+control, the residual reduction and memory BIST. Software controls it through APB3, edge words
+enter on eight 64-bit valid/ready streams, and the new ranks leave on eight result streams. The
+chip carries sixteen engines, each an instance of the same layout with its own bumps. What is seen
+at the ports and registers is specified in the Quilting-GAS Engine Interface Specification, and
+the implementation is described in the Quilting-GAS Implementation Plan.
+
+Both levels give SIGNOFF PASS in a whole run of the sign-off command, the tile on its layout of
+commit 5c45585 (tile sign-off record, section 7) and the engine on its layout of commit 4ecf598
+with that tile in all eight instances (engine sign-off record, section 9). The design is not signed
+off, because standard-cell power with two tiles scattering misses its limit (section 8). Each
+figure below names the run or file that produced it. The run records stand in runs/ and are
+indexed in its run table.
+
+2. Outline and Layers
+=====================
+
+The outline of the landing layout is listed below. Sizes come from the Implementation Plan,
+section 9, and pin counts and places from the engine's final DEF of the layout of commit 4ecf598
+(``build/engine/final/gas_engine.def``).
+
+=========================== ======================================================================
+Item                        Value
+=========================== ======================================================================
+Die                         322.056 x 241.920 um (77,911.8 um2), origin at the lower left corner
+Core                        319.896 x 239.760 um, 1.08 um inside the die edge
+Tiles                       8 of 65.070 x 64.800 um in two rows of four, the south row R0 and the
+                            north row MX, with 12 um channels
+SRAMs                       24, in a band south of the south row and a band north of the north row
+South edge pins             1,056 on M5 for the eight stream lanes, lane t in front of tile
+                            column t mod 4
+West edge pins              167 on M4 for APB, ``irq``, both clocks, both resets, ``scan_en``,
+                            ``scan_in`` and ``scan_out``
+North and east edges        no pins
+``clk`` pin                 west edge at y = 120.54 um, the middle of the channel between the rows
+=========================== ======================================================================
+
+The layers in use are listed below (``flow/engine/settings.tcl``, ``flow/engine/pdn.tcl``,
+``flow/tile/settings.tcl``).
+
+=========================== ======================================================================
+Layers                      Use
+=========================== ======================================================================
+M1, M2                      Cell rails of the top and the tiles
+M2 to M7                    Signals of the top, clock tree on M4 to M7
+M1 to M6                    Everything inside each tile, its supply pins on M6
+M1 to M4                    Closed by each SRAM, its pins and supply stripes on M4
+M5, M6, M7                  Supply straps down to the SRAMs, the top's rows and the tiles
+M8, M9                      Supply meshes over the whole core, the bumps landing on M9
+=========================== ======================================================================
+
+The engine uses all metal layers from M1 to M9 across its outline. M7 carries the top's
+signals over the tiles, and M8 and M9 carry the meshes over the whole core, so the chip routes
+nothing across an engine. Only the chip's bump pads and their cuts to M9 stand above it, and the
+engine draws neither (section 7).
+
+3. Ports and Timing Budgets
+===========================
+
+The ports are listed in the Interface Specification, section 3, and their behaviour in its
+sections 3 and 4. The budgets that the engine was signed off with are listed below by interface
+(``flow/sdc/engine_func.sdc``). A maximum input delay is the time after the clock edge at which
+the chip delivers a signal to the port. A maximum output delay is the time before the next edge
+that the chip needs from the port to its capturing register, setup included. The minimum delays
+are 0.
+
+============== =================== ==================== ====== ========== ===========
+Interface      Inputs              Outputs              Clock  Input (ps) Output (ps)
+============== =================== ==================== ====== ========== ===========
+Edge streams   ``edge_valid``,     ``edge_ready``       clk    530        470
+               ``edge_data``
+Result streams ``result_ready``    ``result_valid``,    clk    530        470
+                                   ``result_data``
+APB3           ``paddr``,          ``prdata``,          pclk   5,000      5,000
+               ``psel``,           ``pready``,
+               ``penable``,        ``pslverr``
+               ``pwrite``,
+               ``pwdata``
+Interrupt                          ``irq``              pclk              5,000
+Scan, core     ``scan_in[35:0]``   ``scan_out[35:0]``   clk    5,000      5,000
+Scan, APB      ``scan_in[39:36]``  ``scan_out[39:36]``  pclk   5,000      5,000
+============== =================== ==================== ====== ========== ===========
+
+The delays count from the clock's arrival at the engine's registers, taken at the register nearest
+the mean arrival (the sign-off command's ``at_mean_arrival``), so they hold for chip registers
+that are clocked together with the engine's. The inputs are driven by BUFx2_ASAP7_75t_R, and the
+outputs drive 5 fF. In the functional mode ``scan_en`` is held at 0, and setup from ``scan_in``
+and to ``scan_out`` is not checked, because scan data carries nothing there. Hold on those ports
+stays checked. ``rst_n`` and ``presetn`` are asynchronous, and only the wire from each to its
+synchronizer is bounded, to 1,176 ps (10 ns in the shift mode).
+
+In the shift mode (``flow/sdc/engine_shift.sdc``) all ports take 5,000 ps in and out. The
+streams and chains 0 to 35 are timed on ``clk``, and APB, ``irq`` and chains 36 to 39 on
+``pclk``.
+
+The timing of the landing layout against these budgets is listed below.
+
+=================================== ============ ==============================================
+Figure                              Value        Run
+=================================== ============ ==============================================
+Setup slack, worst, at SS           +63.6 ps     engine sign-off record, section 9
+Hold slack, worst, at FF            +6.4 ps      engine sign-off record, section 9
+Port register skew                  30.2 ps      engine sign-off record, section 9 (at most
+                                                 58.8 ps)
+Flat setup and hold, func           +35.1 ps SS, own checks record, section 5.1
+                                    +8.4 ps FF
+=================================== ============ ==============================================
+
+4. Clocks and Resets
+====================
+
+4.1 Clocks
+----------
+
+The engine has two clocks, asynchronous to each other in both modes. Their constraints are listed
+below (``flow/sdc/engine_func.sdc``, ``flow/sdc/engine_shift.sdc``).
+
+====== ============= ============= ================= ============================================
+Clock  func          shift         Uncertainty       Domain
+====== ============= ============= ================= ============================================
+clk    1.176 ns      10 ns         35 ps setup,      tiles, crossbar, phase control, BIST, SRAMs,
+       (850 MHz)     (100 MHz)     8 ps hold         streams, scan chains 0 to 35
+pclk   10 ns         10 ns         35 ps setup,      APB registers, ``irq``, scan chains 36 to 39
+       (100 MHz)     (100 MHz)     8 ps hold
+====== ============= ============= ================= ============================================
+
+Cell delays carry 5% derates each way, and the SRAMs 10% (section 11). Each transfer between
+the domains passes a two-stage synchronizer, and the data beside each toggle is held static
+(Interface Specification, section 9). The constraints bound each path between the domains to
+1,176 ps in the functional mode and to 10 ns in the shift mode, with no hold check.
+
+The clock arrival at the register clock pins, late at SS from the engine's clock pins, is listed
+below (own checks record, section 5.2, layout of commit 4ecf598). The tiles' registers were timed
+flat, with each instance's extracted wires.
+
+=============================== ========= ========== =========== ==========
+Registers                       Count     Min (ps)   Mean (ps)   Max (ps)
+=============================== ========= ========== =========== ==========
+Top, clk                        15,267    365.1      401.6       442.9
+Tiles in the engine, clk        22,808    368.8      392.2       407.1
+Top, pclk                       257       97.7       101.7       106.2
+=============================== ========= ========== =========== ==========
+
+4.2 Resets
+----------
+
+Both resets are active low, assert asynchronously and are released through a two-stage
+synchronizer in the domain of the reset. The logic leaves reset on the second rising edge of its
+clock after the input rises. The minimum lengths are those of the Interface Specification,
+section 2.2, listed below. The flip-flops behind the synchronizers clear on clock edges, so both
+clocks must run while a reset is held.
+
+========= ====================================================== ============================
+Reset     Minimum low time                                       Clears
+========= ====================================================== ============================
+rst_n     64 ``clk`` periods and 4 ``pclk`` periods (75.3 ns)    every ``clk`` flip-flop
+presetn   4 ``pclk`` periods (40 ns)                             every ``pclk`` flip-flop
+========= ====================================================== ============================
+
+Either reset may be asserted alone at any time, and the outcome is specified in the Interface
+Specification, section 2.2. A core reset alone abandons a running command without a completion,
+loses the updates in flight and leaves sums and ranks undefined until an init. The APB registers
+keep their values, and ``COMMAND`` writes are refused with ``pslverr`` while ``STATUS.core_reset``
+reads 1. An APB reset alone returns the APB registers to their reset values and drops ``irq``,
+while the core finishes its running command. Neither reset clears the SRAMs. No port accepts or
+offers a transfer while its domain is in reset, and both resets together leave the engine idle.
+
+5. Scan
+=======
+
+All flip-flops are mux-D scan flip-flops, except the four flip-flops of the two reset
+synchronizers. The engine has 40 chains, one clock domain each, with clock gates transparent
+while ``scan_en`` is 1. Chain k of tile t comes out at the engine's ports as chain 4t+k, and
+chains 32 to 39 lie in the top. The chains are listed below, from the flow's chain files of the
+landing layout (``build/tile/scan_chains.txt`` and ``build/engine/scan_chains_{clk,pclk}.txt``).
+
+=============== ======= ========= ===========================================
+Chains          Clock   Length    Stream at ``scan_out``
+=============== ======= ========= ===========================================
+4t, 4t+1, 4t+2  clk     713       inverted
+4t+3            clk     712       as shifted in
+32              clk     3,817     inverted
+33 to 35        clk     3,816     as shifted in
+36 to 38        pclk    64        as shifted in
+39              pclk    63        inverted
+=============== ======= ========= ===========================================
+
+The scan flip-flops have an inverted output only, and each takes its scan input from the
+inverted output of the one before. A chain therefore returns the stream inverted when its length
+is odd. The project's scan check shifted all 40 chains through the engine's ports on the netlist of
+the landing layout with ``scan_en`` at 1 and both clocks at 10 ns, and each came out at its
+listed length and polarity (own checks record, section 5). The shift mode met setup with
++4,267.9 ps at SS and hold with +8.4 ps at FF in flat timing (own checks record, section 5.1).
+
+Two modes are constrained, ``func`` and ``shift``, and each holds ``scan_en`` constant. So the
+switching of ``scan_en`` itself is timed in neither mode. A capture cycle with ``scan_en`` at 0
+uses the functional paths, which the functional mode times. In the netlist each ``scan_out`` is
+the last flip-flop of its chain, and its value in the functional mode is not specified.
+
+6. Memory BIST
+==============
+
+BIST runs March C- on all 24 SRAMs in parallel on ``clk`` (Interface Specification, section 10)
+and is started and read over APB. The registers that it uses are listed below.
+
+======= ============= ====================================================================
+Offset  Register      Use in BIST
+======= ============= ====================================================================
+0x004   COMMAND       Op 3 starts BIST, and the tile mask is ignored
+0x008   STATUS        ``busy`` (bit 0) and ``core_reset`` (bit 1) must read 0 before the start
+0x00C   IRQ_STATUS    ``done`` (bit 0) is set at completion and cleared by writing 1
+0x010   IRQ_ENABLE    Bit 0 lets ``done`` raise ``irq``
+0x024   BIST_RESULT   Bit 31 set once a BIST has completed, bits 23:0 one fail flag a macro
+======= ============= ====================================================================
+
+A run takes these steps:
+
+1. Read ``STATUS`` until ``busy`` and ``core_reset`` are 0.
+2. Write 0x0000_0003 to ``COMMAND``. A write while any command runs is refused with ``pslverr``.
+3. Wait for ``irq`` (with ``IRQ_ENABLE`` bit 0 set), or read ``IRQ_STATUS`` until ``done`` is 1.
+4. Read ``BIST_RESULT``. The value 0x8000_0000 means that every macro passed. Bit 3t is sum bank 0
+   of tile t, bit 3t+1 sum bank 1 and bit 3t+2 the rank bank (Interface Specification,
+   section 4.2).
+5. Clear ``IRQ_STATUS.done``, and issue an init before the next scatter or apply, because BIST
+   destroys the contents of all macros.
+
+The project's BIST check ran the bench's BIST run on the engine netlist of the landing layout and
+read ``BIST_RESULT`` as 0x8000_0000, 24 of 24 macros passing (own checks record, sections 2.5
+and 5). It ran on the project's own models of the SRAMs, because the kit's behavioural models
+are wrong (Interface Specification, section 8).
+
+7. Supply and IR Drop
+=====================
+
+VDD and VSS come in through bumps at a 50 um pitch over the whole engine, each rail's bumps 50 um
+apart. The positions below are in the engine's coordinates with the outline in R0, for pads of
+16 um (``flow/engine/bumps.py``, ``flow/engine/settings.tcl``, ``signoff/engine_power.toml``).
+The rows stand symmetric about the channel between the tile rows, so each band has a row of each
+rail.
+
+====== ============================== ============================== ========= ============
+Rail   x (um)                         y (um)                         Bumps     Feed points
+====== ============================== ============================== ========= ============
+VDD    25 + 50i, i = 0 to 5           8.46 + 50j, j = 0 to 4         30        180
+VSS    50 + 50i, i = 0 to 5           33.46 + 50j, j = 0 to 4        30        180
+====== ============================== ============================== ========= ============
+
+The chip places its pads and their cuts to M9 at these positions, moved with the engine's origin
+and orientation. Two M9 straps of the pad's rail pass under each pad, 5 um either side of its
+centre. Sign-off feeds each rail at three points along each of those two straps under each pad,
+not at one point a bump and not over every strap. The grid is listed below
+(``flow/engine/pdn.tcl``, ``flow/engine/settings.tcl``).
+
+======== =========== ========== ===========================================================
+Layer    Width (um)  Pitch (um) Use
+======== =========== ========== ===========================================================
+M9       1.600       10.0       Mesh along y, VDD and VSS 5 um apart, under the bump pads
+M8       1.600       10.0       Mesh along x, VDD and VSS 5 um apart
+M7       0.544       10.8       Straps over the tiles' M6 supply pins and the top's rows
+M6       0.288       5.4        Straps between M5 and M7 over the top's cells
+M5       0.120       2.16       Straps across the SRAMs' M4 stripes and the rows
+M1, M2   0.018       rows       Cell rails
+======== =========== ========== ===========================================================
+
+The kit gives M8 and M9 no resistance, so the flow sets the values of the kit's extraction rules
+for them (``flow/engine/pdn.tcl``). The drop is shared between the levels, because their drops
+add. The specification's 3% a rail at 1.25 times full load is 2.4% at full load, 0.4% of it inside
+the tile and 2.0% from the bump feed points to the tiles' pins. The drop in the package and the
+bumps is not part of either figure. The measured static drops at full load are listed below.
+
+=========== ========== =========== ==========================================================
+Level       Share      Drop        Run
+=========== ========== =========== ==========================================================
+Tile        0.4%       0.197%      tile sign-off record, section 7, layout of commit 5c45585
+Top         2.0%       1.61%       engine sign-off record, section 9, layout of commit 4ecf598
+Sum         2.4%       1.81%
+=========== ========== =========== ==========================================================
+
+The top's drop rests on estimated SRAM currents (section 11). The same run gives 189.4 mW for the
+whole engine at full load, 172.7 mW of it the SRAMs and the tiles taken as blocks, which is also
+an estimate.
+
+8. Power-ratio Figures
+======================
+
+Standard-cell power is measured at TT from bench activity by the project's power check,
+``make check-power`` (``flow/checks.mk``), which writes ``build/checks/power.txt``. The figures
+below come from its run on the routed engine of the layout of commit 4ecf598, RTL of commit
+44ee9d6, with the tile of the layout of commit 5c45585 in all eight instances (own checks record,
+section 5.3). Each window runs between the two FIGURE lines that its bench run prints. Full load
+is the ``workload`` run, in which all eight tiles scatter at the sustained rate. In
+``two_scatter`` tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate,
+and ``idle`` holds 20 us of APB reads of ``STATUS`` and ``ID`` after an init, with all streams
+quiet.
+
+================ ============================ ====== ====== ====== ====== ====== ===== =======
+Condition        Bench run and window (ns)    Tile 0 Tiles  Top    Engine Ratio  Limit Verdict
+                                              (mW)   (mW)   (mW)   (mW)
+================ ============================ ====== ====== ====== ====== ====== ===== =======
+Full load        ``workload``,                3.237  26.163 17.040 43.203 1.000
+                 697.300 to 4,797.492
+Idle             ``idle``,                    0.191  1.527  2.858  4.386  0.102  0.15  pass
+                 677.300 to 20,737.300
+Two scattering   ``two_scatter``,             2.132  8.968  6.925  15.893 0.368  0.35  FAIL
+                 697.300 to 4,308.276
+================ ============================ ====== ====== ====== ====== ====== ===== =======
+
+The Tiles column holds all eight instances, and Engine is the top and the tiles together. The
+ratio is the engine's power over its full load. The runs clocked ``clk`` at 1.176 ns and
+``pclk`` at 10 ns, and the netlists were simulated in four states from X with zero delay, so
+glitches are not counted. Tile power uses the tile's extracted wires, and the top's uses the
+engine's. In each run 99.5% of the top's pins and 99.0% of each tile's were annotated from the
+dump (the check's logs under ``build/checks/power/``), against the check's floor of 95%. The
+24 SRAMs and the tiles' timing models are not standard cells. The SRAMs took 94.6 to 95.6 mW in
+these runs, from their typical-only views, which is an estimate.
+
+The two-scattering ratio misses its limit by 0.77 mW and stands open in ``signoff/pending``.
+The rows will be replaced by those of the final run.
+
+9. Keep-outs for the Thermal Sensor and Process Monitor
+=======================================================
+
+Each tile holds a 12 x 12 um keep-out for the chip's thermal sensor and process monitor, off
+center toward the tile's inner edge. It holds no cells and no routing on M1 to M6, and the tile's
+grid is cut around it (``flow/tile/settings.tcl``, ``flow/tile/floorplan.tcl``). The top cannot
+reach M1 to M6 inside a tile either, because the tile's abstract closes those layers. The
+keep-outs are listed below in the engine's coordinates, from the tile's final DEF of the layout
+of commit 5c45585 and the tile places in the engine's final DEF of the layout of commit 4ecf598.
+
+=========== ============================== ==============================
+Tile        x (um)                         y (um)
+=========== ============================== ==============================
+0, 1, 2, 3  27.324 + 76.896t to            91.038 to 103.038
+            39.324 + 76.896t
+4, 5, 6, 7  27.324 + 76.896(t-4) to        138.018 to 150.018
+            39.324 + 76.896(t-4)
+=========== ============================== ==============================
+
+In tile coordinates the keep-out spans (13.932, 41.310) to (25.932, 53.310) um. The engine
+provides no pin, route or supply for the sensor and monitor. Above each keep-out the top's M7
+signals and straps and the M8 and M9 meshes pass, and no track is reserved there.
+
+10. Hand-off Views
+==================
+
+The views are built by ``make handoff`` into ``build/handoff/``, with a manifest of the files.
+They are listed below for both levels. Chip integration uses the engine's views, and the tile's
+serve a check of the engine or a rebuild of it.
+
+======== ============================================ ============================================
+View     Engine                                       Tile
+======== ============================================ ============================================
+GDS      The routed engine, with the tile's GDS in    The routed tile
+         all eight instances and the 24 SRAMs as
+         black boxes
+LEF      Abstract of the outline and pins             Abstract, M1 to M6 closed but for the pins
+Liberty  Timing models at SS, TT and FF               Timing models at SS, TT and FF
+Netlist  The routed top, with scan, which             The routed tile, with scan
+         instantiates ``gas_tile`` and the SRAMs
+SPEF     The top's extracted wires                    The tile's extracted wires
+SDC      ``engine_func.sdc``, ``engine_shift.sdc``    ``tile_func.sdc``, ``tile_shift.sdc``
+======== ============================================ ============================================
+
+The SRAM cells in the GDS hold no device layout, because the kit has none. The netlists omit taps
+and fillers. The kit has one set of extraction rules, so one SPEF serves every corner. The
+constraints take ``at_mean_arrival`` from a Tcl file of the sign-off command's installation
+(``/opt/signoff/sdc.tcl``), so a timer that reads them must find that file.
+
+The abstract is meant for the chip's floorplan, in which the engine is placed, its bumps are
+planned and its pins on the west and south edges are reached. Nothing is routed across its
+outline (section 2). The timing models are meant for the chip's paths to and from the engine's
+ports. Like the tile's models, they are meant to be written from the routed layout with its
+extracted wires and propagated clock tree, one corner a session, with the functional constraints
+read without a driving cell (tile clock tree and routing record, section 5). Each model then
+carries the engine's clock insertion delay (section 4.1), and the chip's tree delivers ``clk`` and
+``pclk`` to the engine's pins balanced against that delay. Setup is judged with the SS model, and
+hold with the SS and FF models. The paths inside the engine are covered by its sign-off.
+For a flat check, the engine's netlist and SPEF are read with the tile's netlist and SPEF for
+each of the eight instances, as the project's flat timing check does. That check annotated
+100.00% of the top's drivers and 99.91% of the tile's, where 19 full-adder carry outputs of each
+tile have no parasitics (own checks record, section 5.1).
+
+11. Estimates
+=============
+
+The SRAMs have a typical-only Liberty view and no silicon data, so the figures that rest on
+their timing or power are estimates. They are listed below.
+
+============================= ================= ==================================================
+Figure                        Value             Rests on
+============================= ================= ==================================================
+SRAM read access              218 ps, 240 ps    The typical view, derated by 10% each way at every
+                              derated           corner (``flow/sdc/engine_func.sdc``,
+                                                Implementation Plan, section 3.2)
+Worst setup and hold slack    +63.6 ps, +6.4 ps The same derated view on the paths to and from
+                                                the SRAMs, which these include (engine sign-off
+                                                record, section 9)
+Engine power at full load     189.4 mW          The SRAMs' typical view and the specification's
+                                                2.0 mW for each sum macro and 2.5 mW for each rank
+                                                macro, in the ``[power]`` table of
+                                                ``signoff/engine.limits.toml`` (engine sign-off
+                                                record, section 9)
+Static IR drop of the top     1.61%             The same SRAM currents (engine sign-off record,
+                                                section 9)
+SRAM power in the ratio runs  94.6 to 95.6 mW   The typical view, not counted in the ratios
+                                                (``build/checks/power.txt``)
+============================= ================= ==================================================
+
+The tile holds no SRAM, so its power and IR figures rest on the kit's cell libraries alone. Its
+timing rests on the SRAMs only through the budgets of its bank ports (Implementation Plan,
+sections 3.2 and 7). The standard-cell power ratios of section 8 exclude the SRAMs and do not
+rest on their views.
