@@ -45,7 +45,8 @@ module gas_stream_reg #(
   assign skid_valid_next = ~main_free & (skid_valid | in_move);
 
   // With no input offered, both entries empty and ready set, every control
-  // register holds, so the stage clock stops.
+  // register holds, so their clock stops. The data gates stay on the free
+  // clock, since a second gate level delays their clock against the ports.
   gas_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (in_valid | main_valid | skid_valid | ~ready_q | ~rst_n),
@@ -70,14 +71,14 @@ module gas_stream_reg #(
   // Data entries
   // ---------------------------------------------------------------------------
   gas_clock_gate u_main_gate (
-    .clk         (control_clk),
+    .clk         (clk),
     .enable      (main_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   gas_clock_gate u_skid_gate (
-    .clk         (control_clk),
+    .clk         (clk),
     .enable      (skid_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)

@@ -42,9 +42,11 @@ module gas_xbar_input
   // ---------------------------------------------------------------------------
   // Stage clock
   // ---------------------------------------------------------------------------
-  // Every register of the stage holds while no update arrives or waits, no
+  // The stage's control registers hold while no update arrives or waits, no
   // credit returns and the bus is idle, because each one's next value then
-  // equals its present one. The stage clock stops in those cycles.
+  // equals its present one. Their clock stops in those cycles. The gates of
+  // the data registers stay on the free clock, since a second gate level
+  // delays their clock against the registers that feed them.
   assign stage_active = in_valid | skid_nonempty | (|credit_return) | (|returned) | (|bus_valid);
 
   gas_clock_gate u_stage_gate (
@@ -65,7 +67,7 @@ module gas_xbar_input
     .WIDTH (SKID_BITS)
   ) u_skid (
     .clk         (stage_clk),
-    .control_clk (stage_clk),
+    .control_clk (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (accept),
@@ -129,7 +131,7 @@ module gas_xbar_input
   // A count moves only on a send, which needs a skid entry, or on a return,
   // so the counters and the broadcast data gate below them stop otherwise.
   gas_clock_gate u_credit_gate (
-    .clk         (stage_clk),
+    .clk         (clk),
     .enable      (skid_nonempty || (|returned) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (credit_clk)
