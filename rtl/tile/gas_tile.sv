@@ -70,6 +70,8 @@ module gas_tile
   logic        apply_clock_enable;
   logic        scatter_clk;
   logic        apply_clk;
+  logic        scatter_control_clk;
+  logic        apply_control_clk;
   logic        scatter_finish;
   logic        apply_finish;
 
@@ -131,11 +133,28 @@ module gas_tile
     .gated_clk   (apply_clk)
   );
 
+  // Each unit's control registers are idle and hold from the edge after its
+  // finish until its next start, so their clock runs only while the unit is
+  // busy and in the cycle of the start command.
+  gas_clock_gate u_scatter_control_gate (
+    .clk         (clk),
+    .enable      (scatter_clock_enable | start_scatter),
+    .test_enable (scan_en),
+    .gated_clk   (scatter_control_clk)
+  );
+
+  gas_clock_gate u_apply_control_gate (
+    .clk         (clk),
+    .enable      (apply_clock_enable | start_init | start_apply),
+    .test_enable (scan_en),
+    .gated_clk   (apply_control_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Scatter
   // ---------------------------------------------------------------------------
   gas_scatter u_scatter (
-    .clk            (clk),
+    .clk            (scatter_control_clk),
     .gated_clk      (scatter_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -201,7 +220,7 @@ module gas_tile
   // Init and apply
   // ---------------------------------------------------------------------------
   gas_apply u_apply (
-    .clk           (clk),
+    .clk           (apply_control_clk),
     .gated_clk     (apply_clk),
     .rst_n         (rst_n),
     .start_init    (start_init),
