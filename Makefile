@@ -37,12 +37,14 @@ ci-early: tile-ci engine-synth
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-# Every level is rebuilt from its sources first, and the committed bump
-# feed points must match the grid just built. The own checks run after the
+# Every level is rebuilt from its sources first, the committed bump feed
+# points must match the grid just built, and the engine's floorplan check
+# must pass before the command starts. The own checks run after the
 # command, each to its end, so that every miss is reported.
 signoff: tile-final tile-views engine-place engine-final
 	@diff <(grep '^sources' signoff/engine_power.toml) <(grep '^sources' build/engine/power_sources.toml) > /dev/null \
 	  || { echo "signoff/engine_power.toml differs from build/engine/power_sources.toml: copy the new feed points"; exit 1; }
+	$(MAKE) check-engine-floorplan
 	$(SIGNOFF) run signoff/tile.toml
 	$(SIGNOFF) run signoff/engine.toml
 	$(MAKE) -k own-checks

@@ -47,9 +47,35 @@ CHECK_TILE_UNKNOWN    := cmd_op cfg_init_rank cfg_teleport cfg_damping edge_data
 CHECK_CLOCKS  := clk=1.176 pclk=10
 CHECK_RESETS  := rst_n=75.264 presetn=40
 
-.PHONY: own-checks check-scan check-xprop check-slvt check-power check-bist check-flat-timing check-clocks
+.PHONY: own-checks check-scan check-xprop check-slvt check-power check-bist check-flat-timing check-clocks \
+        check-engine-floorplan check-engine-floorplan-bad
 
 own-checks: check-scan check-xprop check-slvt check-bist check-power check-flat-timing check-clocks
+
+# ----------------------------------------------------------------------------
+# Engine floorplan
+# ----------------------------------------------------------------------------
+# The placed and the final layout against the floorplan, pin, layer and grid
+# targets. It needs no tool, so make signoff runs it before the sign-off
+# command. The second target feeds the check broken copies of the same
+# layout and passes only if it fails on each as expected.
+CHECK_ENGINE_PLACED_DEF     := build/engine/place.def
+CHECK_ENGINE_PLACED_NETLIST := build/engine/place.v
+CHECK_ENGINE_FINAL_DEF      := build/engine/final/gas_engine.def
+CHECK_ENGINE_FINAL_NETLIST  := build/engine/final/gas_engine.v
+CHECK_KIT_LEF               := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_ENGINE_FLOORPLAN       = --placed $(CHECK_ENGINE_PLACED_DEF) --placed-netlist $(CHECK_ENGINE_PLACED_NETLIST) \
+                               --final $(CHECK_ENGINE_FINAL_DEF) --final-netlist $(CHECK_ENGINE_FINAL_NETLIST) \
+                               --lef $(CHECK_KIT_LEF)/asap7_tech_1x_201209.lef $(CHECK_TILE_LEF) \
+                               $(CHECK_KIT_LEF)/fakeram_256x64.lef $(CHECK_KIT_LEF)/fakeregfile_128x64.lef \
+                               --rtl rtl/top/gas_engine.sv --settings flow/engine/settings.tcl \
+                               --limits signoff/engine.limits.toml --power signoff/engine_power.toml --plan doc/plan.rst
+
+check-engine-floorplan:
+	$(CHECKS_PYTHON) flow/common/check_engine_floorplan.py $(CHECK_ENGINE_FLOORPLAN)
+
+check-engine-floorplan-bad:
+	tests/unit/run_engine_floorplan_bad.sh $(CHECKS_DIR)/floorplan_bad $(CHECK_ENGINE_FLOORPLAN)
 
 # ----------------------------------------------------------------------------
 # Cell models

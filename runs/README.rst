@@ -226,5 +226,5 @@ engine_place.rst    Engine die derivation, macro arrangement, grid, scan, placem
 engine_route.rst    Engine clock tree, SRAM clocks, global routing overflow and its causes
 engine_layout.rst   Engine floorplan fixes, detailed routing, gated-RTL timing, ECO, GDS
 engine_signoff.rst  Whole sign-off runs of the engine: unrouted, first routed, ECO layout
-own_checks.rst      The project's own checks: scan, reset X, SLVT, BIST, power, flat timing
+own_checks.rst      Own checks: scan, reset X, SLVT, BIST, power, flat timing, floorplan
 =================== ========================================================================

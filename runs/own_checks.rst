@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. own_checks.rst : scan, reset, SLVT, power and BIST checks, first runs
+.. own_checks.rst : scan, reset, SLVT, power, BIST and floorplan checks
 .. ----------------------------------------------------------------------------
 
-==========================================
-Own Checks: Scan, Reset, SLVT, Power, BIST
-==========================================
+=====================================================
+Own Checks: Scan, Reset, SLVT, Power, BIST, Floorplan
+=====================================================
 
 1. Design
 =========
@@ -312,3 +312,121 @@ scan input of a flip-flop, where they switch with the data of the flip-flop befo
 in every functional cycle. Gating each SRAM clock by
 its bank's enable would save up to about 0.5 mW in the two-tile run, and fewer hold buffers on the
 chains the rest; neither has been tried.
+
+6. Engine Floorplan Check
+=========================
+
+``flow/common/check_engine_floorplan.py`` holds the engine's placed DEF and its final DEF to the
+floorplan of the plan (section 4.1), the pin sides and signal layers of the specification and the
+bumps and meshes of the plan (section 6). ``make check-engine-floorplan`` runs it in about 10 s,
+and ``make signoff`` runs it after the engine's final layout, before the sign-off command, so that
+a floorplan fault stops the run early. The channel limit and the bump pitch and pad come from the
+engine flow's settings (``engine_channel``, ``engine_bump_pitch``, ``engine_bump_pad``) and the top
+signal layer from the engine's limits file. The check fails where a setting differs from the
+figure that the plan states. Tiles and SRAMs are found by master and by the instance names of each
+DEF's own netlist, ports by the groups of the top-level RTL header, and layers and vias by the
+technology LEF. A missing file, section or object, or a line that it cannot read, fails the check.
+
+Its targets are listed below. Each line of its output names the target and the DEF and gives the
+figures.
+
+============== =================================================================================
+Target         Rule
+============== =================================================================================
+targets        ``engine_channel`` and ``engine_bump_pitch`` equal the plan's 12 um and 50 um, and
+               ``engine_signal_layers`` ends at the limits' top layer (M7)
+instances      8 ``gas_tile``, 8 ``fakeram_256x64`` and 16 ``fakeregfile_128x64``, with the same
+               instance names as the netlist, every one placed or fixed
+orientation    South row tiles N (R0), north row tiles FS (MX), every SRAM N or FN (MY)
+channels       Two rows of four tiles, ``u_tile0`` to ``u_tile3`` south and ``u_tile4`` to
+               ``u_tile7`` north, west to east. Every gap between the outlines of neighbouring
+               tiles in a row, and between the stacked tiles of the two rows, lies between 0 and
+               the channel limit. Every SRAM stands in the band beside its own tile's row, outside
+               every channel and tile.
+pins           Every bit of the ``Edge streams`` and ``Result streams`` ports has its shape on the
+               south edge of the die, and every bit of the ``APB3`` group (``irq`` included) on
+               the west edge
+signal layers  No wire or via of a regular net reaches above M7 (final DEF only, the placed DEF
+               holds no wiring)
+bumps          Every feed point of ``signoff/engine_power.toml`` lies on a strap of its own rail.
+               Points within a pad (16 um) of each other form one bump. Each rail's bumps form a
+               full array at the pitch both ways, every pad lies on the die, and no further column
+               or row of pads would fit on it.
+meshes         VDD and VSS each have at least two straps on each mesh layer that the plan names
+               (M8 and M9)
+============== =================================================================================
+
+6.1 Run
+-------
+
+The check ran with ``make check-engine-floorplan`` on the engine layout of commit ab2711c (every
+source file stamped by its stages equal to that commit's), with the tile abstract of the same
+build and the committed feed points, which equal those that the build wrote. Every target passed. Some of its lines are given below::
+
+    pass  channels: gas_engine.def between columns 11.826 to 11.826 um, between rows 12.000 to
+          12.000 um, limit 12 um, 0 over, overlapping or unpaired
+    pass  pins: gas_engine.def 82 of 82 pins of irq, paddr, penable, prdata, pready, psel,
+          pslverr, pwdata, pwrite on the west edge, 0 missing or unplaced, 0 elsewhere
+    n/a   signal layers: place.def holds no signal wiring, so the layers are judged on the final DEF
+    pass  signal layers: gas_engine.def 1518369 wires and vias on M2 to M7, limit M7, 0 reach above
+    pass  bumps: gas_engine.def VDD 30 bumps in 6 columns x 5 rows, pitch x 50.000 to 50.000 um,
+          y 50.000 to 50.000 um, target 50 um
+    pass  bumps: gas_engine.def VSS centres x 50.000 to 300.000 of 0 to 322.056, y 33.460 to
+          233.460 of 0 to 241.920, edge gaps west 50.000 east 22.056 south 33.460 north 8.460 um
+          within 8 to 58 um
+    pass  meshes: gas_engine.def VSS 31 straps on M9, vertical, centres 15.000 to 315.000 um
+    check_engine_floorplan.py: PASS
+
+6.2 Failing inputs
+------------------
+
+``make check-engine-floorplan-bad`` runs ``tests/unit/run_engine_floorplan_bad.sh``, which writes
+broken copies of the same layout with ``tests/unit/break_engine_floorplan.py`` into
+``build/checks/floorplan_bad`` and passes only if the check exits 1 on each with the expected
+lines. The faults are listed below, with the check's verdict on the layout of ab2711c.
+
+======================================================================== ===================
+Fault                                                                    Target that failed
+======================================================================== ===================
+Westmost north-row tile turned from FS to N (placed DEF)                 orientation
+``irq`` moved to the middle of the south edge (placed DEF)               pins
+Second south-row tile moved 4 um east (placed DEF)                       channels
+First R0 sum macro turned to R90 (placed DEF)                            orientation
+Westmost north-band rank macro moved into the channel between the rows   channels
+First M7 wire of a signal net moved to M8 (final DEF)                    signal layers
+Every M8 strap of VSS removed (final DEF)                                meshes
+Feed points of one VDD bump in the middle of the die removed             bumps, both DEFs
+Feed points of the east column of VSS bumps removed                      bumps, both DEFs
+Final DEF missing                                                        cannot check
+Placed DEF cut off before its PINS section                               cannot check
+======================================================================== ===================
+
+The broken layout gave 11 failed targets. Some of the lines are given below::
+
+    FAIL  orientation: place.def 4 north row tiles FS, 1 otherwise (u_tile4 N)
+    FAIL  pins: place.def 81 of 82 pins of irq, paddr, penable, prdata, pready, psel, pslverr,
+          pwdata, pwrite on the west edge, 0 missing or unplaced, 1 elsewhere (irq)
+    FAIL  channels: place.def between columns 7.826 to 15.826 um, between rows 12.000 to 12.000 um,
+          limit 12 um, 1 over, overlapping or unpaired (u_tile0-u_tile1 15.826)
+    FAIL  signal layers: gas_engine.def 1518369 wires and vias on M2 to M8, limit M7, 1 reach
+          above (net _00037_ on M8)
+    FAIL  bumps: place.def VDD 29 bumps in 6 columns x 5 rows (not a full array), pitch x 50.000
+          to 50.000 um, y 50.000 to 50.000 um, target 50 um
+    check_engine_floorplan.py: FAIL, 11 of the targets missed
+    check_engine_floorplan.py: FAIL, cannot check: build/checks/floorplan_bad/truncated/place.def
+          lacks the section PINS, SPECIALNETS, NETS
+
+With the north row's orientation in the check set to N, or with the bump array's completeness
+test removed, the target failed on the missing expected lines.
+
+6.3 Not checked
+---------------
+
+- The bumps are not drawn in the DEF, so their centres are taken from the committed feed points.
+  ``make signoff`` compares those with the points written from the grid just built before the
+  check runs.
+- Only N and FN are required of the SRAMs, not the slot's own order (rank FN, first sum N, second
+  sum FN), and the contents of the channels and of the west end are not judged.
+- Clock, reset and scan pins are not held to a side.
+- The meshes need two straps a layer and rail. Their pitch and span are printed, not judged.
+- The check is not part of CI, which places only the tile.
