@@ -69,7 +69,11 @@ add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-define_pdn_grid -name tiles -macro -cells gas_tile -voltage_domains CORE
+# The core grid stops a halo short of each tile, as it does at the SRAMs,
+# because M5 strap ends at the tile edge leave no room for the wires that
+# reach the tile's M5 pins beside them.
+define_pdn_grid -name tiles -macro -cells gas_tile -voltage_domains CORE \
+  -halo [list $engine_macro_halo_x $engine_macro_halo_y]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------
