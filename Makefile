@@ -49,8 +49,25 @@ signoff: tile-final tile-views engine-place engine-final
 	$(SIGNOFF) run signoff/engine.toml
 	$(MAKE) -k own-checks
 
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+.PHONY: handoff
+# Views for chip integration from the final databases as they stand. The
+# fragment runs in a make of its own, which reads no layout rule, so that
+# no layout stage can rerun.
+handoff:
+	$(MAKE) -f flow/handoff.mk handoff
+
+# Each hand-off check on a spoiled view, where it must fail
+.PHONY: handoff-faults
+handoff-faults:
+	$(MAKE) -f flow/handoff.mk handoff-faults
+
 .PHONY: help
 help:
 	@echo "make ci       landing checks (benches, tile to global placement, early sign-off)"
 	@echo "make model    protocol models"
 	@echo "make signoff  every level to GDS and through sign-off"
+	@echo "make handoff  hand-off views from the final databases, read back and checked"
+	@echo "make handoff-faults  each hand-off check on a spoiled view, where it must fail"

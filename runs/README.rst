@@ -227,4 +227,6 @@ engine_route.rst    Engine clock tree, SRAM clocks, global routing overflow and 
 engine_layout.rst   Engine floorplan fixes, detailed routing, gated-RTL timing, ECO, GDS
 engine_signoff.rst  Whole sign-off runs of the engine: unrouted, first routed, ECO layout
 own_checks.rst      Own checks: scan, reset X, SLVT, BIST, power, flat timing, floorplan
+handoff.rst         Hand-off views, their read-backs and the engine model against flat timing
+engine_power.rst    Two-scatter power ratio: SRAM clock gates, gated control registers
 =================== ========================================================================
