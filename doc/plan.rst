@@ -220,8 +220,10 @@ upd_written                         40% output   To band registers
 =======
 
 Scan is full, with mux-D flip-flops, four chains per tile and eight at the top, one clock domain
-per chain. The chains are stitched by location after a first global placement. Clock gates are
-transparent under ``scan_en``. Memory BIST runs March C- on all 24 macros from an APB command.
+per chain. The chains are stitched by location after a first global placement. At the top they
+are stitched again once the clock tree stands, so that the flip-flops of one clock leaf follow each
+other. Clock gates are transparent under ``scan_en``. Memory BIST runs March C- on all 24 macros
+from an APB command.
 
 9. Sizes from Synthesis
 =======================

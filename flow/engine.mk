@@ -129,11 +129,13 @@ ENGINE_STAGE    = ENGINE_OUT=$(ENGINE_DIR) ENGINE_SDC=$(ENGINE_SDC) TILE_VIEW_DI
 .PHONY: engine-cts engine-route engine-final
 
 $(ENGINE_DIR)/cts.stamp: engine-force $(ENGINE_DIR)/place.odb
-	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/place.odb $(ENGINE_ROUTING) flow/engine/cts.tcl --text threads=$(ENGINE_THREADS)
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/place.odb $(ENGINE_ROUTING) flow/engine/cts.tcl flow/engine/scan_order.tcl \
+	  --text threads=$(ENGINE_THREADS)
 
+# The stage also orders the chains by clock leaf and rewrites their files.
 $(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.stamp
 	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/cts.log flow/engine/cts.tcl > /dev/null
-	@grep -h "CTS-0901\|^cts: \|^cts_built: " $(ENGINE_LOGS)/cts.log
+	@grep -h "CTS-0901\|^cts: \|^cts_built: \|^scan_order: " $(ENGINE_LOGS)/cts.log
 
 engine-cts: $(ENGINE_DIR)/cts.odb
 

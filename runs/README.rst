@@ -210,6 +210,22 @@ estimates. A dash marks a figure that the stage does not produce.
      - -
      - -
      - power ratios idle 10.2%, two scattering 36.8% (FAIL)
+   * - Engine scan order by clock leaf, hold margins (engine_hold.rst, on b1634db)
+     - GDS
+     - +66.4
+     - 0
+     - +3.4 (FF)
+     - 1 gcell edge
+     - 0
+     - 50,317 cells, 2,571 of them hold buffers (were 13,744)
+   * - Engine slack and electrical checks, same layout (engine_hold.rst section 7)
+     - sign-off, slack and electrical only
+     - +81.7
+     - 0
+     - +3.7
+     - -
+     - -
+     - both PASS, other checks not run
 
 2. Records
 ==========
@@ -226,7 +242,12 @@ engine_place.rst    Engine die derivation, macro arrangement, grid, scan, placem
 engine_route.rst    Engine clock tree, SRAM clocks, global routing overflow and its causes
 engine_layout.rst   Engine floorplan fixes, detailed routing, gated-RTL timing, ECO, GDS
 engine_signoff.rst  Whole sign-off runs of the engine: unrouted, first routed, ECO layout
+<<<<<<< ours
 own_checks.rst      Own checks: scan, reset X, SLVT, BIST, power, flat timing, floorplan
 handoff.rst         Hand-off views, their read-backs and the engine model against flat timing
 engine_power.rst    Two-scatter power ratio: SRAM clock gates, gated control registers
+=======
+own_checks.rst      The project's own checks: scan, reset X, SLVT, BIST, power, flat timing
+engine_hold.rst     Engine scan chains ordered by clock leaf, hold margins from extraction
+>>>>>>> theirs
 =================== ========================================================================

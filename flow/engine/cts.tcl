@@ -216,6 +216,7 @@ puts "cts: [llength $early_lines] registers clocked $engine_early_clock_levels l
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+source $flow_dir/engine/scan_order.tcl
 read_engine_constraints 1
 estimate_parasitics -placement
 report_engine_stage cts_built

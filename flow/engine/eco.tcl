@@ -112,6 +112,15 @@ foreach name [dict keys $slow_leaves] {
 puts "eco: $copies clock leaves split"
 global_connect
 
+# ----------------------------------------------------------------------------
+# Hold on extracted wires
+# ----------------------------------------------------------------------------
+# Hold that the extracted wires still leave short is repaired here, after
+# the leaf splits that move clock edges.
+set hold_before [llength [get_cells hold*]]
+repair_timing -hold -hold_margin $engine_eco_hold_margin
+puts "eco: [expr {[llength [get_cells hold*]] - $hold_before}] hold buffers inserted on extracted wires"
+
 detailed_placement
 check_placement -verbose
 

@@ -23,10 +23,24 @@ set engine_early_clock_registers  {u_core_reset_sync.*}
 set engine_early_clock_levels     1
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+# Chains visit their clock leaves in lanes about this tall (um); no chain
+# ends on a synchronizer's first stage.
+set engine_scan_order_lane        30
+set engine_scan_not_last          {*first_stage*}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Hold is repaired to this margin (ps) over the constraints' own 8 ps.
-set engine_hold_margin            15
+# Hold is repaired at the tree to this margin (ps) over the constraints'
+# own 8 ps. Over the endpoints within 25 ps of their target, extracted hold
+# at FF lay below the tree's placement estimate by 2.0 ps at the 5th
+# percentile in the trial at 15 ps and by 3.7 ps in the run at 5 ps, and
+# sign-off read hold 1.5 to 1.9 ps below the flow's extraction at the 1st
+# percentile (engine hold repair record, section 3). The global routes add
+# no hold margin, and the ECO repairs what misses on the extracted wires.
+set engine_hold_margin            5
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -46,6 +60,10 @@ set engine_route_repair_rounds    3
 # A clock pin slower than this (ps, SS) has its leaf split; the limit of
 # 60 ps at TT reads about 72 ps at SS on the engine's slowest leaf.
 set engine_eco_clock_slew         72
+# The ECO repairs only the ends that miss hold on the extracted wires. At a
+# margin of zero or more the layout tool also pads ends that meet, about
+# 1,000 buffers on the routed engine, so the margin lies just under zero.
+set engine_eco_hold_margin        -0.01
 
 # ----------------------------------------------------------------------------
 # Finish

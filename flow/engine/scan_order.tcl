@@ -1,0 +1,400 @@
+# ----------------------------------------------------------------------------
+# scan_order.tcl : engine scan chains re-stitched by clock leaf
+# ----------------------------------------------------------------------------
+# Sourced by cts.tcl once the tree stands. The chain files of the placement
+# give each clock domain's flip-flops and chain numbers; the ports, lengths
+# and domains stay, only the order within each domain changes.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc member_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+# Buffers and inverters that repair put between a flip-flop and the next
+# scan input are passed over when the chain is traced.
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name]}]
+}
+
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# ----------------------------------------------------------------------------
+# Flip-flops of each domain
+# ----------------------------------------------------------------------------
+set scan_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_insts [member_name $inst] $inst
+  }
+}
+
+set domains {}
+set listed 0
+foreach clock {clk pclk} {
+  set chain_file $out_dir/scan_chains_$clock.txt
+  set stream [open $chain_file]
+  set numbers {}
+  set flops {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^chain (\d+) length} $line -> number]} {
+      lappend numbers $number
+    } elseif {[regexp {^\d+ \d+ (\S+)$} $line -> name]} {
+      if {![dict exists $scan_insts $name]} {
+        error "scan_order.tcl: $name of $chain_file is no scan flip-flop of the layout"
+      }
+      lappend flops [dict get $scan_insts $name]
+    }
+  }
+  close $stream
+  incr listed [llength $flops]
+  lappend domains [list $clock $numbers $flops]
+}
+if {$listed != [dict size $scan_insts]} {
+  error "scan_order.tcl: the chain files list $listed flip-flops, the layout holds [dict size $scan_insts]"
+}
+
+# ----------------------------------------------------------------------------
+# Chain ends at the ports
+# ----------------------------------------------------------------------------
+# A chain's first scan input hangs on the net behind the input port's
+# buffers. Its last output feeds the pin found by walking back from the
+# output port through buffers whose nets carry nothing else; repair may have
+# hung functional loads on the first net that does.
+proc chain_head {block port} {
+  set term [$block findBTerm $port]
+  if {$term eq "NULL"} {
+    error "scan_order.tcl: no port $port"
+  }
+  set net [$term getNet]
+  while {[load_count $net] == 1} {
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    if {$load eq "" || ![is_repeater [$load getInst]]} {
+      break
+    }
+    foreach iterm [[$load getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+proc chain_tail {block port} {
+  set term [$block findBTerm $port]
+  if {$term eq "NULL"} {
+    error "scan_order.tcl: no port $port"
+  }
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    error "scan_order.tcl: $port has no output buffer"
+  }
+  set tail [[$driver getInst] findITerm A]
+  while {[load_count [$tail getNet]] == 1} {
+    set driver [[$tail getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    set tail [[$driver getInst] findITerm A]
+  }
+  return $tail
+}
+
+# The flip-flop (or port) whose data reaches a scan input, through repeaters
+proc scan_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Order by clock leaf
+# ----------------------------------------------------------------------------
+# Each domain's flip-flops are taken by height, leaf after leaf, and cut
+# into chains of equal share, south first. Within its band a chain visits
+# its leaves in lanes about one leaf cluster tall, east on even lanes and
+# west on odd ones, and runs through each leaf's flip-flops nearest first.
+# An even lane count starts and ends it on the west edge beside its ports,
+# and it climbs or descends as its output port lies above or below its
+# input port.
+set stitches {}
+set old_hops 0
+set new_hops 0
+set old_wire 0.0
+set new_wire 0.0
+foreach domain $domains {
+  lassign $domain clock numbers flops
+  set leaf_of [dict create]
+  set place_of [dict create]
+  set leaves [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      error "scan_order.tcl: [$inst getName] has no clock"
+    }
+    dict set leaf_of $inst [$net getName]
+    dict set place_of $inst [instance_center $inst]
+    dict lappend leaves [$net getName] $inst
+  }
+
+  # Leaf changes and wire of the chains as they stand
+  foreach inst $flops {
+    lassign [dict get $place_of $inst] x y
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set before [$source getInst]
+    if {[dict exists $leaf_of $before]} {
+      if {[dict get $leaf_of $before] ne [dict get $leaf_of $inst]} {
+        incr old_hops
+      }
+      lassign [dict get $place_of $before] source_x source_y
+      set old_wire [expr {$old_wire + abs($x - $source_x) + abs($y - $source_y)}]
+    }
+  }
+
+  # Leaves by the height of their center, each leaf's flip-flops by height
+  set by_leaf {}
+  dict for {leaf members} $leaves {
+    set sum_y 0
+    foreach inst $members {
+      incr sum_y [lindex [dict get $place_of $inst] 1]
+    }
+    lappend by_leaf [list [expr {double($sum_y) / [llength $members]}] $members]
+  }
+  set by_height {}
+  foreach entry [lsort -real -index 0 $by_leaf] {
+    set members {}
+    foreach inst [lindex $entry 1] {
+      lappend members [list $inst {*}[dict get $place_of $inst]]
+    }
+    foreach member [lsort -integer -index 2 $members] {
+      lappend by_height [lindex $member 0]
+    }
+  }
+
+  set total  [llength $flops]
+  set chains [llength $numbers]
+  set start  0
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set number [lindex $numbers $chain]
+    set count  [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+    set band   [lrange $by_height $start [expr {$start + $count - 1}]]
+    incr start $count
+    lappend lengths $count
+
+    # Parts of leaves in this band, by height into lanes
+    set parts [dict create]
+    foreach inst $band {
+      dict lappend parts [dict get $leaf_of $inst] $inst
+    }
+    set pieces {}
+    set low  1e12
+    set high -1e12
+    dict for {leaf members} $parts {
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        lassign [dict get $place_of $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set center_x [expr {double($sum_x) / [llength $members]}]
+      set center_y [expr {double($sum_y) / [llength $members]}]
+      set low  [expr {min($low, $center_y)}]
+      set high [expr {max($high, $center_y)}]
+      lappend pieces [list $center_x $center_y $members]
+    }
+    set band_height [expr {($high - $low) / $dbu}]
+    set lanes [expr {max(2, 2 * int(round($band_height / $engine_scan_order_lane / 2.0)))}]
+
+    set head [chain_head $block "scan_in\[$number\]"]
+    set tail [chain_tail $block "scan_out\[$number\]"]
+    set in_box  [[$block findBTerm "scan_in\[$number\]"] getBBox]
+    set out_box [[$block findBTerm "scan_out\[$number\]"] getBBox]
+    set climbing [expr {[$out_box yMin] >= [$in_box yMin]}]
+    set pieces [lsort -real -index 1 $pieces]
+    if {!$climbing} {
+      set pieces [lreverse $pieces]
+    }
+
+    set lane_of {}
+    set done 0
+    foreach piece $pieces {
+      lappend lane_of [expr {min($lanes - 1, $done * $lanes / $count)}]
+      incr done [llength [lindex $piece 2]]
+    }
+
+    set order {}
+    set at_x [$in_box xMin]
+    set at_y [$in_box yMin]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set row {}
+      foreach piece $pieces lane_index $lane_of {
+        if {$lane_index == $lane} {
+          lappend row $piece
+        }
+      }
+      set row [lsort -real -index 0 $row]
+      if {$lane % 2} {
+        set row [lreverse $row]
+      }
+      foreach piece $row {
+        set left [lindex $piece 2]
+        while {[llength $left]} {
+          set best 0
+          set best_distance 1e18
+          set index 0
+          foreach inst $left {
+            lassign [dict get $place_of $inst] x y
+            set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+            if {$distance < $best_distance} {
+              set best $index
+              set best_distance $distance
+            }
+            incr index
+          }
+          set inst [lindex $left $best]
+          set left [lreplace $left $best $best]
+          lappend order $inst
+          lassign [dict get $place_of $inst] at_x at_y
+        }
+      }
+    }
+
+    # A chain that would end on a barred instance ends on the nearest one
+    # before it that is not barred.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set barred 0
+      foreach pattern $engine_scan_not_last {
+        if {[string match $pattern [member_name [lindex $order $index]]]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan_order.tcl: every flip-flop of chain $number is barred from its end"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+    lappend stitches [list $clock $number $head $tail $order]
+  }
+  puts "scan_order: $clock, [dict size $leaves] leaves, chains [join $lengths /] from [lindex $numbers 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+# Every scan input leaves its net first. Repeaters that then drive nothing
+# are removed, up their inputs, but never those of the input ports.
+set emptied {}
+set kept [dict create]
+foreach stitch $stitches {
+  lassign $stitch clock number head tail order
+  dict set kept [$head getName] 1
+  foreach inst $order {
+    set scan_in [$inst findITerm SI]
+    set net [$scan_in getNet]
+    if {$net ne "NULL"} {
+      $scan_in disconnect
+      lappend emptied [$net getName]
+    }
+  }
+  lappend emptied [[$tail getNet] getName]
+  $tail disconnect
+}
+
+set removed 0
+while {[llength $emptied]} {
+  set net [$block findNet [lindex $emptied end]]
+  set emptied [lrange $emptied 0 end-1]
+  if {$net eq "NULL" || [dict exists $kept [$net getName]] || [load_count $net] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    continue
+  }
+  set repeater [$driver getInst]
+  set input [[$repeater findITerm A] getNet]
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend emptied [$input getName]
+  }
+}
+
+# New order and chain files
+set chain_streams [dict create]
+foreach clock {clk pclk} {
+  set stream [open $out_dir/scan_chains_$clock.txt w]
+  puts $stream "# chain position instance, as named in the netlist"
+  puts $stream "# SI of each flip-flop takes QN of the one before, so a bit is inverted at every flip-flop it passes"
+  dict set chain_streams $clock $stream
+}
+foreach stitch $stitches {
+  lassign $stitch clock number head tail order
+  set stream [dict get $chain_streams $clock]
+  puts $stream "chain $number length [llength $order] in scan_in\[$number\] out scan_out\[$number\] inversions [llength $order]"
+  set previous $head
+  set position 0
+  set last_leaf ""
+  set last_place ""
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${number}_$position"]
+      [$inst findITerm QN] connect $previous
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set place [instance_center $inst]
+    if {$last_leaf ne "" && $leaf ne $last_leaf} {
+      incr new_hops
+    }
+    if {$last_place ne ""} {
+      set new_wire [expr {$new_wire + abs([lindex $place 0] - [lindex $last_place 0]) + abs([lindex $place 1] - [lindex $last_place 1])}]
+    }
+    set last_leaf $leaf
+    set last_place $place
+    puts $stream "$number $position [member_name $inst]"
+    incr position
+  }
+  $tail connect $previous
+}
+dict for {clock stream} $chain_streams {
+  close $stream
+}
+
+puts [format "scan_order: %d flip-flops, %d leaf changes (were %d), %.0f um between flip-flops (was %.0f), %d repeaters removed" \
+        $listed $new_hops $old_hops [expr {$new_wire / $dbu}] [expr {$old_wire / $dbu}] $removed]
