@@ -242,12 +242,8 @@ engine_place.rst    Engine die derivation, macro arrangement, grid, scan, placem
 engine_route.rst    Engine clock tree, SRAM clocks, global routing overflow and its causes
 engine_layout.rst   Engine floorplan fixes, detailed routing, gated-RTL timing, ECO, GDS
 engine_signoff.rst  Whole sign-off runs of the engine: unrouted, first routed, ECO layout
-<<<<<<< ours
 own_checks.rst      Own checks: scan, reset X, SLVT, BIST, power, flat timing, floorplan
 handoff.rst         Hand-off views, their read-backs and the engine model against flat timing
 engine_power.rst    Two-scatter power ratio: SRAM clock gates, gated control registers
-=======
-own_checks.rst      The project's own checks: scan, reset X, SLVT, BIST, power, flat timing
 engine_hold.rst     Engine scan chains ordered by clock leaf, hold margins from extraction
->>>>>>> theirs
 =================== ========================================================================
