@@ -41,7 +41,12 @@ ci-early: tile-ci engine-synth
 # points must match the grid just built, and the engine's floorplan check
 # must pass before the command starts. The own checks run after the
 # command, each to its end, so that every miss is reported.
-signoff: tile-final tile-views engine-place engine-final
+# The engine is made in a make of its own once the tile's views stand,
+# because the engine's rules pick the tile's views or a stand-in when make
+# reads them.
+signoff:
+	$(MAKE) tile-final tile-views
+	$(MAKE) engine-place engine-final
 	@diff <(grep '^sources' signoff/engine_power.toml) <(grep '^sources' build/engine/power_sources.toml) > /dev/null \
 	  || { echo "signoff/engine_power.toml differs from build/engine/power_sources.toml: copy the new feed points"; exit 1; }
 	$(MAKE) check-engine-floorplan
