@@ -166,8 +166,16 @@ $(ENGINE_DIR)/eco.odb: $(ENGINE_DIR)/eco.stamp
 	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/eco.log flow/engine/eco.tcl > /dev/null
 	@grep -h "^eco" $(ENGINE_LOGS)/eco.log
 
-$(ENGINE_DIR)/final.stamp: engine-force $(ENGINE_DIR)/eco.odb
-	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/eco.odb $(ENGINE_ROUTING) flow/engine/finish.tcl --text threads=$(ENGINE_THREADS)
+$(ENGINE_DIR)/eco_hold.stamp: engine-force $(ENGINE_DIR)/eco.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco.spef $(ENGINE_ROUTING) flow/engine/eco_hold.tcl \
+	  --text threads=$(ENGINE_THREADS)
+
+$(ENGINE_DIR)/eco_hold.odb: $(ENGINE_DIR)/eco_hold.stamp
+	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/eco_hold.log flow/engine/eco_hold.tcl > /dev/null
+	@grep -h "^eco_hold" $(ENGINE_LOGS)/eco_hold.log
+
+$(ENGINE_DIR)/final.stamp: engine-force $(ENGINE_DIR)/eco_hold.odb
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/eco_hold.odb $(ENGINE_ROUTING) flow/engine/finish.tcl --text threads=$(ENGINE_THREADS)
 
 $(ENGINE_FINAL)/gas_engine.odb $(ENGINE_FINAL)/gas_engine.def $(ENGINE_FINAL)/gas_engine.v \
 $(ENGINE_FINAL)/gas_engine.spef &: $(ENGINE_DIR)/final.stamp
@@ -199,5 +207,5 @@ runs/engine_routed.png: $(ENGINE_FINAL)/gas_engine.def flow/engine/picture_route
 
 engine-final: $(ENGINE_FINAL)/gas_engine.gds runs/engine_routed.png
 
-$(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/global_route.odb $(ENGINE_DIR)/route.odb $(ENGINE_DIR)/eco.odb \
+$(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/global_route.odb $(ENGINE_DIR)/route.odb $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco_hold.odb \
 $(ENGINE_FINAL)/gas_engine.odb: THREADS := $(ENGINE_THREADS)

@@ -11,7 +11,7 @@ source $flow_dir/engine/settings.tcl
 source $flow_dir/engine/layout_settings.tcl
 source $flow_dir/engine/corners.tcl
 
-read_db $out_dir/eco.odb
+read_db $out_dir/eco_hold.odb
 read_engine_constraints 1
 set_engine_wires
 
