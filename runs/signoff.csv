@@ -6,7 +6,7 @@ engine,bench_scatter_end_ns,4797.49
 engine,bench_scatter_start_ns,697.3
 engine,bench_two_scatter_end_ns,4308.28
 engine,bench_two_scatter_start_ns,697.3
-engine,cell_area_um2,10237.1
+engine,cell_area_um2,9344.93
 engine,core_area_um2,76698.3
 engine,die_area_um2,77911.8
 engine,excepted_endpoints,932
@@ -14,11 +14,11 @@ engine,exceptions,20
 engine,hold_slack_ns,0.006441
 engine,max_delays_ns,11.176
 engine,period_ns,1.176
-engine,power_mw,189.449
+engine,power_mw,130.968
 engine,setup_slack_ns,0.063598
 engine,synth_cells,40222
 engine,timed_endpoints,75990
-engine,wire_length_um,918874
+engine,wire_length_um,945661
 tile,bench_edges_per_cycle,6.883
 tile,bench_idle_end_ns,20737.3
 tile,bench_idle_start_ns,677.3

@@ -46,9 +46,19 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
+# Sign-off, one corner a session, read a scan end 0.8 ps short that this
+# session read 4 ps over, so the repair runs with the hold uncertainty
+# raised by a guard band, and the constraints are read again after it.
+set stream [open $engine_constraints]
+if {![regexp -line {^set_clock_uncertainty -hold\s+(\S+)} [read $stream] -> hold_uncertainty]} {
+  error "eco_hold.tcl: no hold uncertainty in $engine_constraints"
+}
+close $stream
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $engine_eco_hold_guard}] [all_clocks]
 set hold_before [llength [get_cells hold*]]
 repair_timing -hold -hold_margin $engine_eco_hold_margin
 puts "eco_hold: [expr {[llength [get_cells hold*]] - $hold_before}] hold buffers inserted"
+read_engine_constraints 1
 detailed_placement
 check_placement -verbose
 

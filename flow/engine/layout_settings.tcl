@@ -64,6 +64,9 @@ set engine_eco_clock_slew         72
 # margin of zero or more the layout tool also pads ends that meet, about
 # 1,000 buffers on the routed engine, so the margin lies just under zero.
 set engine_eco_hold_margin        -0.01
+# The stage after the ECO repairs hold to this guard band (ps) over the
+# constraints, for sign-off's spread from this flow on the fast corner.
+set engine_eco_hold_guard         5
 
 # ----------------------------------------------------------------------------
 # Finish
