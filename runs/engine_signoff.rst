@@ -302,3 +302,35 @@ The deck sampled 165 of the die's 825 windows, which the command sets, and the S
 boxes taken as their LEF pins, since the kit has no layout for them. Power and IR drop rest on
 the SRAMs' typical-only Liberty and the stated macro figures, so they are estimates. The levels
 check read the tile's third whole run on the same GDS and RTL.
+
+10. Clean Run at 22bb3e1
+========================
+
+``make signoff`` ran once from an empty build folder at commit 22bb3e1, with the SRAM clock
+gates, the gated control registers of the top and the tile (power record) and the scan chains
+ordered by clock leaf (hold record). A first start at 9b72cb6 stopped at global routing, because
+the engine's rules were read before the tile's views existed and took the stand-in views
+(setup -89.5 ps); ``make signoff`` now makes the engine in a make of its own (823c077). A second
+start at 823c077 was stopped after the engine's layout showed hold at FF -5.5 ps in the flow on
+four scan ends behind split clock leaves; 22bb3e1 adds a hold stage after the ECO.
+
+The run's results are listed below.
+
+=============================== ================================================================
+Item                            Result
+=============================== ================================================================
+Tile sign-off                   SIGNOFF PASS, 28 checks passed (tile 17,978 cells)
+Engine floorplan check          PASS, placed and final layout
+Engine sign-off                 SIGNOFF FAIL, 28 passed, slack and record failed
+Engine slack                    setup +48.1 ps; hold at FF -0.8 ps on one end, both modes
+Engine record                   cell area 9,344.9 um2 (recorded 10,237), power 130.97 mW
+                                (recorded 189.45), wire 945,661 um (recorded 918,874)
+Own checks                      not started, since the command failed first
+=============================== ================================================================
+
+The failing path runs from ``band_init_rank_q[1][12]`` to the scan input of
+``u_residual_sum.operand_q[7]``, two gated branches 49 ps apart, with no cell between the
+flip-flops. The flow, with both corners loaded, read that end about 4 ps over. Commit 94c1ea5
+repairs hold in the stage after the ECO with the hold uncertainty raised by 5 ps (15 buffers,
++7.0 ps at FF in the flow) and writes this run's area, power and wire figures into
+``runs/signoff.csv``. That commit has not been through a whole run.
