@@ -333,4 +333,6 @@ The failing path runs from ``band_init_rank_q[1][12]`` to the scan input of
 flip-flops. The flow, with both corners loaded, read that end about 4 ps over. Commit 94c1ea5
 repairs hold in the stage after the ECO with the hold uncertainty raised by 5 ps (15 buffers,
 +7.0 ps at FF in the flow) and writes this run's area, power and wire figures into
-``runs/signoff.csv``. That commit has not been through a whole run.
+``runs/signoff.csv``. The command's slack check alone (``signoff run --only slack``) on the
+layout of 94c1ea5 passes with setup +48.1 ps and hold +1.1 ps. That commit has not been through
+a whole run.
