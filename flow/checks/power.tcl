@@ -53,4 +53,101 @@ report_power -digits 4 -format json > $report.json
 if {[llength $macros] > 0} {
   report_power -instances $macros -digits 4 -format json > $report.macros.json
 }
+
+# ----------------------------------------------------------------------------
+# Top cells by kind
+# ----------------------------------------------------------------------------
+# The clock nets are walked from each clock port through buffers, inverters
+# and gates, so that every clock buffer and flip-flop is known as free (no
+# gate between it and the port) or gated. The rest is named by the prefix
+# that each layout stage gives its buffers.
+if {$level eq "engine"} {
+  set block [ord::get_db_block]
+  set kinds [dict create]
+  set queue {}
+  foreach port {clk pclk} {
+    lappend queue [list [$block findNet $port] free]
+  }
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net branch
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst  [$iterm getInst]
+      set name  [$inst getName]
+      set cell  [[$inst getMaster] getName]
+      if {[dict exists $kinds $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set next $branch
+      if {[string match ICG* $cell]} {
+        set kind "clock gates"
+        set next gated
+      } elseif {[regexp {^(SDF|DFF)} $cell]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        dict set kinds $name "flip-flops, $branch clock"
+        continue
+      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+        set kind "clock buffers, $branch"
+      } else {
+        set kind "clock logic"
+      }
+      dict set kinds $name $kind
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+
+  # SRAM clock gates drive a macro's clock pin straight from their output.
+  foreach name [dict keys $kinds] {
+    if {[dict get $kinds $name] ne "clock gates"} {
+      continue
+    }
+    foreach output [[$block findInst $name] getITerms] {
+      if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          dict set kinds $name "SRAM clock gates"
+        }
+      }
+    }
+  }
+
+  set cells {}
+  set kind_file [open $report.kinds.txt w]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$inst getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {[dict exists $kinds $name]} {
+      set kind [dict get $kinds $name]
+    } elseif {[string match hold* $name]} {
+      set kind "hold buffers"
+    } elseif {[regexp {^(rebuffer|load|split|wire|max_cap|max_length)} $name]} {
+      set kind "repair buffers"
+    } elseif {[regexp {^(input|output)[0-9]} $name]} {
+      set kind "port buffers"
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      set kind "flip-flops, no clock"
+    } else {
+      set kind "logic"
+    }
+    puts $kind_file "$name\t$kind"
+    lappend cells [sta::find_instance $name]
+  }
+  close $kind_file
+  report_power -instances $cells -digits 6 -format json > $report.instances.json
+}
+
 puts "power: $level, wires $wires, [llength $macros] macros"

@@ -138,7 +138,9 @@ def measure(args, name, window, scope_name, instance):
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         if group not in groups:
             raise CheckError(f"{name} {scope_name}: no {group} row in {report}.json")
+    kinds = top_kinds(report) if not instance else {}
     return {
+        "kinds": kinds,
         "total": groups["Total"]["total"],
         "cells": groups["Total"]["total"] - macro_total,
         "macros": macro_total,
@@ -147,6 +149,32 @@ def measure(args, name, window, scope_name, instance):
         "clock": groups["Clock"]["total"],
         "annotated": share,
     }
+
+
+def top_kinds(report):
+    # Power and count of the top's standard cells by kind, from the kind
+    # that the power script gave each cell and each cell's own power.
+    kind_of = {}
+    try:
+        for line in open(report + ".kinds.txt"):
+            name, _, kind = line.rstrip("\n").partition("\t")
+            if not kind:
+                raise CheckError(f"unparsed line in {report}.kinds.txt: {line.strip()}")
+            kind_of[name.replace("\\", "")] = kind
+        entries = json.load(open(report + ".instances.json"))
+    except (OSError, ValueError) as error:
+        raise CheckError(f"no power by kind: {error}")
+    if len(entries) != len(kind_of):
+        raise CheckError(f"{len(entries)} cells with power against {len(kind_of)} with a kind ({report})")
+    kinds = {}
+    for entry in entries:
+        name = entry["name"].replace("\\", "")
+        if name not in kind_of:
+            raise CheckError(f"{name} has power but no kind in {report}.kinds.txt")
+        power, count = kinds.get(kind_of[name], (0.0, 0))
+        kinds[kind_of[name]] = (power + entry["total"], count + 1)
+    os.remove(report + ".instances.json")
+    return kinds
 
 
 def dump_span(path):
@@ -255,6 +283,11 @@ def main():
         runs[name] = {"top": top["cells"], "tiles": tile_cells, "cells": top["cells"] + tile_cells,
                       "macros": top["macros"], "clock": top["clock"]}
     full = runs[FULL_LOAD]["cells"]
+    for name in WINDOWS:
+        by_kind = sum(power for power, _ in figures[(name, "top")]["kinds"].values())
+        if abs(by_kind - runs[name]["top"]) > 0.005 * runs[name]["top"]:
+            sys.exit(f"power_ratios.py: FAIL, {name}: the top's cells by kind add to {1e3 * by_kind:.3f} mW "
+                     f"against {1e3 * runs[name]['top']:.3f} mW")
 
     lines = [
         "Standard-cell power at TT from bench activity on the final netlists",
@@ -292,6 +325,13 @@ def main():
         lines.append(f"{scope:10s} " + " ".join(
             f"{1e3 * figures[(name, scope)]['cells']:7.3f} {100 * figures[(name, scope)]['annotated']:3.0f}%"
             for name in WINDOWS))
+    lines += ["", "The top's standard-cell power by kind of cell in mW, and the count of each kind:", "",
+              f"{'kind':28s} " + " ".join(f"{name:>12s}" for name in WINDOWS) + f" {'cells':>8s}"]
+    kinds = figures[(FULL_LOAD, "top")]["kinds"]
+    for kind in sorted(kinds, key=lambda item: -kinds[item][0]):
+        lines.append(f"{kind:28s} " + " ".join(
+            f"{1e3 * figures[(name, 'top')]['kinds'].get(kind, (0.0, 0))[0]:12.3f}" for name in WINDOWS)
+            + f" {kinds[kind][1]:8d}")
     lines.append("")
     lines.append("verdict           " + ("FAIL: " + "; ".join(failed) if failed else "PASS"))
     os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
