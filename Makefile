@@ -13,6 +13,11 @@ include tools/tools.mk
 
 SIGNOFF ?= signoff
 
+# RELEASE=1 judges each level once against the release bars, where no item
+# may stay open.
+RELEASE        ?=
+SIGNOFF_JUDGE  := $(if $(RELEASE),--release)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -39,8 +44,9 @@ ci-early: tile-ci engine-synth
 .PHONY: signoff
 # Every level is rebuilt from its sources first, the committed bump feed
 # points must match the grid just built, and the engine's floorplan check
-# must pass before the command starts. The own checks run after the
-# command, each to its end, so that every miss is reported.
+# must pass before the command starts. Both levels are judged and every own
+# check runs to its end whatever the verdicts, so that every miss is
+# reported, and the target then fails on any of them.
 # The engine is made in a make of its own once the tile's views stand,
 # because the engine's rules pick the tile's views or a stand-in when make
 # reads them.
@@ -50,9 +56,11 @@ signoff:
 	@diff <(grep '^sources' signoff/engine_power.toml) <(grep '^sources' build/engine/power_sources.toml) > /dev/null \
 	  || { echo "signoff/engine_power.toml differs from build/engine/power_sources.toml: copy the new feed points"; exit 1; }
 	$(MAKE) check-engine-floorplan
-	$(SIGNOFF) run signoff/tile.toml
-	$(SIGNOFF) run signoff/engine.toml
-	$(MAKE) -k own-checks
+	status=0; \
+	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_JUDGE) || status=1; \
+	$(SIGNOFF) run signoff/engine.toml $(SIGNOFF_JUDGE) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -73,6 +81,6 @@ handoff-faults:
 help:
 	@echo "make ci       landing checks (benches, tile to global placement, early sign-off)"
 	@echo "make model    protocol models"
-	@echo "make signoff  every level to GDS and through sign-off"
+	@echo "make signoff  every level to GDS and through sign-off (RELEASE=1 for the release bars)"
 	@echo "make handoff  hand-off views from the final databases, read back and checked"
 	@echo "make handoff-faults  each hand-off check on a spoiled view, where it must fail"
