@@ -55,6 +55,16 @@ if {![regexp -line {^set_clock_uncertainty -hold\s+(\S+)} [read $stream] -> hold
 }
 close $stream
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $engine_eco_hold_guard}] [all_clocks]
+
+# Input ports on clk
+# Their minimum delay is lowered from zero by the port guard, from the same
+# reference pin as in the constraints.
+set core_inputs {edge_valid[*] edge_data[*] result_ready[*]}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}[at_mean_arrival clk] -min [expr {$engine_eco_hold_guard - $engine_eco_port_hold_guard}] \
+  [get_ports $core_inputs]
 set hold_before [llength [get_cells hold*]]
 repair_timing -hold -hold_margin $engine_eco_hold_margin
 puts "eco_hold: [expr {[llength [get_cells hold*]] - $hold_before}] hold buffers inserted"

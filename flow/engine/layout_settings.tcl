@@ -67,6 +67,11 @@ set engine_eco_hold_margin        -0.01
 # The stage after the ECO repairs hold to this guard band (ps) over the
 # constraints, for sign-off's spread from this flow on the fast corner.
 set engine_eco_hold_guard         5
+# Flat timing takes the clk ports' reference from the mean clock arrival
+# over the tiles' registers too, which at FF lay 10.7 ps ahead of the top's
+# own. The clk-side input ports are repaired against an edge this much
+# (ps) earlier, that offset and the guard band.
+set engine_eco_port_hold_guard    16
 
 # ----------------------------------------------------------------------------
 # Finish
