@@ -195,7 +195,9 @@ def dump_span(path):
 def git_commit():
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+        # The layout pictures in runs/ are redrawn by every layout run.
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                                ":(exclude)runs/*.png"],
                                capture_output=True, text=True).stdout.strip()
         return commit + (" with local changes" if dirty else "")
     except OSError:
