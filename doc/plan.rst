@@ -229,34 +229,41 @@ from an APB command.
 =======================
 
 The first synthesis at full size set the tile's size, the die and ``XBAR_DEPTH``. The figures below
-come from the runs recorded in runs/ (tile routing and sign-off records, engine layout record);
-the first column of each pair is that of the first synthesis, the second that of the frozen RTL
-and the landing layout.
+come from the runs recorded in runs/. The first column is that of the first synthesis, the second
+that of the final RTL and layout (sign-off record, section 11, layout of commit 771669d). Cells are
+placed standard cells without taps and fillers, counted in each level's final netlist.
 
 ================================ ================ ================ ==================================
-Figure                           First            Landing          Note
+Figure                           First            Final            Note
 ================================ ================ ================ ==================================
-Tile, synthesized                15,781 cells     15,766 cells     2,851 flip-flops, 14 clock gates
-Tile, routed                     18,017 cells     17,996 cells     without taps and fillers
-Tile outline                     65.232 x 64.800  65.070 x 64.800  58% starting utilization
-Top, synthesized, depth 3        38,769 cells     40,222 cells     15,524 flip-flops, 322 clock gates
-Top, routed                      .                61,575 cells     13,787 of them hold buffers
-Engine, all levels               about 201,000    165,652          eight routed tiles and the top
+Tile, synthesized                15,781 cells     15,798 cells     2,851 flip-flops, 16 clock gates
+Tile, routed                     18,017 cells     17,978 cells     planned 20,000
+Tile outline (um)                65.232 x 64.800  65.178 x 64.800  58% starting utilization
+Top, synthesized, depth 3        38,769 cells     40,556 cells     15,524 flip-flops, 402 clock gates
+Top, routed                      .                51,269 cells     planned 16,000, 3,056 of them
+                                                                   hold buffers
+Engine, eight tiles and the top  about 201,000    195,093 cells    planned 176,000
 ================================ ================ ================ ==================================
+
+The sign-off command's figure of cells at all levels (166,242 on the same layout) counts 15,712 a
+tile and 40,546 at the top. These lie within 0.6% of the synthesized counts, so that figure leaves
+out the clock, repair and hold buffers that the layout adds, and the table above is the one to
+compare with the plan.
 
 The per-source queues put the top far above the planned 16,000 cells, as the design review
-foresaw. Every depth from 3 to 6 places the engine above 176,000 at the first synthesis, and
-depth 3 comes nearest, so ``XBAR_DEPTH`` is 3. The engine workload sustains 6.88 edges per cycle
-at depth 3 (7.07 at depth 4), against the required 6.0. The hold buffers stand mostly on the
-scan inputs of chained flip-flops and at the SRAM inputs.
+foresaw. ``XBAR_DEPTH`` = 3 is the smallest depth that the specification allows, and every depth
+from 3 to 6 places the engine above 176,000 at the first synthesis, so depth 3 comes nearest. The
+engine workload sustains 6.88 edges per cycle at depth 3 (7.07 at depth 4), against the required
+6.0. The top's hold buffers stand mostly on the scan inputs of chained flip-flops, at the SRAM
+inputs and on the clk-side input ports.
 
-The die follows from the tile and the band height, as listed below for the landing layout.
+The die follows from the tile and the band height, as listed below for the final layout.
 
 ================================ ================ ==============================================
 Dimension                        Value (um)       Derivation
 ================================ ================ ==============================================
 Tile slot pitch                  76.896           tile width and 12 um, rounded down to tracks
-Channel between columns          11.826           slot pitch less tile width
+Channel between columns          11.718           slot pitch less tile width
 Channel between rows             12.000           keeps the mirrored row's M6 pins on track
 South and north bands            48.648, 49.512   band cells at 45% of the free band area, and at
                                                   least the rank macro's 42.0 um and a 6.48 um gap

@@ -129,3 +129,46 @@ mW. Its power is the trunk's, which carries the top's sinks to the tiles' insert
 The top's free tree (1.33 mW after step 3.2) is now the largest part of the floor. Moving the
 band slots' gates ahead of the balancing buffers would take it further, untried. The hold
 buffers rose with the gated registers. Their count at the top is taken up in the hold record.
+
+6. Final Layout
+===============
+
+The scan chains ordered by clock leaf and the hold stages after the ECO took the top's hold buffers
+from 13,761 to 2,763 (layout of b75cd2a) and 3,056 (layout of 771669d, with the port hold repair of
+the sign-off record, section 11). Both full load and the two-scatter window lost part of their
+figure, and the ratio came to 34.2%, under the limit, so no fourth change was made. The figures
+below come from ``make check-power`` on each routed engine (TT, extracted wires, mW).
+
+======================= ======= ======= ======= ======= ======= ======= ====== ====== ======
+Layout                  Top     Top     Top     Tiles   Tiles   Cells   Idle   Two    Hold
+                        idle    two     full    idle    two     full    ratio  ratio  buffers
+======================= ======= ======= ======= ======= ======= ======= ====== ====== ======
+0c7addd (section 4)     1.546   6.238   17.416  1.008   8.464   43.162  5.9%   34.1%  13,761
+b75cd2a                 1.544   5.931   16.307  1.008   8.464   42.053  6.1%   34.2%  2,763
+771669d                 1.544   5.948   16.367  1.008   8.464   42.113  6.1%   34.2%  3,056
+======================= ======= ======= ======= ======= ======= ======= ====== ====== ======
+
+The check now also prints the top's power by kind of cell. It walks the clock nets from ``clk`` and
+``pclk`` to class clock buffers and flip-flops as free or gated, and names the other buffers by the
+prefix that each layout stage gives them. The kinds must add to the top's figure within 0.5%, and
+the check failed on a kind list that missed a cell and on an unparsed line. The table below gives
+the layout of 771669d (mW).
+
+=========================== ======== ======= ============ =======
+Kind                        Full     Idle    Two          Cells
+=========================== ======== ======= ============ =======
+Flip-flops, gated clock     5.327    0.005   1.582        15,162
+Logic                       2.928    0.006   0.847        24,618
+Clock buffers, gated        2.498    0.006   0.959        1,496
+Repair buffers              2.394    0.001   0.525        4,766
+Clock buffers, free         1.288    1.288   1.288        181
+Clock gates                 0.717    0.070   0.297        362
+Hold buffers                0.510    0.000   0.126        3,056
+Port buffers                0.296    0.001   0.084        1,211
+SRAM clock gates            0.208    0.016   0.073        40
+Flip-flops, free clock      0.200    0.151   0.168        362
+=========================== ======== ======= ============ =======
+
+The free clock tree, 181 buffers that carry the trunk and the free leaves, is 1.29 mW in every
+window and most of the idle floor. Gating each band slot's clock ahead of its balancing buffers
+would take part of it, and was not tried, since the ratio meets the limit with 0.8 points to spare.

@@ -336,3 +336,54 @@ repairs hold in the stage after the ECO with the hold uncertainty raised by 5 ps
 ``runs/signoff.csv``. The command's slack check alone (``signoff run --only slack``) on the
 layout of 94c1ea5 passes with setup +48.1 ps and hold +1.1 ps. That commit has not been through
 a whole run.
+
+11. Whole Run at b75cd2a
+========================
+
+``make signoff`` ran once from an empty build folder at commit b75cd2a, from 15:32 to 16:09 (37
+minutes, 4 layout threads). Both levels were rebuilt to GDS, the engine floorplan check passed on
+the placed and final layout, and the command was run on both levels. The results are listed
+below.
+
+=============================== ================================================================
+Item                            Result
+=============================== ================================================================
+Tile sign-off                   SIGNOFF PASS, 28 checks passed
+Engine sign-off                 SIGNOFF PASS, 30 checks passed
+Engine slack                    setup +48.1 ps (func, SS), hold +1.1 ps (func, FF)
+Scan shift                      pass, 4 tile chains and 40 engine chains at their listed lengths
+Unknown outputs after reset     pass, engine RTL, tile netlist and engine netlist
+SLVT share                      pass, 0% at both levels
+BIST on the netlist             pass, 24 of 24 macros
+Power ratios                    pass, idle 6.1%, two scattering 34.2% (14.395 of 42.053 mW)
+Flat timing                     fail, hold at FF -0.3 ps in both modes, one end
+Clocks and utilization          measured (tile 69.1%, engine 30.6% of the die)
+=============================== ================================================================
+
+The flat miss runs from ``scan_in[35]`` through two hold buffers to the scan input of
+``u_xbar.g_destination[4].u_queue.g_fifo[1].u_fifo.g_entry[1].data[24]``. The command timed the
+same path at +4.0 ps. The difference lies in the port's reference: the command takes the mean clock
+arrival over the top's own registers (reference pin at 202.4 ps at FF), while flat timing reads the
+same constraints with the tiles' registers in the mean (191.7 ps), so every clk-side input port has
+10.7 ps less hold there. The flat figure is the one that the engine's ports show to the chip, so
+the layout was changed and the check was left as it is.
+
+Commit 771669d repairs the clk-side input ports' hold in the stage after the ECO against an edge
+16 ps ahead of the constraints' reference (10.7 ps and the 5 ps guard band). Hold repair added 308
+buffers and rerouted 719 nets with no routing violation. The engine was laid out again from the
+clock tree on, and the checks below were run on that layout.
+
+=============================== ================== ==================
+Figure                          Layout of b75cd2a  Layout of 771669d
+=============================== ================== ==================
+Flow hold at FF (ps)            +5.0               +7.0
+Flow setup at SS (ps)           +32.9              +32.9
+Flat hold at FF (ps)            -0.3               +7.0
+Flat setup at SS (ps)           +27.5              +27.5
+Command's slack check           pass               pass
+Two-scatter ratio               34.2%              34.2%
+Top cells                       50,961             51,269
+=============================== ================== ==================
+
+The slack check ran alone (``--only slack,electrical,clocks``) on the new layout. A whole run at one
+commit with every own check follows in the release record.
