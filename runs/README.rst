@@ -226,6 +226,22 @@ estimates. A dash marks a figure that the stage does not produce.
      - -
      - -
      - both PASS, other checks not run
+   * - Whole run, both levels (engine_signoff.rst section 11, b75cd2a)
+     - SIGNOFF PASS at both levels
+     - +48.1
+     - 0
+     - +1.1
+     - 0
+     - 0 judged markers
+     - own checks pass but flat hold at FF (-0.3 ps); two scattering 34.2%
+   * - Engine port hold repair, slack and electrical checks (engine_signoff.rst section 11, 771669d)
+     - sign-off, slack, electrical and clocks only
+     - +48.1
+     - 0
+     - +6.0
+     - 0
+     - -
+     - all PASS; flat hold at FF +7.0 ps; 51,269 top cells, 3,056 hold buffers
 
 2. Records
 ==========
