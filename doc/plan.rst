@@ -240,9 +240,9 @@ Tile, synthesized                15,781 cells     15,798 cells     2,851 flip-fl
 Tile, routed                     18,017 cells     17,978 cells     planned 20,000
 Tile outline (um)                65.232 x 64.800  65.178 x 64.800  58% starting utilization
 Top, synthesized, depth 3        38,769 cells     40,556 cells     15,524 flip-flops, 402 clock gates
-Top, routed                      .                51,269 cells     planned 16,000, 3,056 of them
+Top, routed                      .                51,254 cells     planned 16,000, 3,056 of them
                                                                    hold buffers
-Engine, eight tiles and the top  about 201,000    195,093 cells    planned 176,000
+Engine, eight tiles and the top  about 201,000    195,078 cells    planned 176,000
 ================================ ================ ================ ==================================
 
 The sign-off command's figure of cells at all levels (166,242 on the same layout) counts 15,712 a

@@ -241,7 +241,7 @@ estimates. A dash marks a figure that the stage does not produce.
      - +6.0
      - 0
      - -
-     - all PASS; flat hold at FF +7.0 ps; 51,269 top cells, 3,056 hold buffers
+     - all PASS; flat hold at FF +7.0 ps; 51,254 top cells, 3,056 hold buffers
 
 2. Records
 ==========

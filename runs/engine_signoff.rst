@@ -382,7 +382,7 @@ Flat hold at FF (ps)            -0.3               +7.0
 Flat setup at SS (ps)           +27.5              +27.5
 Command's slack check           pass               pass
 Two-scatter ratio               34.2%              34.2%
-Top cells                       50,961             51,269
+Top cells                       50,961             51,254
 =============================== ================== ==================
 
 The slack check ran alone (``--only slack,electrical,clocks``) on the new layout. A whole run at one
