@@ -48,7 +48,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 7,
     "plusargs": [
       "+test=workload",
       "+test=exact_one_tile",

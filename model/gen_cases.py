@@ -226,6 +226,12 @@ def representable(case):
     full_scatter(case, 800, "power")
     case.apply(teleport=0, damping=to_bits(0.75))
 
+    # More than 2^16 updates in one scatter carry into the high halves of the
+    # engine's update totals and of UPDATES.
+    case.init(init_rank=to_bits(2.0 ** -14))
+    full_scatter(case, 8200, "power")
+    case.apply(require_exact=True)
+
 
 def backpressure(case):
     # Every lane also sends runs to four shared vertices, so heads of one
@@ -236,6 +242,31 @@ def backpressure(case):
                for t in range(gm.NUM_TILES)]
     case.scatter(gm.ALL_TILES, streams)
     case.apply()
+
+    # Lanes 0 and 2 send every edge to local index 0 of tile 0 and lane 1 to
+    # local index 1, so each delivery from lane 2 bars the head of lane 0
+    # (counterexample C1 of the protocol models).
+    case.init()
+    streams = [None] * gm.NUM_TILES
+    for lane, index in ((0, 0), (1, 1), (2, 0)):
+        streams[lane] = make_stream(case.rng, lane, [gm.vertex_of(0, index)] * 600, "power")
+    case.scatter(0x07, streams)
+
+    # Lanes 1 and 2 of the south row start together with runs to one vertex
+    # of tile 3, so its queue holds two heads of one index (counterexample C2).
+    streams = [None] * gm.NUM_TILES
+    target = gm.vertex_of(3, case.rng.randrange(gm.TILE_VERTICES))
+    for lane in (1, 2):
+        streams[lane] = make_stream(case.rng, lane, [target] * 4, "power")
+    case.scatter(0x06, streams)
+
+    # Every lane sends every edge to tile 0, so all eight FIFOs of its queue
+    # stay full and each source waits its turn.
+    streams = [make_stream(case.rng, t, [gm.vertex_of(0, case.rng.randrange(gm.TILE_VERTICES)) for _ in range(300)],
+                           "power")
+               for t in range(gm.NUM_TILES)]
+    case.scatter(gm.ALL_TILES, streams)
+    case.apply(require_exact=True)
 
 
 def uneven(case):

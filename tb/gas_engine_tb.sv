@@ -126,7 +126,7 @@ module gas_engine_tb;
   // Case data
   // ---------------------------------------------------------------------------
   logic [63:0] step_mem [0:255];
-  logic [63:0] edge_mem [0:65535];
+  logic [63:0] edge_mem [0:131071];
   logic [63:0] rank_mem [0:32767];
 
   function automatic int step_word(input int step, input int kind);
@@ -406,6 +406,36 @@ module gas_engine_tb;
   always @(posedge presetn) begin
     if (irq)
       error("irq did not fall in the APB reset");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane wait limit
+  // ---------------------------------------------------------------------------
+  // The picker takes every FIFO head within about 2 x 8 cycles and each pick
+  // returns a credit, so a lane held back by its input stage sees edge_ready
+  // again within a few tens of cycles. A FIFO that is passed over until the
+  // others drain holds its lane back far longer.
+  localparam int LANE_WAIT_LIMIT = 64;
+
+  int lane_wait [8];
+
+  initial begin
+    for (int t = 0; t < 8; t++)
+      lane_wait[t] = 0;
+  end
+
+  always @(posedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (!rst_n || core_release_edges < 2 || edge_ready[t] || !scatter_open[t] || lane_end_moved[t] ||
+          !lane_ready_seen[t]) begin
+        lane_wait[t] <= 0;
+      end else if (lane_valid[t]) begin
+        lane_wait[t] <= lane_wait[t] + 1;
+        if (lane_wait[t] == LANE_WAIT_LIMIT)
+          error($sformatf("lane %0d offered an edge for %0d cycles without edge_ready in a running scatter",
+                          t, LANE_WAIT_LIMIT));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -998,10 +1028,10 @@ module gas_engine_tb;
 
   task automatic test_representable();
     power_on();
-    for (int iteration = 0; iteration < 3; iteration++) begin
+    for (int iteration = 0; iteration < 4; iteration++) begin
       run_init(3 * iteration);
-      run_scatter(3 * iteration + 1, 0, "representable scatter");
-      // The last apply rounds products that lie halfway between two values,
+      run_scatter(3 * iteration + 1, 0, iteration == 3 ? "scatter of over 2^16 updates" : "representable scatter");
+      // The third apply rounds products that lie halfway between two values,
       // and stalls its pipeline by backpressure while they are in it.
       run_apply(3 * iteration + 2, iteration == 2 ? 50 : 100, "representable apply");
     end
@@ -1012,6 +1042,11 @@ module gas_engine_tb;
     run_init(0);
     run_scatter(1, 35, "scatter with valid gaps");
     run_apply(2, 45, "apply with random ready");
+    run_init(3);
+    run_scatter(4, 0, "lanes 0 and 2 to one index of tile 0 and lane 1 to another");
+    run_scatter(5, 0, "lanes 1 and 2 to one vertex at once");
+    run_scatter(6, 0, "every lane into tile 0");
+    run_apply(7, 100, "apply after the queue patterns");
   endtask
 
   task automatic test_uneven();
