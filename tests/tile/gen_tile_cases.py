@@ -251,6 +251,26 @@ def chain_patterns(rng):
     return batch
 
 
+# Index sequences of the accumulate pipeline model's mutants, each driven
+# literally at consecutive edges after a pause
+MODEL_SEQUENCES = [
+    ("row rule for the other half", [0, 2, 4, 0, 2]),
+    ("same index at distance 4", [0, 2, 4, 2, 0]),
+    ("row rule under distance 2", [0, 2, 0, 2, 0]),
+    ("other half at distance 1", [0, 2, 4, 2, 4, 0]),
+    ("own half only", [0]),
+    ("bank bit in the row compare", [0, 2, 1]),
+]
+
+
+def model_sequences(rng):
+    batch = []
+    for _name, indices in MODEL_SEQUENCES:
+        for position, index in enumerate(indices):
+            batch.append((8 if position == 0 else 0, index, random_value(rng)))
+    return batch
+
+
 def dense_batch(rng, count, indices, gaps=(0,)):
     """Back-to-back updates over a small index set, never one index twice in a row."""
     batch = []
@@ -347,6 +367,7 @@ def run_latency(rng, tile):
     tile.init(random_value(rng, -13, -11, 0.0))
     tile.updates(pair_patterns(rng))
     tile.updates(chain_patterns(rng))
+    tile.updates(model_sequences(rng))
     tile.updates(dense_batch(rng, 600, hot_indices(rng)))
     tile.idle(10)
     tile.apply(POSITIVE_ZERO, ONE)
