@@ -73,6 +73,7 @@ handoff-faults:
 help:
 	@echo "make ci       landing checks (benches, tile to global placement, early sign-off)"
 	@echo "make model    protocol models"
+	@echo "make equal    equivalence proofs of surviving mutants"
 	@echo "make signoff  every level to GDS and through sign-off"
 	@echo "make handoff  hand-off views from the final databases, read back and checked"
 	@echo "make handoff-faults  each hand-off check on a spoiled view, where it must fail"

@@ -96,3 +96,18 @@ model:
 	$(call model_run,accum_m_half,accum_pipe,$(ACCUM_M_HALF),1,bank sum equals updates accepted less those in flight)
 	$(call model_run,accum_m_bank,accum_pipe,$(ACCUM_M_BANK),1,update lost or counted twice)
 	$(call model_run,accum_m_drain,accum_pipe,$(ACCUM_M_DRAIN),1,pipeline did not drain)
+
+# ----------------------------------------------------------------------------
+# Equivalence proofs of surviving mutants
+# ----------------------------------------------------------------------------
+# Each job holds its proof and a task that must find a counterexample once
+# an assumption is taken away. The proofs use no 64-bit sum, and run on
+# abc pdr in any case.
+EQUAL_DIR := build/equal
+
+.PHONY: equal
+equal:
+	@command -v sby > /dev/null || { echo "equal: FAIL, sby not found"; exit 1; }
+	@rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_DIR)
+	cd formal/equal && sby -f --prefix ../../$(EQUAL_DIR)/update_ready update_ready.sby > ../../$(EQUAL_DIR)/update_ready.log
+	@grep -E 'DONE' $(EQUAL_DIR)/update_ready.log
