@@ -38,7 +38,8 @@ The findings are listed below in the order they were raised.
        row, kept current from the writes ahead of it, and a row match at distance 4 takes both
        halves from the writing update. No update waits.
      - Accumulate protocol model; tile bench distances 1 to 5 for the same index and the other
-       half; SRAM model returning X for a row read at its write edge.
+       half, and run latency with the model's mutant sequences; SRAM model returning X for a row
+       read at its write edge.
    * - DR-2
      - Three updates to one index arrive back to back. The second must wait, but ready was
        registered a cycle earlier, so the third is taken while A0 is full and is lost.
@@ -133,8 +134,9 @@ The findings are listed below in the order they were raised.
      - The output queue's picker never selects a FIFO whose head has the index it delivered in
        the previous cycle (interface specification, section 6). The tile's ready is 1 out of
        reset and its latency is always 5 cycles.
-     - Crossbar protocol model; accumulate model variant without the rule (expected to fail);
-       tile assertion; runs workload and exact_one_tile.
+     - Crossbar protocol model; accumulate model variant without the rule (expected to fail,
+       counterexample C2); tile assertion; runs workload and exact_one_tile; run backpressure,
+       scatter "lanes 1 and 2 to one vertex at once" (case of C2).
    * - R2-2
      - presetn alone falls near a clk edge. The last toggle stage in the core resets, the edge
        detector does not, and the running core sees a command.
@@ -172,5 +174,6 @@ The findings are listed below in the order they were raised.
      - A FIFO passed over for the index rule is reserved and picked as soon as it is eligible,
        one at a time in turn (interface specification, section 6). A plain next-cycle priority
        was tried first and still starved a FIFO in the RTL.
-     - Crossbar unit bench phase "barred head" (fails on the earlier picker); crossbar protocol
-       model runs of three sources.
+     - Crossbar unit bench phase "barred head" (fails on the earlier picker); run backpressure,
+       scatter "lanes 0 and 2 to one index of tile 0 and lane 1 to another" (case of C1), held to
+       the lane wait limit; crossbar protocol model runs of three sources.
