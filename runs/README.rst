@@ -242,6 +242,14 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - -
      - all PASS; flat hold at FF +7.0 ps; 51,254 top cells, 3,056 hold buffers
+   * - Release 1.0, whole run at one commit (release.rst, e8541be)
+     - SIGNOFF PASS at both levels, release mode
+     - +48.1 (tile +36.2)
+     - 0
+     - +6.0 (tile +11.8)
+     - 0
+     - 0 judged markers
+     - every own check PASS, hand-off PASS; flat +27.5 / +7.0; two scattering 34.2%
 
 2. Records
 ==========
@@ -259,7 +267,9 @@ engine_route.rst    Engine clock tree, SRAM clocks, global routing overflow and 
 engine_layout.rst   Engine floorplan fixes, detailed routing, gated-RTL timing, ECO, GDS
 engine_signoff.rst  Whole sign-off runs of the engine: unrouted, first routed, ECO layout
 own_checks.rst      Own checks: scan, reset X, SLVT, BIST, power, flat timing, floorplan
-handoff.rst         Hand-off views, their read-backs and the engine model against flat timing
+handoff.rst         Hand-off views, their read-backs and the engine model against flat timing,
+                    on the landing layout and on the release layout
 engine_power.rst    Two-scatter power ratio: SRAM clock gates, gated control registers
 engine_hold.rst     Engine scan chains ordered by clock leaf, hold margins from extraction
+release.rst         Release 1.0: the whole run at e8541be, both verdicts, own checks, hand-off
 =================== ========================================================================

@@ -255,3 +255,93 @@ The points below were not checked or stay open.
 - The manifest names the commit of the checkout that built the folder and lists its uncommitted
   paths. The commits of the layouts (4ecf598 and 5c45585) are known from the run records, and the
   manifest ties them to the digests of the final databases.
+
+5. Release Layout
+=================
+
+``make handoff`` and ``make handoff-faults`` ran after ``make signoff RELEASE=1`` on a clean
+checkout of commit e8541be with an empty build folder, on the databases of that run (release
+record). Here the manifest names the same commit as the layouts: ``commit e8541be, clean
+checkout``, 23 files. The hand-off took 4 min 42 s and the fault cases 23 s. Every check passed,
+and every fault case failed as it must.
+
+5.1 Read-backs
+--------------
+
+==================== =======================================================================
+Report               Result on the release layout
+==================== =======================================================================
+``tile_views``       The hand-off's tile abstract and three models equal ``build/tile/views``.
+``readback_lef``     Tile 65.178 x 64.800 um, 795 signal pins of 795 ports, VDD and VSS with
+                     14 shapes each on M6. Engine 322.056 x 241.920 um, 1,223 signal pins of
+                     1,223 ports, 30 VDD and 30 VSS bump-pad ports of 60 M9 shapes each rail.
+                     Keep-out closed on M1 to M6 at (13.986, 41.310) to (25.986, 53.310) in the
+                     tile and at all eight instances in the engine (doc/integration.rst,
+                     section 9). All 360 feed points on a pin shape of their rail.
+``readback_gds``     One top cell of the die's size at each level, the engine's eight tiles
+                     with the tile GDS's shapes where the DEF places them, the 24 SRAMs as
+                     empty cells.
+``readback_timing``  Six models with a pin for every port bit (1,580 and 2,402 arc sets). The
+                     tile netlist (17,978 instances) and the engine netlist (51,286 instances,
+                     the 24 SRAMs and 8 tiles among them) link and read their SPEF and both
+                     mode files. Unannotated drivers: 19 in the tile and none at the top, none
+                     of them with a load.
+==================== =======================================================================
+
+5.2 Model against flat timing
+-----------------------------
+
+The comparison of section 3.2 on the release layout is summarised below (ps; difference is model
+less flat). No port has a path on one side only, and ``paddr[1:0]`` have none on either.
+
+====== ===== ======== ====== ====== =================== ================ =================
+Corner Clock Ports    Check  Count  Flat range          Difference       Worst port
+====== ===== ======== ====== ====== =================== ================ =================
+SS     clk   inputs   setup  528    -146.12 to 170.75   0.00             edge_data[0]
+SS     clk   inputs   hold   528    161.09 to 263.81    0.00 to +0.44    edge_valid[3]
+SS     clk   outputs  late   528    514.94 to 840.24    +0.47 to +1.16   edge_ready[1]
+SS     clk   outputs  early  528    435.83 to 680.16    -0.50 to +0.01   result_valid[0]
+SS     pclk  inputs   setup  45     33.57 to 542.11     -0.01 to +0.50   paddr[10]
+SS     pclk  inputs   hold   45     -68.03 to 29.22     0.00             paddr[10]
+SS     pclk  outputs  late   35     242.37 to 452.86    +0.05 to +0.24   prdata[24]
+SS     pclk  outputs  early  35     203.93 to 251.82    -0.04 to -0.02   prdata[31]
+TT     clk   inputs   setup  528    -120.11 to 78.65    -0.01 to 0.00    edge_data[383]
+TT     clk   inputs   hold   528    144.63 to 198.69    0.00 to +0.31    edge_valid[3]
+TT     clk   outputs  late   528    367.55 to 611.36    +0.15 to +0.66   result_valid[0]
+TT     clk   outputs  early  528    314.78 to 497.87    -0.40 to 0.00    edge_ready[6]
+TT     pclk  inputs   setup  45     13.74 to 359.28     -0.01 to +0.32   paddr[10]
+TT     pclk  inputs   hold   45     -38.00 to 28.42     0.00             paddr[10]
+TT     pclk  outputs  late   35     167.19 to 304.77    +0.22 to +0.34   pready
+TT     pclk  outputs  early  35     142.76 to 173.86    -0.01 to +0.01   prdata[13]
+FF     clk   inputs   setup  528    -102.28 to 32.45    -0.01 to +0.04   edge_valid[0]
+FF     clk   inputs   hold   528    131.05 to 165.46    0.00 to +0.20    edge_valid[3]
+FF     clk   outputs  late   528    284.39 to 482.19    +0.25 to +0.66   edge_ready[1]
+FF     clk   outputs  early  528    245.10 to 374.65    -0.31 to 0.00    result_data[394]
+FF     pclk  inputs   setup  45     5.85 to 258.60      0.00 to +0.21    paddr[10]
+FF     pclk  inputs   hold   45     -19.22 to 27.59     0.00             paddr[10]
+FF     pclk  outputs  late   35     125.25 to 223.33    +0.11 to +0.18   prdata[10]
+FF     pclk  outputs  early  35     108.03 to 130.05    -0.01 to +0.01   irq
+====== ===== ======== ====== ====== =================== ================ =================
+
+The largest difference is again +1.16 ps, on the late clock to ``edge_ready[1]`` at SS, and
+pessimistic in the model. The tolerance of 3 ps is half the engine's worst hold slack at the
+release sign-off (+6.0 ps), so the model's error alone cannot take that margin.
+
+5.3 Checks on bad inputs
+------------------------
+
+The seven cases of section 3.3 failed on the release layout with the faults below.
+
+==================== =========================================================================
+Case                 First fault reported
+==================== =========================================================================
+lef_truncated        error while reading the abstract (ODB-0292)
+lef_open_keepout     the tile's abstract leaves the keep-out 13.986 41.31 25.986 53.31 open on M3
+lef_moved_feed       the VDD feed point (M9 32.000 2.660) lies on no shape of the pin
+gds_truncated        unexpected end of file at byte 9,999,996 in ``gas_tile``
+liberty_truncated    unterminated string constant at line 24,808 of the SS model
+spef_short           ``gas_tile`` driver ``cfg_damping[0]`` has no parasitics but drives a load
+model_other_corner   SS ``edge_data[0]`` hold: model 155.81 ps, flat 231.25 ps, -75.44 ps off
+==================== =========================================================================
+
+The open points of section 4 stand for the release layout too.

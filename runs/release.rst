@@ -1,0 +1,122 @@
+.. ----------------------------------------------------------------------------
+.. release.rst : release 1.0 run
+.. ----------------------------------------------------------------------------
+
+===========
+Release 1.0
+===========
+
+1. Run
+======
+
+Release 1.0 is commit e8541be. It was built from a clean checkout of that commit (``git clean
+-xfd``, no uncommitted path) with an empty build folder, in three make calls one after the other,
+at 4 layout threads. The continuous-integration script (``.ci/run``, empty home folder) ran on a
+second clean checkout of the same commit from 19:07 to 19:33, beside the first call, and passed.
+
+==================================== ============== ======== ==========================================
+Call                                 Time (UTC)     Exit     Result
+==================================== ============== ======== ==========================================
+``make signoff RELEASE=1``           18:37 to 19:44 0        both levels rebuilt to GDS, bump feed
+                                                             points equal to the grid, engine floorplan
+                                                             check PASS, SIGNOFF PASS at both levels in
+                                                             release mode, every own check PASS
+``make handoff``                     19:45 to 19:50 0        every read-back PASS, model against flat
+                                                             timing within 1.16 ps (tolerance 3 ps),
+                                                             manifest of 23 files, commit e8541be,
+                                                             clean checkout
+``make handoff-faults``              19:50 to 19:50 0        all seven checks failed on their spoiled
+                                                             views, as they must
+==================================== ============== ======== ==========================================
+
+The layout pictures that the run wrote equal the committed ones (no path changed in the checkout
+after the run).
+
+2. Sign-off Command
+===================
+
+Each level was judged once, with ``signoff run signoff/LEVEL.toml --release``. The verdicts are
+given below, as the command printed them.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures that the two runs gave are listed below.
+
+=============================== ==================================== ====================================
+Figure                          Tile                                 Engine
+=============================== ==================================== ====================================
+Setup slack, worst (SS)         +36.2 ps, ``u_accumulate.u_add``     +48.1 ps, crossbar queue 7, FIFO 0
+                                ``subtract_q`` to ``sum[16]``        ``read_ptr[1]`` to ``update_q[21]``
+Hold slack, worst (FF)          +11.8 ps, ``cfg_damping[16]`` to     +6.0 ps, crossbar queue 3, FIFO 6,
+                                ``u_apply.damping[16]``              entry 2 ``data[37]`` to entry 0
+                                                                     ``data[33]`` scan input (func mode)
+Port register skew, worst       5.1 ps (FF)                          46.6 ps on ``clk`` at SS (at most 58.8)
+Clock slew, worst (TT)          29.8 ps                              26.5 ps
+Static IR drop                  0.183% VSS, 0.174% VDD               1.007% VSS, 0.998% VDD
+Power at full load (TT)         3.155 mW                             131.0 mW
+Cells synthesized               15,798                               40,556 (top)
+Wire length                     78,449 um                            946,070 um
+Mutants, all and control        27 of 30, 16 of 20                   28 of 30, 17 of 20
+Coverage, lines and branches    99.20%, 98.06%                       99.45%, 97.85%
+=============================== ==================================== ====================================
+
+In release mode the mutants check counts only the design's own bench. The tile's port-level bench
+(an extra bench of the tile's configuration) does not count there, so tile mutants 25 and 107,
+which only that bench catches, count as survivors at release: 27 of 30 and 16 of 20 against the
+bars of 26 and 14. Outside release mode the same draw gives 28 and 17 (tests/README.rst, section
+7.1).
+
+3. Own Checks
+=============
+
+``make -k own-checks`` ran after the command in the same call. Every check passed.
+
+=============================== ================================================================
+Check                           Result
+=============================== ================================================================
+Scan shift                      PASS, 4 tile chains (2,851 flip-flops) and 40 engine chains (15,520
+                                flip-flops) at their listed lengths and polarities
+Unknown outputs after reset     PASS on the engine RTL (5 outputs), the tile netlist (12) and the
+                                engine netlist (5)
+SLVT share                      PASS, 0% at both levels (tile 17,978 cells, 16.8% LVT; top 51,254
+                                cells, 7.0% LVT)
+BIST on the netlist             PASS, ``BIST_RESULT`` 0x8000_0000 at 3,407.3 ns, 24 of 24 macros
+Power ratios (TT)               PASS, idle 6.1% (2.552 of 42.113 mW), two scattering 34.2%
+                                (14.412 of 42.113 mW)
+Flat timing, func               PASS, setup +27.5 ps at SS, hold +7.0 ps at FF
+Flat timing, shift              PASS, setup +4,312.0 ps at SS, hold +7.0 ps at FF
+Clocks and utilization          measured: tile 69.1%, engine 30.6% of the core
+=============================== ================================================================
+
+Flat timing annotated 100.00% of the top's drivers and 99.90% of the tile's (152 full-adder carry
+outputs in all without parasitics, on nets that reach no other pin). The accumulate loop's worst
+setup slacks at SS in flat timing are 210.2 ps on the sum banks' read address and enable,
+478.2 ps through their read data, and 28.0 ps into the accumulate unit's registers.
+
+The power check gave the figures below (mW, standard cells, TT).
+
+=============== ======== ======== ======== ========= ========
+Window          Top      Tiles    Cells    Ratio     SRAMs
+=============== ======== ======== ======== ========= ========
+Full load       16.367   25.746   42.113   1.000     38.348
+Idle            1.544    1.008    2.552    0.061     3.094
+Two scattering  5.948    8.464    14.412   0.342     13.120
+=============== ======== ======== ======== ========= ========
+
+The top's power by kind of cell equals the table of the power record, section 6, to the last
+digit, and the clock arrivals equal those of doc/integration.rst, section 4.1.
+
+4. Hand-off
+===========
+
+The hand-off record, section 5, gives the read-backs and the model's comparison with flat timing
+on the release layout.
+
+5. Not Run
+==========
+
+- The command's own DRC and LVS judged the GDS; no other deck ran.
+- The release was not repeated at another thread count.
