@@ -18,18 +18,17 @@ chip carries sixteen engines, each an instance of the same layout with its own b
 at the ports and registers is specified in the Quilting-GAS Engine Interface Specification, and
 the implementation is described in the Quilting-GAS Implementation Plan.
 
-Both levels give SIGNOFF PASS in a whole run of the sign-off command, the tile on its layout of
-commit 5c45585 (tile sign-off record, section 7) and the engine on its layout of commit 4ecf598
-with that tile in all eight instances (engine sign-off record, section 9). The design is not signed
-off, because standard-cell power with two tiles scattering misses its limit (section 8). Each
-figure below names the run or file that produced it. The run records stand in runs/ and are
-indexed in its run table.
+The design is signed off. One ``make signoff`` from an empty build folder, the release run,
+rebuilt both levels to GDS, gave SIGNOFF PASS at both levels in the sign-off command's release
+mode, and passed every check of the project's own (release record). Unless a row names another
+run, the figures below come from that run and its layouts, the release layout. The run records
+stand in runs/ and are indexed in its run table.
 
 2. Outline and Layers
 =====================
 
-The outline of the landing layout is listed below. Sizes come from the Implementation Plan,
-section 9, and pin counts and places from the engine's final DEF of the layout of commit 4ecf598
+The outline of the release layout is listed below. Sizes come from the Implementation Plan,
+section 9, and pin counts and places from the engine's final DEF
 (``build/engine/final/gas_engine.def``).
 
 =========================== ======================================================================
@@ -37,7 +36,7 @@ Item                        Value
 =========================== ======================================================================
 Die                         322.056 x 241.920 um (77,911.8 um2), origin at the lower left corner
 Core                        319.896 x 239.760 um, 1.08 um inside the die edge
-Tiles                       8 of 65.070 x 64.800 um in two rows of four, the south row R0 and the
+Tiles                       8 of 65.178 x 64.800 um in two rows of four, the south row R0 and the
                             north row MX, with 12 um channels
 SRAMs                       24, in a band south of the south row and a band north of the north row
 South edge pins             1,056 on M5 for the eight stream lanes, lane t in front of tile
@@ -106,18 +105,22 @@ In the shift mode (``flow/sdc/engine_shift.sdc``) all ports take 5,000 ps in and
 streams and chains 0 to 35 are timed on ``clk``, and APB, ``irq`` and chains 36 to 39 on
 ``pclk``.
 
-The timing of the landing layout against these budgets is listed below.
+The timing of the release layout against these budgets is listed below.
 
 =================================== ============ ==============================================
-Figure                              Value        Run
+Figure                              Value        Check
 =================================== ============ ==============================================
-Setup slack, worst, at SS           +63.6 ps     engine sign-off record, section 9
-Hold slack, worst, at FF            +6.4 ps      engine sign-off record, section 9
-Port register skew                  30.2 ps      engine sign-off record, section 9 (at most
-                                                 58.8 ps)
-Flat setup and hold, func           +35.1 ps SS, own checks record, section 5.1
-                                    +8.4 ps FF
+Setup slack, worst, at SS           +48.1 ps     sign-off command, slack
+Hold slack, worst, at FF            +6.0 ps      sign-off command, slack
+Port register skew                  46.6 ps      sign-off command, clocks (at most 58.8 ps)
+Flat setup and hold, func           +27.5 ps SS, own flat timing check
+                                    +7.0 ps FF
 =================================== ============ ==============================================
+
+The flat check takes the ports' reference from the mean clock arrival over the tiles' registers
+too, which lies about 11 ps ahead of the top's own at FF. The clk-side input ports are repaired
+against that earlier reference, so their hold holds in both views (engine sign-off record,
+section 11).
 
 4. Clocks and Resets
 ====================
@@ -143,15 +146,15 @@ the domains passes a two-stage synchronizer, and the data beside each toggle is 
 1,176 ps in the functional mode and to 10 ns in the shift mode, with no hold check.
 
 The clock arrival at the register clock pins, late at SS from the engine's clock pins, is listed
-below (own checks record, section 5.2, layout of commit 4ecf598). The tiles' registers were timed
-flat, with each instance's extracted wires.
+below (own clocks report of the release run). The tiles' registers were timed flat, with each
+instance's extracted wires.
 
 =============================== ========= ========== =========== ==========
 Registers                       Count     Min (ps)   Mean (ps)   Max (ps)
 =============================== ========= ========== =========== ==========
-Top, clk                        15,267    365.1      401.6       442.9
-Tiles in the engine, clk        22,808    368.8      392.2       407.1
-Top, pclk                       257       97.7       101.7       106.2
+Top, clk                        15,267    358.3      386.2       433.7
+Tiles in the engine, clk        22,808    364.2      376.3       388.9
+Top, pclk                       257       109.5      113.1       115.0
 =============================== ========= ========== =========== ==========
 
 4.2 Resets
@@ -185,7 +188,7 @@ All flip-flops are mux-D scan flip-flops, except the four flip-flops of the two 
 synchronizers. The engine has 40 chains, one clock domain each, with clock gates transparent
 while ``scan_en`` is 1. Chain k of tile t comes out at the engine's ports as chain 4t+k, and
 chains 32 to 39 lie in the top. The chains are listed below, from the flow's chain files of the
-landing layout (``build/tile/scan_chains.txt`` and ``build/engine/scan_chains_{clk,pclk}.txt``).
+release layout (``build/tile/scan_chains.txt`` and ``build/engine/scan_chains_{clk,pclk}.txt``).
 
 =============== ======= ========= ===========================================
 Chains          Clock   Length    Stream at ``scan_out``
@@ -201,9 +204,9 @@ Chains          Clock   Length    Stream at ``scan_out``
 The scan flip-flops have an inverted output only, and each takes its scan input from the
 inverted output of the one before. A chain therefore returns the stream inverted when its length
 is odd. The project's scan check shifted all 40 chains through the engine's ports on the netlist of
-the landing layout with ``scan_en`` at 1 and both clocks at 10 ns, and each came out at its
-listed length and polarity (own checks record, section 5). The shift mode met setup with
-+4,267.9 ps at SS and hold with +8.4 ps at FF in flat timing (own checks record, section 5.1).
+the release layout with ``scan_en`` at 1 and both clocks at 10 ns, and each came out at its
+listed length and polarity. The shift mode met setup with +4,312.0 ps at SS and hold with
++7.0 ps at FF in flat timing.
 
 Two modes are constrained, ``func`` and ``shift``, and each holds ``scan_en`` constant. So the
 switching of ``scan_en`` itself is timed in neither mode. A capture cycle with ``scan_en`` at 0
@@ -237,9 +240,8 @@ A run takes these steps:
 5. Clear ``IRQ_STATUS.done``, and issue an init before the next scatter or apply, because BIST
    destroys the contents of all macros.
 
-The project's BIST check ran the bench's BIST run on the engine netlist of the landing layout and
-read ``BIST_RESULT`` as 0x8000_0000, 24 of 24 macros passing (own checks record, sections 2.5
-and 5). It ran on the project's own models of the SRAMs, because the kit's behavioural models
+The project's BIST check ran the bench's BIST run on the engine netlist of the release layout and
+read ``BIST_RESULT`` as 0x8000_0000 at 3,407.3 ns, 24 of 24 macros passing. It ran on the project's own models of the SRAMs, because the kit's behavioural models
 are wrong (Interface Specification, section 8).
 
 7. Supply and IR Drop
@@ -284,13 +286,13 @@ bumps is not part of either figure. The measured static drops at full load are l
 =========== ========== =========== ==========================================================
 Level       Share      Drop        Run
 =========== ========== =========== ==========================================================
-Tile        0.4%       0.197%      tile sign-off record, section 7, layout of commit 5c45585
-Top         2.0%       1.61%       engine sign-off record, section 9, layout of commit 4ecf598
-Sum         2.4%       1.81%
+Tile        0.4%       0.183%      tile sign-off of the release run, VSS (VDD 0.174%)
+Top         2.0%       1.007%      engine sign-off of the release run, VSS (VDD 0.998%)
+Sum         2.4%       1.19%
 =========== ========== =========== ==========================================================
 
-The top's drop rests on estimated SRAM currents (section 11). The same run gives 189.4 mW for the
-whole engine at full load, 172.7 mW of it the SRAMs and the tiles taken as blocks, which is also
+The top's drop rests on estimated SRAM currents (section 11). The same run gives 131.0 mW for the
+whole engine at full load, 114.9 mW of it the SRAMs and the tiles taken as blocks, which is also
 an estimate.
 
 8. Power-ratio Figures
@@ -298,23 +300,21 @@ an estimate.
 
 Standard-cell power is measured at TT from bench activity by the project's power check,
 ``make check-power`` (``flow/checks.mk``), which writes ``build/checks/power.txt``. The figures
-below come from its run on the routed engine of the layout of commit 4ecf598, RTL of commit
-44ee9d6, with the tile of the layout of commit 5c45585 in all eight instances (own checks record,
-section 5.3). Each window runs between the two FIGURE lines that its bench run prints. Full load
-is the ``workload`` run, in which all eight tiles scatter at the sustained rate. In
-``two_scatter`` tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate,
-and ``idle`` holds 20 us of APB reads of ``STATUS`` and ``ID`` after an init, with all streams
-quiet.
+below come from its run in the release run, on the routed engine with the routed tile in all eight
+instances. Each window runs between the two FIGURE lines that its bench run prints. Full load is
+the ``workload`` run, in which all eight tiles scatter at the sustained rate. In ``two_scatter``
+tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate, and ``idle`` holds
+20 us of APB reads of ``STATUS`` and ``ID`` after an init, with all streams quiet.
 
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
 Condition        Bench run and window (ns)    Tile 0 Tiles  Top    Engine Ratio  Limit Verdict
                                               (mW)   (mW)   (mW)   (mW)
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
-Full load        ``workload``,                3.237  26.163 17.040 43.203 1.000
+Full load        ``workload``,                3.185  25.746 16.367 42.113 1.000
                  697.300 to 4,797.492
-Idle             ``idle``,                    0.191  1.527  2.858  4.386  0.102  0.15  pass
+Idle             ``idle``,                    0.126  1.008  1.544  2.552  0.061  0.15  pass
                  677.300 to 20,737.300
-Two scattering   ``two_scatter``,             2.132  8.968  6.925  15.893 0.368  0.35  FAIL
+Two scattering   ``two_scatter``,             2.090  8.464  5.948  14.412 0.342  0.35  pass
                  697.300 to 4,308.276
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
 
@@ -322,13 +322,13 @@ The Tiles column holds all eight instances, and Engine is the top and the tiles 
 ratio is the engine's power over its full load. The runs clocked ``clk`` at 1.176 ns and
 ``pclk`` at 10 ns, and the netlists were simulated in four states from X with zero delay, so
 glitches are not counted. Tile power uses the tile's extracted wires, and the top's uses the
-engine's. In each run 99.5% of the top's pins and 99.0% of each tile's were annotated from the
-dump (the check's logs under ``build/checks/power/``), against the check's floor of 95%. The
-24 SRAMs and the tiles' timing models are not standard cells. The SRAMs took 94.6 to 95.6 mW in
-these runs, from their typical-only views, which is an estimate.
+engine's. In each run 99% of the pins of the top and of each tile were annotated from the dump
+(the check's logs under ``build/checks/power/``), against the check's floor of 95%. The 24 SRAMs
+and the tiles' timing models are not standard cells. The SRAMs took 38.3 mW at full load, 3.1 mW
+idle and 13.1 mW with two tiles scattering, from their typical-only views, which is an estimate.
 
-The two-scattering ratio misses its limit by 0.77 mW and stands open in ``signoff/pending``.
-The rows will be replaced by those of the final run.
+The free clock tree of the top draws 1.29 mW in every window and is half of the idle figure. The
+top's power by kind of cell is given in the power record, section 6.
 
 9. Keep-outs for the Thermal Sensor and Process Monitor
 =======================================================
@@ -337,19 +337,19 @@ Each tile holds a 12 x 12 um keep-out for the chip's thermal sensor and process 
 center toward the tile's inner edge. It holds no cells and no routing on M1 to M6, and the tile's
 grid is cut around it (``flow/tile/settings.tcl``, ``flow/tile/floorplan.tcl``). The top cannot
 reach M1 to M6 inside a tile either, because the tile's abstract closes those layers. The
-keep-outs are listed below in the engine's coordinates, from the tile's final DEF of the layout
-of commit 5c45585 and the tile places in the engine's final DEF of the layout of commit 4ecf598.
+keep-outs are listed below in the engine's coordinates, from the tile's final DEF and the tile
+places in the engine's final DEF of the release layout.
 
 =========== ============================== ==============================
 Tile        x (um)                         y (um)
 =========== ============================== ==============================
-0, 1, 2, 3  27.324 + 76.896t to            91.038 to 103.038
-            39.324 + 76.896t
-4, 5, 6, 7  27.324 + 76.896(t-4) to        138.018 to 150.018
-            39.324 + 76.896(t-4)
+0, 1, 2, 3  27.378 + 76.896t to            91.230 to 103.230
+            39.378 + 76.896t
+4, 5, 6, 7  27.378 + 76.896(t-4) to        138.210 to 150.210
+            39.378 + 76.896(t-4)
 =========== ============================== ==============================
 
-In tile coordinates the keep-out spans (13.932, 41.310) to (25.932, 53.310) um. The engine
+In tile coordinates the keep-out spans (13.986, 41.310) to (25.986, 53.310) um. The engine
 provides no pin, route or supply for the sensor and monitor. Above each keep-out the top's M7
 signals and straps and the M8 and M9 meshes pass, and no track is reserved there.
 
@@ -390,8 +390,8 @@ carries the engine's clock insertion delay (section 4.1), and the chip's tree de
 hold with the SS and FF models. The paths inside the engine are covered by its sign-off.
 For a flat check, the engine's netlist and SPEF are read with the tile's netlist and SPEF for
 each of the eight instances, as the project's flat timing check does. That check annotated
-100.00% of the top's drivers and 99.91% of the tile's, where 19 full-adder carry outputs of each
-tile have no parasitics (own checks record, section 5.1).
+100.00% of the top's drivers and 99.90% of the tile's in the release run, where 19 full-adder
+carry outputs of each tile (152 in all) have no parasitics (own checks record, section 5.1).
 
 11. Estimates
 =============
@@ -405,17 +405,17 @@ Figure                        Value             Rests on
 SRAM read access              218 ps, 240 ps    The typical view, derated by 10% each way at every
                               derated           corner (``flow/sdc/engine_func.sdc``,
                                                 Implementation Plan, section 3.2)
-Worst setup and hold slack    +63.6 ps, +6.4 ps The same derated view on the paths to and from
-                                                the SRAMs, which these include (engine sign-off
-                                                record, section 9)
-Engine power at full load     189.4 mW          The SRAMs' typical view and the specification's
+Worst setup and hold slack    +48.1 ps, +6.0 ps The same derated view on the paths to and from
+                                                the SRAMs, which these include (sign-off of the
+                                                release run)
+Engine power at full load     131.0 mW          The SRAMs' typical view and the specification's
                                                 2.0 mW for each sum macro and 2.5 mW for each rank
                                                 macro, in the ``[power]`` table of
-                                                ``signoff/engine.limits.toml`` (engine sign-off
-                                                record, section 9)
-Static IR drop of the top     1.61%             The same SRAM currents (engine sign-off record,
-                                                section 9)
-SRAM power in the ratio runs  94.6 to 95.6 mW   The typical view, not counted in the ratios
+                                                ``signoff/engine.limits.toml`` (sign-off of the
+                                                release run)
+Static IR drop of the top     1.007%            The same SRAM currents (sign-off of the release
+                                                run)
+SRAM power in the ratio runs  3.1 to 38.3 mW    The typical view, not counted in the ratios
                                                 (``build/checks/power.txt``)
 ============================= ================= ==================================================
 
