@@ -219,11 +219,64 @@ upd_written                         40% output   To band registers
 8. Test
 =======
 
-Scan is full, with mux-D flip-flops, four chains per tile and eight at the top, one clock domain
-per chain. The chains are stitched by location after a first global placement. At the top they
-are stitched again once the clock tree stands, so that the flip-flops of one clock leaf follow each
-other. Clock gates are transparent under ``scan_en``. Memory BIST runs March C- on all 24 macros
-from an APB command.
+Scan is full, with mux-D flip-flops and one clock domain per chain. Clock gates are transparent
+under ``scan_en``. Memory BIST runs March C- on all 24 macros from an APB command.
+
+8.1 Chains
+----------
+
+Each tile has four chains of its own, stitched by location after a first global placement. The
+engine's 40 ports carry 39 ``clk`` chains and one ``pclk`` chain. Engine chain 4t+k starts with a
+segment of the top's ``clk`` flip-flops from the band slot of tile t, which ends on the tile's
+``scan_in[k]`` pin, and continues through the tile's chain k to ``scan_out[4t+k]``. Chains 32 to 38
+take the rest of the top's ``clk`` flip-flops, and chain 39 every ``pclk`` flip-flop. The segment
+lengths bring every tile chain to the mean length of the ``clk`` chains, so that the shift time is
+set by a chain of about 978 flip-flops instead of the 3,817 of release 1.0. The lengths below are
+those of the frozen RTL.
+
+=============================== ========= ================ =============================
+Chains                          Clock     Flip-flops       Length
+=============================== ========= ================ =============================
+0 to 31, tile chain 0 to 2      clk       263 top + 713    976
+0 to 31, tile chain 3           clk       264 top + 712    976
+32 to 38                        clk       6,841 in all     977 or 978
+39                              pclk      255              255
+=============================== ========= ================ =============================
+
+The 38,073 ``clk`` flip-flops (15,265 at the top and 2,851 in each tile) give a mean of 976.2 per
+``clk`` chain, and the longest is 0.2% over it, against a target of at most 5%. A segment takes
+the flip-flops of its slot that lie nearest the tile's scan pins, on the tile's west edge, and
+its members stay fixed from placement on. At the top the chains are stitched after the first
+global placement and ordered again once the clock tree stands, so that the flip-flops of one
+clock leaf follow each other. A segment keeps its members through that second ordering.
+
+The last flip-flop of a segment is clocked by the top's tree and the first of the tile chain by
+the tile's own, which the top's tree balances against the tile's insertion delay. The two
+arrive within some tens of picoseconds of each other (Engine Integration Notes, section 4.1,
+gives the measured arrivals), far from half the 10 ns shift period. Hold repair therefore keeps the crossing safe,
+and a lockup latch is not used. The tile's timing model carries setup and hold arcs on its scan
+pins, so the top's hold repair sees each crossing, and the flat timing check times it with the
+tile's own netlist.
+
+8.2 Scan Enable
+---------------
+
+The functional mode holds ``scan_en`` at 0. The shift mode leaves it free, so that shift paths,
+a capture cycle at the 10 ns test clock and the switching of ``scan_en`` are all timed there.
+``scan_en`` takes the shift budget of 5 ns on both clocks at the engine's port. At the tile's own
+port it takes 6 ns, which leaves the top's tree about 1 ns. The tile's timing model is written
+with ``scan_en`` free, so that its pin carries setup and hold arcs. The flow's repairs see the
+enable with the shift mode's minimum delay, so that hold is repaired at every scan flip-flop and
+clock gate that it reaches.
+
+8.3 Description and Capture
+---------------------------
+
+The hand-off carries a chain description for each level, traced from the final netlists, which
+gives each chain's ports, clock, length and polarity and the flip-flop at each position. The
+project's capture check loads every chain through the ports, gives one capture cycle with
+``scan_en`` at 0, unloads, and compares each position with what the same netlist captures from
+the same state set directly.
 
 9. Sizes from Synthesis
 =======================

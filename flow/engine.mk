@@ -90,15 +90,19 @@ engine-floorplan: $(ENGINE_DIR)/floorplan.odb
 # ----------------------------------------------------------------------------
 # Chains, placement and picture
 # ----------------------------------------------------------------------------
-$(ENGINE_DIR)/place.stamp: engine-force $(ENGINE_DIR)/floorplan.odb
-	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/floorplan.odb $(ENGINE_SETTINGS) $(ENGINE_SDC) $(TILE_LIB_SS) \
-	  flow/engine/place.tcl flow/common/scan_stitch.tcl --text threads=$(ENGINE_THREADS)
+# The segments ahead of the tile chains bring every clk chain to one length,
+# so the tile's chain file is an input.
+ENGINE_TILE_CHAINS := build/tile/scan_chains.txt
+
+$(ENGINE_DIR)/place.stamp: engine-force $(ENGINE_DIR)/floorplan.odb $(ENGINE_TILE_CHAINS)
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/floorplan.odb $(ENGINE_SETTINGS) $(ENGINE_SDC) $(TILE_LIB_SS) $(ENGINE_TILE_CHAINS) \
+	  flow/engine/place.tcl flow/engine/scan_segments.tcl flow/common/scan_stitch.tcl --text threads=$(ENGINE_THREADS)
 
 $(ENGINE_DIR)/place.odb: $(ENGINE_DIR)/place.stamp
-	ENGINE_OUT=$(ENGINE_DIR) ENGINE_SDC=$(ENGINE_SDC) \
+	ENGINE_OUT=$(ENGINE_DIR) ENGINE_SDC=$(ENGINE_SDC) TILE_CHAINS=$(ENGINE_TILE_CHAINS) \
 	  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS) \
 	  $(PNR) -log $(ENGINE_LOGS)/place.log flow/engine/place.tcl > /dev/null
-	@grep -h "^scan_stitch: " $(ENGINE_LOGS)/place.log
+	@grep -h "^scan_segments: \|^scan_stitch: " $(ENGINE_LOGS)/place.log
 	@cat $(ENGINE_DIR)/reports/place_wns.txt $(ENGINE_DIR)/reports/place_tns.txt
 
 runs/engine_placed.png: $(ENGINE_DIR)/place.odb flow/engine/picture.tcl

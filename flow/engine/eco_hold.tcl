@@ -60,7 +60,7 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty + $engine_eco_hold_guard}] 
 # Their minimum delay is lowered from zero by the port guard, from the same
 # reference pin as in the constraints.
 set core_inputs {edge_valid[*] edge_data[*] result_ready[*]}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
 }
 set_input_delay {*}[at_mean_arrival clk] -min [expr {$engine_eco_hold_guard - $engine_eco_port_hold_guard}] \

@@ -28,18 +28,35 @@ global_placement -timing_driven -keep_resize_below_overflow 0 \
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# One clock domain a chain: 32 to 35 take the core clock's flip-flops and
-# 36 to 39 the APB clock's, each stitched by place. No chain ends on a
-# synchronizer's first stage, whose output would then leave the engine.
+# One clock domain a chain. Chains 0 to 31 each start with a segment of the
+# top's clk flip-flops in the slot of their tile, ahead of the tile's own
+# chain, chains 32 to 38 take the rest of the clk flip-flops and 39 every
+# pclk one, so that the clk chains shift in about equal lengths. No chain
+# ends on a synchronizer's first stage, whose output would then leave the
+# engine.
+set segment_candidates {}
+foreach cell [all_registers -clock clk -cells] {
+  lappend segment_candidates [$block findInst [get_full_name $cell]]
+}
+set segment_tile_chains $::env(TILE_CHAINS)
+set segment_top_chains  $engine_scan_core_chains
+set segment_file        $out_dir/scan_segments.txt
+set segment_lane_height $engine_scan_lane_height
+source $flow_dir/engine/scan_segments.tcl
+
 set scan_in_port     scan_in
 set scan_out_port    scan_out
 set scan_lane_height $engine_scan_lane_height
 set scan_not_last    {*first_stage*}
 set scan_first_chain $engine_scan_first_chain
 foreach {clock scan_chains} [list clk $engine_scan_core_chains pclk $engine_scan_apb_chains] {
-  set scan_flops {}
-  foreach cell [all_registers -clock $clock -cells] {
-    lappend scan_flops [$block findInst [get_full_name $cell]]
+  if {$clock eq "clk"} {
+    set scan_flops $segment_rest
+  } else {
+    set scan_flops {}
+    foreach cell [all_registers -clock $clock -cells] {
+      lappend scan_flops [$block findInst [get_full_name $cell]]
+    }
   }
   set scan_chain_file $out_dir/scan_chains_$clock.txt
   source $flow_dir/common/scan_stitch.tcl

@@ -2,8 +2,9 @@
 # scan_order.tcl : engine scan chains re-stitched by clock leaf
 # ----------------------------------------------------------------------------
 # Sourced by cts.tcl once the tree stands. The chain files of the placement
-# give each clock domain's flip-flops and chain numbers; the ports, lengths
-# and domains stay, only the order within each domain changes.
+# give each clock domain's flip-flops and chain numbers, and the segment
+# file the top's flip-flops ahead of each tile chain. The ports, lengths,
+# domains and segment members stay; only the order changes.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -64,8 +65,32 @@ foreach clock {clk pclk} {
   incr listed [llength $flops]
   lappend domains [list $clock $numbers $flops]
 }
+
+set segments {}
+set segment_file $out_dir/scan_segments.txt
+set stream [open $segment_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^segment (\d+) length \d+ in \S+ out (\S+)/(\S+) } $line -> number tile_name pin_name]} {
+    set tile_inst [$block findInst $tile_name]
+    if {$tile_inst eq "NULL" || [$tile_inst findITerm $pin_name] eq "NULL"} {
+      error "scan_order.tcl: no pin $tile_name/$pin_name for segment $number"
+    }
+    lappend segments [list $number [$tile_inst findITerm $pin_name] {}]
+  } elseif {[regexp {^(\d+) \d+ (\S+)$} $line -> number name]} {
+    if {![dict exists $scan_insts $name]} {
+      error "scan_order.tcl: $name of $segment_file is no scan flip-flop of the layout"
+    }
+    set last [lindex $segments end]
+    if {[lindex $last 0] != $number} {
+      error "scan_order.tcl: $name of $segment_file stands under another segment"
+    }
+    lset segments end 2 [concat [lindex $last 2] [list [dict get $scan_insts $name]]]
+    incr listed
+  }
+}
+close $stream
 if {$listed != [dict size $scan_insts]} {
-  error "scan_order.tcl: the chain files list $listed flip-flops, the layout holds [dict size $scan_insts]"
+  error "scan_order.tcl: the chain and segment files list $listed flip-flops, the layout holds [dict size $scan_insts]"
 }
 
 # ----------------------------------------------------------------------------
@@ -135,60 +160,171 @@ proc scan_source {net} {
 # Order by clock leaf
 # ----------------------------------------------------------------------------
 # Each domain's flip-flops are taken by height, leaf after leaf, and cut
-# into chains of equal share, south first. Within its band a chain visits
-# its leaves in lanes about one leaf cluster tall, east on even lanes and
-# west on odd ones, and runs through each leaf's flip-flops nearest first.
-# An even lane count starts and ends it on the west edge beside its ports,
-# and it climbs or descends as its output port lies above or below its
-# input port.
-set stitches {}
+# into chains of equal share, south first; a segment keeps its members.
+# Within its band a chain visits its leaves in lanes about one leaf cluster
+# tall, east on even lanes and west on odd ones, and runs through each
+# leaf's flip-flops nearest first. An even lane count starts and ends it on
+# the west side, toward its ports and the tiles' scan pins, and it climbs or
+# descends as its end lies above or below its start.
+set leaf_of  [dict create]
+set place_of [dict create]
+foreach inst [dict values $scan_insts] {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "scan_order.tcl: [$inst getName] has no clock"
+  }
+  dict set leaf_of $inst [$net getName]
+  dict set place_of $inst [instance_center $inst]
+}
+
+# Leaf changes and wire of the chains as they stand
 set old_hops 0
 set new_hops 0
 set old_wire 0.0
 set new_wire 0.0
-foreach domain $domains {
-  lassign $domain clock numbers flops
-  set leaf_of [dict create]
-  set place_of [dict create]
-  set leaves [dict create]
-  foreach inst $flops {
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      error "scan_order.tcl: [$inst getName] has no clock"
+foreach inst [dict values $scan_insts] {
+  lassign [dict get $place_of $inst] x y
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set before [$source getInst]
+  if {[dict exists $leaf_of $before]} {
+    if {[dict get $leaf_of $before] ne [dict get $leaf_of $inst]} {
+      incr old_hops
     }
-    dict set leaf_of $inst [$net getName]
-    dict set place_of $inst [instance_center $inst]
-    dict lappend leaves [$net getName] $inst
+    lassign [dict get $place_of $before] source_x source_y
+    set old_wire [expr {$old_wire + abs($x - $source_x) + abs($y - $source_y)}]
+  }
+}
+
+proc order_band {band at_x at_y climbing} {
+  set count [llength $band]
+  set parts [dict create]
+  foreach inst $band {
+    dict lappend parts [dict get $::leaf_of $inst] $inst
+  }
+  set pieces {}
+  set low  1e12
+  set high -1e12
+  dict for {leaf members} $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [dict get $::place_of $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center_x [expr {double($sum_x) / [llength $members]}]
+    set center_y [expr {double($sum_y) / [llength $members]}]
+    set low  [expr {min($low, $center_y)}]
+    set high [expr {max($high, $center_y)}]
+    lappend pieces [list $center_x $center_y $members]
+  }
+  set band_height [expr {($high - $low) / $::dbu}]
+  set lanes [expr {max(2, 2 * int(round($band_height / $::engine_scan_order_lane / 2.0)))}]
+
+  set pieces [lsort -real -index 1 $pieces]
+  if {!$climbing} {
+    set pieces [lreverse $pieces]
+  }
+  set lane_of {}
+  set done 0
+  foreach piece $pieces {
+    lappend lane_of [expr {min($lanes - 1, $done * $lanes / $count)}]
+    incr done [llength [lindex $piece 2]]
   }
 
-  # Leaf changes and wire of the chains as they stand
-  foreach inst $flops {
-    lassign [dict get $place_of $inst] x y
-    set source [scan_source [[$inst findITerm SI] getNet]]
-    if {$source eq "NULL"} {
-      continue
-    }
-    set before [$source getInst]
-    if {[dict exists $leaf_of $before]} {
-      if {[dict get $leaf_of $before] ne [dict get $leaf_of $inst]} {
-        incr old_hops
+  set order {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set row {}
+    foreach piece $pieces lane_index $lane_of {
+      if {$lane_index == $lane} {
+        lappend row $piece
       }
-      lassign [dict get $place_of $before] source_x source_y
-      set old_wire [expr {$old_wire + abs($x - $source_x) + abs($y - $source_y)}]
     }
+    set row [lsort -real -index 0 $row]
+    if {$lane % 2} {
+      set row [lreverse $row]
+    }
+    foreach piece $row {
+      set left [lindex $piece 2]
+      while {[llength $left]} {
+        set best 0
+        set best_distance 1e18
+        set index 0
+        foreach inst $left {
+          lassign [dict get $::place_of $inst] x y
+          set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $inst
+        lassign [dict get $::place_of $inst] at_x at_y
+      }
+    }
+  }
+
+  # A chain that would end on a barred instance ends on the nearest one
+  # before it that is not barred.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set barred 0
+    foreach pattern $::engine_scan_not_last {
+      if {[string match $pattern [member_name [lindex $order $index]]]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan_order.tcl: every flip-flop of a band is barred from its end"
+  }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
+# The pin that a segment's last QN reaches, through repeaters
+proc segment_tail {iterm} {
+  set tail $iterm
+  while {[$tail getNet] ne "NULL" && [load_count [$tail getNet]] == 1} {
+    set driver [[$tail getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    set tail [[$driver getInst] findITerm A]
+  }
+  return $tail
+}
+
+set stitches {}
+foreach domain $domains {
+  lassign $domain clock numbers flops
+  set leaves [dict create]
+  foreach inst $flops {
+    dict set leaves [dict get $leaf_of $inst] 1
   }
 
   # Leaves by the height of their center, each leaf's flip-flops by height
-  set by_leaf {}
-  dict for {leaf members} $leaves {
+  set by_leaf [dict create]
+  foreach inst $flops {
+    dict lappend by_leaf [dict get $leaf_of $inst] $inst
+  }
+  set centers {}
+  dict for {leaf members} $by_leaf {
     set sum_y 0
     foreach inst $members {
       incr sum_y [lindex [dict get $place_of $inst] 1]
     }
-    lappend by_leaf [list [expr {double($sum_y) / [llength $members]}] $members]
+    lappend centers [list [expr {double($sum_y) / [llength $members]}] $members]
   }
   set by_height {}
-  foreach entry [lsort -real -index 0 $by_leaf] {
+  foreach entry [lsort -real -index 0 $centers] {
     set members {}
     foreach inst [lindex $entry 1] {
       lappend members [list $inst {*}[dict get $place_of $inst]]
@@ -209,107 +345,35 @@ foreach domain $domains {
     incr start $count
     lappend lengths $count
 
-    # Parts of leaves in this band, by height into lanes
-    set parts [dict create]
-    foreach inst $band {
-      dict lappend parts [dict get $leaf_of $inst] $inst
-    }
-    set pieces {}
-    set low  1e12
-    set high -1e12
-    dict for {leaf members} $parts {
-      set sum_x 0
-      set sum_y 0
-      foreach inst $members {
-        lassign [dict get $place_of $inst] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set center_x [expr {double($sum_x) / [llength $members]}]
-      set center_y [expr {double($sum_y) / [llength $members]}]
-      set low  [expr {min($low, $center_y)}]
-      set high [expr {max($high, $center_y)}]
-      lappend pieces [list $center_x $center_y $members]
-    }
-    set band_height [expr {($high - $low) / $dbu}]
-    set lanes [expr {max(2, 2 * int(round($band_height / $engine_scan_order_lane / 2.0)))}]
-
     set head [chain_head $block "scan_in\[$number\]"]
     set tail [chain_tail $block "scan_out\[$number\]"]
     set in_box  [[$block findBTerm "scan_in\[$number\]"] getBBox]
     set out_box [[$block findBTerm "scan_out\[$number\]"] getBBox]
     set climbing [expr {[$out_box yMin] >= [$in_box yMin]}]
-    set pieces [lsort -real -index 1 $pieces]
-    if {!$climbing} {
-      set pieces [lreverse $pieces]
-    }
-
-    set lane_of {}
-    set done 0
-    foreach piece $pieces {
-      lappend lane_of [expr {min($lanes - 1, $done * $lanes / $count)}]
-      incr done [llength [lindex $piece 2]]
-    }
-
-    set order {}
-    set at_x [$in_box xMin]
-    set at_y [$in_box yMin]
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-      set row {}
-      foreach piece $pieces lane_index $lane_of {
-        if {$lane_index == $lane} {
-          lappend row $piece
-        }
-      }
-      set row [lsort -real -index 0 $row]
-      if {$lane % 2} {
-        set row [lreverse $row]
-      }
-      foreach piece $row {
-        set left [lindex $piece 2]
-        while {[llength $left]} {
-          set best 0
-          set best_distance 1e18
-          set index 0
-          foreach inst $left {
-            lassign [dict get $place_of $inst] x y
-            set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
-            if {$distance < $best_distance} {
-              set best $index
-              set best_distance $distance
-            }
-            incr index
-          }
-          set inst [lindex $left $best]
-          set left [lreplace $left $best $best]
-          lappend order $inst
-          lassign [dict get $place_of $inst] at_x at_y
-        }
-      }
-    }
-
-    # A chain that would end on a barred instance ends on the nearest one
-    # before it that is not barred.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      set barred 0
-      foreach pattern $engine_scan_not_last {
-        if {[string match $pattern [member_name [lindex $order $index]]]} {
-          set barred 1
-        }
-      }
-      if {!$barred} {
-        break
-      }
-    }
-    if {$index < 0} {
-      error "scan_order.tcl: every flip-flop of chain $number is barred from its end"
-    }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-
-    lappend stitches [list $clock $number $head $tail $order]
+    set order [order_band $band [$in_box xMin] [$in_box yMin] $climbing]
+    lappend stitches [list $clock $number $head $tail $order ""]
   }
   puts "scan_order: $clock, [dict size $leaves] leaves, chains [join $lengths /] from [lindex $numbers 0]"
 }
+
+set lengths {}
+foreach segment $segments {
+  lassign $segment number tile_pin members
+  set head [chain_head $block "scan_in\[$number\]"]
+  set tail [segment_tail $tile_pin]
+  set in_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+  set sum_y 0
+  foreach inst $members {
+    incr sum_y [lindex [dict get $place_of $inst] 1]
+  }
+  set pin_box [$tile_pin getBBox]
+  set climbing [expr {[$pin_box yMin] >= double($sum_y) / [llength $members]}]
+  set order [order_band $members [$in_box xMin] [$in_box yMin] $climbing]
+  set pin_name "[[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName]"
+  lappend stitches [list segment $number $head $tail $order $pin_name]
+  lappend lengths [llength $members]
+}
+puts "scan_order: [llength $segments] segments ahead of the tile chains, [join [lsort -unique $lengths] /] flip-flops"
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -362,10 +426,18 @@ foreach clock {clk pclk} {
   puts $stream "# SI of each flip-flop takes QN of the one before, so a bit is inverted at every flip-flop it passes"
   dict set chain_streams $clock $stream
 }
+set stream [open $segment_file w]
+puts $stream "# segment position instance, as named in the netlist"
+puts $stream "# SI of each flip-flop takes QN of the one before; the segment's last QN feeds the tile's scan input"
+dict set chain_streams segment $stream
 foreach stitch $stitches {
-  lassign $stitch clock number head tail order
+  lassign $stitch clock number head tail order tile_pin
   set stream [dict get $chain_streams $clock]
-  puts $stream "chain $number length [llength $order] in scan_in\[$number\] out scan_out\[$number\] inversions [llength $order]"
+  if {$clock eq "segment"} {
+    puts $stream "segment $number length [llength $order] in scan_in\[$number\] out $tile_pin inversions [llength $order]"
+  } else {
+    puts $stream "chain $number length [llength $order] in scan_in\[$number\] out scan_out\[$number\] inversions [llength $order]"
+  }
   set previous $head
   set position 0
   set last_leaf ""

@@ -46,8 +46,8 @@ set engine_macro_strap_pitch   2.16
 # Scan
 # ----------------------------------------------------------------------------
 set engine_scan_first_chain    32
-set engine_scan_core_chains    4
-set engine_scan_apb_chains     4
+set engine_scan_core_chains    7
+set engine_scan_apb_chains     1
 set engine_scan_lane_height    2.0
 set engine_scan_exclude        {*reset_sync*}
 

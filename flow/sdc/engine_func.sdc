@@ -52,14 +52,14 @@ set_output_delay {*}$apb_side -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 # Each chain's ports take the shift mode's budgets on the clock of the
-# chain: 0 to 35 on clk, 36 to 39 on pclk. The bits are named one by one,
+# chain: 0 to 38 on clk, 39 on pclk. The bits are named one by one,
 # because a wildcard inside a bus index matches nothing in the sign-off timer.
 set core_scan_in  {}
 set core_scan_out {}
 set apb_scan_in   {}
 set apb_scan_out  {}
 for {set chain 0} {$chain < 40} {incr chain} {
-  if {$chain < 36} {
+  if {$chain < 39} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   } else {

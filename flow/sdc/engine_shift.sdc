@@ -12,8 +12,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Shift mode: every scan flip-flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift and capture share this mode. scan_en is left free, so that the shift
+# paths, a capture cycle at the test clock and the switching of scan_en
+# itself are all timed.
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and variation
@@ -29,15 +30,15 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # ----------------------------------------------------------------------------
 # Scan chains by clock
 # ----------------------------------------------------------------------------
-# Chains 0 to 35 shift on clk (the tiles' 32 and the top's first four) and
-# 36 to 39 on pclk. The bits are named one by one, because a wildcard inside
+# Chains 0 to 38 shift on clk (the tiles' 32, each behind a segment of the
+# top's, and the top's own seven) and 39 on pclk. The bits are named one by one, because a wildcard inside
 # a bus index matches nothing in the sign-off timer.
 set core_scan_in  {}
 set core_scan_out {}
 set apb_scan_in   {}
 set apb_scan_out  {}
 for {set chain 0} {$chain < 40} {incr chain} {
-  if {$chain < 36} {
+  if {$chain < 39} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   } else {
@@ -57,6 +58,11 @@ set_input_delay  {*}$core_side -min 0    $core_inputs
 set_output_delay {*}$core_side -max 5000 $core_outputs
 set_output_delay {*}$core_side -min 0    $core_outputs
 
+# scan_en reaches the flip-flops and clock gates of both clocks, so it takes
+# the budget on each.
+set_input_delay  {*}$core_side -max 5000 [get_ports scan_en]
+set_input_delay  {*}$core_side -min 0    [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Ports on pclk: APB, interrupt and the APB scan chains
 # ----------------------------------------------------------------------------
@@ -67,6 +73,8 @@ set_input_delay  {*}$apb_side -max 5000 $apb_inputs
 set_input_delay  {*}$apb_side -min 0    $apb_inputs
 set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0    $apb_outputs
+set_input_delay  {*}$apb_side -max 5000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_side -min 0    -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Resets
