@@ -28,7 +28,8 @@ proc finish {} {
   set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
   set summary "flat_timing $::mode $::corner: $verdict"
   foreach {key value} $::figures {
-    if {$key in {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unconstrained top_annotated_pct tile_annotated_pct}} {
+    if {$key in {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps unconstrained top_annotated_pct tile_annotated_pct
+                 scan_en_arrival_ps scan_en_setup_ps scan_en_hold_ps scan_en_tree_cells}} {
       append summary " $key=$value"
     }
   }
@@ -306,6 +307,179 @@ if {[llength $loop_address] == 0 || [llength $loop_read] == 0 || [llength $loop_
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# In the shift mode scan_en switches at the test clock. The SE pin of every
+# scan flip-flop and clock gate, at the top and in each tile, must be reached
+# from the port through buffers and inverters alone and must end a timed
+# setup and a timed hold path from it. The func mode holds scan_en at 0, so
+# the tree is not measured there.
+proc group_of {name} {
+  if {[level_of $name] eq "tile"} {
+    return [lindex [split $name /] 0]
+  }
+  return top
+}
+
+set enable_groups [concat top $tiles]
+set enable_timed  [expr {$mode eq "shift"}]
+if {!$enable_timed} {
+  lappend figures scan_en_tree "not measured in mode $mode"
+} else {
+  # SE pins by group
+  foreach group $enable_groups {
+    foreach kind {flops gates cells} {
+      set tally($group,$kind) 0
+    }
+  }
+  set enable_pins [dict create]
+  foreach pin [get_pins -hierarchical */SE] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {[string match SDFH* $master]} {
+      set kind flops
+    } elseif {[string match ICG* $master]} {
+      set kind gates
+    } else {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set enable_pins $name 1
+    incr tally([group_of $name],$kind)
+  }
+  if {[dict size $enable_pins] == 0} {
+    lappend failures "no SE pin of a scan flip-flop or clock gate found"
+  }
+
+  # Walk from the port
+  # A tile's input pin is crossed by the net of the same name inside the
+  # tile, which is how the netlist reader names a port's net.
+  set reached [dict create]
+  set visited [dict create]
+  set others  {}
+  set nets    [get_nets -of_objects [get_ports scan_en]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $visited [get_full_name $net]]} {
+      continue
+    }
+    dict set visited [get_full_name $net] 1
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[get_property $pin is_hierarchical]} {
+        lappend nets {*}[get_nets -quiet $name]
+      } elseif {[dict exists $enable_pins $name]} {
+        dict set reached $name 1
+      } else {
+        set cell     [get_property $pin instance]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+          incr tally([group_of $name],cells)
+          lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+          lappend others $name
+        }
+      }
+    }
+  }
+  set unreached {}
+  foreach name [dict keys $enable_pins] {
+    if {![dict exists $reached $name]} {
+      lappend unreached $name
+    }
+  }
+  if {[llength $unreached]} {
+    lappend failures "[llength $unreached] of [dict size $enable_pins] SE pins not reached from scan_en\
+      through buffers and inverters, as [lindex $unreached 0]"
+  }
+
+  # Paths from the port
+  # One path for each endpoint and path group. An SE pin ends a path
+  # launched on its own clock and, under the bound between the clocks, one
+  # launched on the other, so it is listed twice for setup.
+  set timed_count [dict create]
+  foreach {side check} {max setup min hold} {
+    set worst_end($check) ""
+    set timed [dict create]
+    foreach end [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
+      set name  [get_full_name [[$end path] pin]]
+      set group [group_of $name]
+      dict set timed $name 1
+      if {![info exists slack($check,$group)] || [$end slack] < $slack($check,$group)} {
+        set slack($check,$group) [$end slack]
+      }
+      if {$worst_end($check) eq "" || [$end slack] < [$worst_end($check) slack]} {
+        set worst_end($check) $end
+      }
+      if {$check eq "setup" && (![info exists latest($group)]
+                                || [$end data_arrival_time] > [$latest($group) data_arrival_time])} {
+        set latest($group) $end
+      }
+    }
+    dict set timed_count $check [dict size $timed]
+    set untimed {}
+    foreach name [dict keys $enable_pins] {
+      if {![dict exists $timed $name]} {
+        lappend untimed $name
+      }
+    }
+    if {[llength $untimed]} {
+      lappend failures "[llength $untimed] of [dict size $enable_pins] SE pins end no $check path from scan_en,\
+        as [lindex $untimed 0]"
+    }
+  }
+
+  # Arrival with the input delay, and from the port
+  set latest_end   ""
+  set latest_group ""
+  foreach group $enable_groups {
+    if {![info exists latest($group)]} {
+      set arrival($group)   none
+      set insertion($group) none
+      continue
+    }
+    set end               $latest($group)
+    set arrival($group)   [picoseconds [$end data_arrival_time]]
+    set insertion($group) [picoseconds [expr {[$end data_arrival_time] - [[lindex [$end points] 0] arrival]}]]
+    if {$latest_end eq "" || [$end data_arrival_time] > [$latest_end data_arrival_time]} {
+      set latest_end   $end
+      set latest_group $group
+    }
+  }
+
+  set tile_pins  0
+  set tile_cells 0
+  foreach tile $tiles {
+    incr tile_pins  [expr {$tally($tile,flops) + $tally($tile,gates)}]
+    incr tile_cells $tally($tile,cells)
+  }
+  lappend figures scan_en_top_pins     [expr {$tally(top,flops) + $tally(top,gates)}]
+  lappend figures scan_en_tile_pins    $tile_pins
+  lappend figures scan_en_unreached    [llength $unreached]
+  lappend figures scan_en_other_loads  [llength $others]
+  lappend figures scan_en_top_cells    $tally(top,cells)
+  lappend figures scan_en_tile_cells   $tile_cells
+  lappend figures scan_en_tree_cells   [expr {$tally(top,cells) + $tile_cells}]
+  lappend figures scan_en_arrival_ps   [expr {$latest_group eq "" ? "none" : $arrival($latest_group)}]
+  lappend figures scan_en_insertion_ps [expr {$latest_group eq "" ? "none" : $insertion($latest_group)}]
+
+  # An SE pin without a path has failed above.
+  foreach check {setup hold} {
+    if {$worst_end($check) eq ""} {
+      lappend figures scan_en_${check}_ps none
+    } else {
+      lappend figures scan_en_${check}_ps [picoseconds [$worst_end($check) slack]]
+      if {[$worst_end($check) slack] < 0} {
+        lappend failures "scan_en $check slack [picoseconds [$worst_end($check) slack]] ps"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 # An input port that drives nothing is listed by the timer but ends no path,
@@ -398,5 +572,35 @@ report_checks -path_delay max -format end -group_path_count 20  >> $body
 report_checks -path_delay min -format end -group_path_count 20  >> $body
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $body
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $body
+
+# Scan enable tree and its worst paths
+set stream [open $body a]
+puts $stream "\nScan enable tree"
+if {!$enable_timed} {
+  puts $stream "Not measured in mode $mode, which holds scan_en at 0."
+  close $stream
+} else {
+  puts $stream "Arrival is the latest at an SE pin, from the launching clock edge and with the input delay."
+  puts $stream "Insertion is that path's delay from the port. Slack is the worst of the paths from scan_en."
+  puts $stream [format "%-8s %7s %6s %10s %11s %13s %9s %9s" group flops gates tree_cells arrival_ps insertion_ps \
+                  setup_ps hold_ps]
+  foreach group $enable_groups {
+    set row [list $group $tally($group,flops) $tally($group,gates) $tally($group,cells) $arrival($group) $insertion($group)]
+    foreach check {setup hold} {
+      lappend row [expr {[info exists slack($check,$group)] ? [picoseconds $slack($check,$group)] : "none"}]
+    }
+    puts $stream [format "%-8s %7s %6s %10s %11s %13s %9s %9s" {*}$row]
+  }
+  puts $stream "Endpoints timed from scan_en: [dict get $timed_count setup] for setup, [dict get $timed_count hold] for hold"
+  puts $stream "Unreached SE pins: [llength $unreached] [lrange $unreached 0 19]"
+  puts $stream "Other loads of the tree: [llength $others] [lrange $others 0 19]"
+  close $stream
+  foreach {check side} {setup max hold min} {
+    if {$worst_end($check) ne ""} {
+      report_checks -from [get_ports scan_en] -to [[$worst_end($check) path] pin] -path_delay $side \
+        -path_group [list [$worst_end($check) path_group_name]] -fields {slew cap fanout} -digits 1 >> $body
+    }
+  }
+}
 
 finish

@@ -11,8 +11,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Shift mode: every scan flip-flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift and capture share this mode. scan_en is left free, so that the shift
+# paths, a capture cycle at the test clock and the switching of scan_en
+# itself are all timed.
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and variation
@@ -34,3 +35,8 @@ set_input_delay  {*}$core_side -max 4000 [all_inputs -no_clocks]
 set_input_delay  {*}$core_side -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$core_side -max 4000 [all_outputs]
 set_output_delay {*}$core_side -min 0    [all_outputs]
+
+# scan_en comes from the engine's port, whose budget is 5 ns, through the
+# top's tree, which took 1.3 ns at SS to the farthest tile in release 1.0's
+# layout. The tile's budget leaves the top 2 ns.
+set_input_delay  {*}$core_side -max 7000 [get_ports scan_en]

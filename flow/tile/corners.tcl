@@ -15,8 +15,9 @@ unset liberty_corner
 # ----------------------------------------------------------------------------
 # Once the tree is built, the port delays count from the registers' mean
 # clock arrival, so the constraints are read again after it. Repair runs
-# with scan_en free, so that shift paths get hold repair with the functional
-# ones. Reports hold it at 0, as in the functional mode.
+# with scan_en free, so that shift paths and the enable itself get hold
+# repair with the functional ones. Reports hold it at 0, as in the
+# functional mode.
 proc read_tile_constraints {tree_built} {
   set ::clock_tree_built $tree_built
   read_sdc $::tile_constraints
@@ -24,6 +25,11 @@ proc read_tile_constraints {tree_built} {
     set_propagated_clock [all_clocks]
   }
   unset_case_analysis [get_ports scan_en]
+
+  # scan_en takes the shift mode's minimum delay, so that hold is repaired
+  # at every scan flip-flop and clock gate that it reaches. Its setup is
+  # timed in the shift mode alone.
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -40,5 +40,9 @@ set ::env(TILE_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
+
+# The functional constraints hold scan_en at 0, which would leave the pin
+# without arcs. The engine's shift mode times its switching through them.
+unset_case_analysis [get_ports scan_en]
 read_spef $::env(TILE_SPEF)
 write_timing_model -library_name gas_tile_$corner -cell_name gas_tile $view_dir/gas_tile_$corner.lib
