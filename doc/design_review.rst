@@ -11,7 +11,8 @@ Quilting-GAS Design Review Findings
 
 The plan was reviewed against the requirements by working concrete cases through it: pipeline
 hazards, reset and clock-domain behaviour, area against the floorplan, and the power and timing
-budgets. A second reading added five cases (R2-1 to R2-5). Each row gives the failing case, its
+budgets. A second reading added five cases (R2-1 to R2-5), and a reading of the test structure
+after release 1.0 added three (T-1 to T-3). Each row gives the failing case, its
 severity, the fix taken or the reason for none, and the test or run that covers it. Run names
 refer to the engine bench (tests/README.rst), the tile bench and the protocol models (formal/).
 
@@ -177,3 +178,31 @@ The findings are listed below in the order they were raised.
      - Crossbar unit bench phase "barred head" (fails on the earlier picker); run backpressure,
        scatter "lanes 0 and 2 to one index of tile 0 and lane 1 to another" (case of C1), held to
        the lane wait limit; crossbar protocol model runs of three sources.
+   * - T-1
+     - Release 1.0's four top clk chains hold 3,816 and 3,817 flip-flops against 712 and 713 in
+       each tile chain, so every pattern shifts for 3,817 cycles while the tile chains sit idle
+       after 713.
+     - medium
+     - A segment of the top's clk flip-flops from each tile's band slot runs ahead of each tile
+       chain, the rest of the top's clk flip-flops form seven chains and the pclk flip-flops one
+       (plan, section 8.1). The longest clk chain is held to 5% over the mean.
+     - Own scan shift check, which reads the traced chain description, shifts every chain at its
+       listed length and polarity and fails over the 5% bound; its fault run fails on a chain one
+       flip-flop off.
+   * - T-2
+     - Both timing modes hold scan_en constant, so its net, which reaches every scan flip-flop
+       and clock gate of both levels, has no timed arrival before a capture edge.
+     - medium
+     - The shift mode leaves scan_en free on both clocks with the shift budget, the tile's views
+       carry its arcs, and the flow repairs hold from it (plan, section 8.2).
+     - Sign-off slack in the shift mode at both levels; own flat timing check in the shift mode
+       (scan enable arrival, slack and tree cells), which fails on an SE pin that the tree does
+       not reach.
+   * - T-3
+     - Capture is never simulated, and the hand-off gives each chain's length and polarity but
+       not the flip-flop at each position, which chip-level pattern generation needs.
+     - medium
+     - The hand-off gains a chain description of each level, traced from the final netlists
+       (plan, section 8.3).
+     - Own capture check on the final netlists of both levels, which fails on a description with
+       two positions swapped and on one with a flip-flop left out.
