@@ -302,6 +302,112 @@ proc segment_tail {iterm} {
   return $tail
 }
 
+# ----------------------------------------------------------------------------
+# Segments from whole leaves
+# ----------------------------------------------------------------------------
+# The placement's segments fix how many flip-flops each tile's segments
+# take, and from which slot. Once the leaves stand, each tile's segments are
+# formed again from whole leaves that its segments touch, nearest the
+# tile's scan pins first, and cut west to east in the order of the tile's
+# chains, so that few leaves are shared between chains. What a tile's
+# segments leave goes back to the top's own clk chains.
+set by_tile [dict create]
+foreach segment $segments {
+  lassign $segment number tile_pin members
+  dict lappend by_tile [[$tile_pin getInst] getName] $segment
+}
+set claimed [dict create]
+set reformed {}
+set returned {}
+dict for {tile_name tile_segments} $by_tile {
+  set wanted 0
+  set pin_x 0.0
+  set pin_y 0.0
+  set touched [dict create]
+  foreach segment $tile_segments {
+    lassign $segment number tile_pin members
+    incr wanted [llength $members]
+    set box [$tile_pin getBBox]
+    set pin_x [expr {$pin_x + [$box xCenter] / double([llength $tile_segments])}]
+    set pin_y [expr {$pin_y + [$box yCenter] / double([llength $tile_segments])}]
+    foreach inst $members {
+      dict set touched [dict get $leaf_of $inst] 1
+      lappend returned $inst
+    }
+  }
+
+  # Candidate leaves by distance of their center from the tile's pins
+  set leaf_members [dict create]
+  foreach inst [concat [lindex [lsearch -inline -index 0 $domains clk] 2] $returned] {
+    set leaf [dict get $leaf_of $inst]
+    if {[dict exists $touched $leaf] && ![dict exists $claimed $inst]} {
+      dict set leaf_members $leaf $inst 1
+    }
+  }
+  set candidates {}
+  dict for {leaf members} $leaf_members {
+    set members [dict keys $members]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [dict get $place_of $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center_x [expr {double($sum_x) / [llength $members]}]
+    set center_y [expr {double($sum_y) / [llength $members]}]
+    lappend candidates [list $center_x [expr {abs($center_x - $pin_x) + abs($center_y - $pin_y)}] $members]
+  }
+
+  # Whole leaves until the count is reached; the last one is cut, nearest
+  # flip-flops first.
+  set chosen {}
+  foreach candidate [lsort -real -index 1 $candidates] {
+    lassign $candidate center_x distance members
+    set room [expr {$wanted - [llength $chosen]}]
+    if {$room <= 0} {
+      break
+    }
+    if {[llength $members] > $room} {
+      set nearest {}
+      foreach inst $members {
+        lassign [dict get $place_of $inst] x y
+        lappend nearest [list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      }
+      set members [lmap entry [lrange [lsort -real -index 1 $nearest] 0 [expr {$room - 1}]] {lindex $entry 0}]
+    }
+    foreach inst $members {
+      lappend chosen [list $inst $center_x]
+      dict set claimed $inst 1
+    }
+  }
+  if {[llength $chosen] != $wanted} {
+    error "scan_order.tcl: the leaves of $tile_name's segments hold [llength $chosen] flip-flops, its segments need $wanted"
+  }
+
+  # West to east in the order of the tile's chains, leaf by leaf
+  set chosen [lmap entry [lsort -real -index 1 $chosen] {lindex $entry 0}]
+  set start 0
+  foreach segment [lsort -integer -index 0 $tile_segments] {
+    lassign $segment number tile_pin members
+    set count [llength $members]
+    lappend reformed [list $number $tile_pin [lrange $chosen $start [expr {$start + $count - 1}]]]
+    incr start $count
+  }
+}
+set segments [lsort -integer -index 0 $reformed]
+
+# The top's own clk chains take every clk flip-flop that no segment holds.
+set index [lsearch -index 0 $domains clk]
+lassign [lindex $domains $index] clock numbers flops
+set pool {}
+foreach inst [concat $flops $returned] {
+  if {![dict exists $claimed $inst]} {
+    lappend pool $inst
+  }
+}
+lset domains $index [list $clock $numbers $pool]
+
 set stitches {}
 foreach domain $domains {
   lassign $domain clock numbers flops
