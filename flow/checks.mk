@@ -21,13 +21,11 @@ CHECKS_PYTHON := python3
 CHECK_TILE_NETLIST   := build/tile/final/gas_tile.v
 CHECK_TILE_DEF       := build/tile/final/gas_tile.def
 CHECK_TILE_SPEF      := build/tile/final/gas_tile.spef
-CHECK_TILE_CHAINS    := build/tile/scan_chains.txt
 CHECK_TILE_LEF       := build/tile/views/gas_tile.lef
 CHECK_TILE_LIB_TT    := build/tile/views/gas_tile_TT.lib
 CHECK_ENGINE_NETLIST ?= $(firstword $(wildcard build/engine/final/gas_engine.v) build/engine/place.v)
 CHECK_ENGINE_DEF     ?= $(firstword $(wildcard build/engine/final/gas_engine.def) build/engine/place.def)
 CHECK_ENGINE_SPEF    ?= $(wildcard build/engine/final/gas_engine.spef)
-CHECK_ENGINE_CHAINS  := build/engine/scan_chains_clk.txt build/engine/scan_chains_pclk.txt
 CHECK_MACRO_MODELS   := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
 CHECK_ENGINE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_BENCH          := tb/gas_tb_pkg.sv tb/gas_engine_tb.sv
@@ -47,10 +45,10 @@ CHECK_TILE_UNKNOWN    := cmd_op cfg_init_rank cfg_teleport cfg_damping edge_data
 CHECK_CLOCKS  := clk=1.176 pclk=10
 CHECK_RESETS  := rst_n=75.264 presetn=40
 
-.PHONY: own-checks check-scan check-xprop check-slvt check-power check-bist check-flat-timing check-clocks \
-        check-engine-floorplan check-engine-floorplan-bad
+.PHONY: own-checks check-scan check-capture check-scan-faults check-xprop check-slvt check-power check-bist \
+        check-flat-timing check-clocks check-engine-floorplan check-engine-floorplan-bad
 
-own-checks: check-scan check-xprop check-slvt check-bist check-power check-flat-timing check-clocks
+own-checks: check-scan check-capture check-xprop check-slvt check-bist check-power check-flat-timing check-clocks
 
 # ----------------------------------------------------------------------------
 # Engine floorplan
@@ -85,16 +83,58 @@ $(CHECK_CELLS): flow/checks/cell_models.py
 	$(CHECKS_PYTHON) flow/checks/cell_models.py --output $@
 
 # ----------------------------------------------------------------------------
+# Scan chain descriptions
+# ----------------------------------------------------------------------------
+# Traced from the final netlists, the engine's through every tile instance.
+# A description names the netlists it was traced from by digest, and every
+# scan check refuses other netlists.
+SCAN_DIR           := $(CHECKS_DIR)/scan
+SCAN_TILE_CHAINS   := $(SCAN_DIR)/gas_tile.chains
+SCAN_ENGINE_CHAINS := $(SCAN_DIR)/gas_engine.chains
+SCAN_LIBRARY       := $(CHECK_CELLS) $(CHECK_MACRO_MODELS)
+SCAN_DESCRIBE      := $(CHECKS_PYTHON) flow/checks/scan_description.py
+
+$(SCAN_TILE_CHAINS): $(CHECK_TILE_NETLIST) $(CHECK_CELLS) flow/checks/scan_description.py
+	$(SCAN_DESCRIBE) --top gas_tile --netlists $(CHECK_TILE_NETLIST) --library $(SCAN_LIBRARY) --output $@
+
+$(SCAN_ENGINE_CHAINS): $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CELLS) flow/checks/scan_description.py
+	$(SCAN_DESCRIBE) --top gas_engine --netlists $(CHECK_ENGINE_NETLIST) $(CHECK_TILE_NETLIST) \
+	  --library $(SCAN_LIBRARY) --output $@
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
-check-scan: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
+# At the engine the longest clk chain may exceed the mean clk chain by 5%.
+SCAN_BALANCE_PCT := 5
+
+check-scan: $(CHECK_CELLS) $(SCAN_TILE_CHAINS) $(SCAN_ENGINE_CHAINS)
 	$(CHECKS_PYTHON) flow/checks/scan_shift.py --top gas_tile --netlist $(CHECK_TILE_NETLIST) \
-	  --chains $(CHECK_TILE_CHAINS) --clocks clk --models $(CHECK_CELLS) \
-	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/scan_tile
+	  --description $(SCAN_TILE_CHAINS) --clocks clk --models $(CHECK_CELLS) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(SCAN_DIR)/shift_tile
 	$(CHECKS_PYTHON) flow/checks/scan_shift.py --top gas_engine --netlist $(CHECK_ENGINE_NETLIST) \
-	  --chains $(CHECK_ENGINE_CHAINS) --tile-chains $(CHECK_TILE_CHAINS) --tiles 8 --clocks clk pclk \
-	  --models $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_TILE_NETLIST) \
-	  --simulator "$(SIM_NETLIST_RUN)" --work $(CHECKS_DIR)/scan_engine
+	  --blocks $(CHECK_TILE_NETLIST) --description $(SCAN_ENGINE_CHAINS) --clocks clk pclk \
+	  --models $(CHECK_CELLS) $(CHECK_MACRO_MODELS) --balance clk --balance-limit-pct $(SCAN_BALANCE_PCT) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(SCAN_DIR)/shift_engine
+
+# ----------------------------------------------------------------------------
+# Capture through every chain
+# ----------------------------------------------------------------------------
+check-capture: $(CHECK_CELLS) $(SCAN_TILE_CHAINS) $(SCAN_ENGINE_CHAINS)
+	$(CHECKS_PYTHON) flow/checks/scan_capture.py --top gas_tile --netlist $(CHECK_TILE_NETLIST) \
+	  --description $(SCAN_TILE_CHAINS) --clocks clk --models $(CHECK_CELLS) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(SCAN_DIR)/capture_tile
+	$(CHECKS_PYTHON) flow/checks/scan_capture.py --top gas_engine --netlist $(CHECK_ENGINE_NETLIST) \
+	  --blocks $(CHECK_TILE_NETLIST) --description $(SCAN_ENGINE_CHAINS) --clocks clk pclk \
+	  --models $(CHECK_CELLS) --memories $(CHECK_MACRO_MODELS) \
+	  --simulator "$(SIM_NETLIST_RUN)" --work $(SCAN_DIR)/capture_engine
+
+# The tracer, shift and capture checks on spoiled copies of the tile's
+# netlist and description, and the tracer on an engine netlist with a chain
+# of two clocks. Passes only if each check fails where it must.
+check-scan-faults: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
+	tests/unit/run_scan_faults.sh --work $(SCAN_DIR)/faults --tile $(CHECK_TILE_NETLIST) \
+	  --engine $(CHECK_ENGINE_NETLIST) --cells $(CHECK_CELLS) --macros "$(CHECK_MACRO_MODELS)" \
+	  --simulator "$(SIM_NETLIST_RUN)"
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset

@@ -102,6 +102,29 @@ $(ENGINE_LEF):                        | $(HANDOFF_DIR)/lib/gas_engine_TT.lib
 HANDOFF_VIEWS := $(TILE_LEF) $(ENGINE_LEF) $(TILE_MODELS) $(ENGINE_MODELS)
 
 # ----------------------------------------------------------------------------
+# Scan chain descriptions
+# ----------------------------------------------------------------------------
+# Traced from the netlist copies in the folder itself, so that each names
+# its netlists by their paths there.
+HANDOFF_CELLS  := $(HANDOFF_WORK)/cells.v
+HANDOFF_SCAN   := $(HANDOFF_DIR)/scan/gas_tile.chains $(HANDOFF_DIR)/scan/gas_engine.chains
+HANDOFF_MODELS := $(abspath $(HANDOFF_CELLS) rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v)
+DESCRIBE        = cd $(HANDOFF_DIR) && python3 $(abspath flow/checks/scan_description.py) --library $(HANDOFF_MODELS)
+
+$(HANDOFF_CELLS): flow/checks/cell_models.py
+	@mkdir -p $(@D)
+	python3 flow/checks/cell_models.py --output $@
+
+$(HANDOFF_DIR)/scan/gas_tile.chains: $(HANDOFF_DIR)/netlist/gas_tile.v $(HANDOFF_CELLS) flow/checks/scan_description.py
+	@mkdir -p $(@D)
+	$(DESCRIBE) --top gas_tile --netlists netlist/gas_tile.v --output scan/gas_tile.chains
+
+$(HANDOFF_DIR)/scan/gas_engine.chains: $(HANDOFF_DIR)/netlist/gas_engine.v $(HANDOFF_DIR)/netlist/gas_tile.v \
+  $(HANDOFF_CELLS) flow/checks/scan_description.py
+	@mkdir -p $(@D)
+	$(DESCRIBE) --top gas_engine --netlists netlist/gas_engine.v netlist/gas_tile.v --output scan/gas_engine.chains
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # Each check writes its report to the work folder, and the report is copied
@@ -217,9 +240,10 @@ $(HANDOFF_DIR)/reports/model_vs_flat.txt: $(PORT_FIGURES) flow/handoff/compare_m
 .PHONY: handoff handoff-force
 handoff-force:
 
-$(HANDOFF_DIR)/MANIFEST.txt: handoff-force $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) flow/handoff/manifest.py
+$(HANDOFF_DIR)/MANIFEST.txt: handoff-force $(HANDOFF_COPIES) $(HANDOFF_VIEWS) $(HANDOFF_SCAN) $(HANDOFF_REPORTS) \
+  flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py --folder $(HANDOFF_DIR) --sources $(FINAL_FILES) \
-	  --rules $(HANDOFF_KIT)/rcx_patterns.rules --output $@
+	  --rules $(HANDOFF_KIT)/rcx_patterns.rules --scan $(HANDOFF_SCAN) --output $@
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	@grep -h -E '^[a-z_]+( [a-z_]+)*: (PASS|FAIL)' $(HANDOFF_REPORTS)
@@ -236,6 +260,7 @@ EXPECT_FAIL  = if $(2) > $(FAULT_DIR)/$(1).log 2>&1; then echo "handoff-faults: 
                  echo "handoff-faults: $(1) ended without its verdict ($(FAULT_DIR)/$(1).log)" >&2; exit 1; \
                else echo "handoff-faults: $(1) failed as it must: $$(grep -m 1 '^fault: ' $(FAULT_DIR)/$(1).txt)"; fi
 SPOILED      = cmp -s $(1) $(2) && { echo "handoff-faults: $(2) is not spoiled" >&2; exit 1; } || true
+STALE_DIGEST := 0000000000000000000000000000000000000000000000000000000000000000
 
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_DIR)/MANIFEST.txt
@@ -263,3 +288,10 @@ handoff-faults: $(HANDOFF_DIR)/MANIFEST.txt
 	  READBACK_SDC=flow/sdc/tile_func.sdc $(READBACK_MODELS) $(READBACK_TIMING))
 	@$(call EXPECT_FAIL,model_other_corner,$(COMPARE_MODEL) --output $(FAULT_DIR)/model_other_corner.txt \
 	  --corner SS $(HANDOFF_WORK)/ports/flat_SS.tsv $(HANDOFF_WORK)/ports/model_FF.tsv)
+	@sed -E 's/^(# netlist )[0-9a-f]{64}/\1$(STALE_DIGEST)/' $(HANDOFF_DIR)/scan/gas_tile.chains > $(FAULT_DIR)/stale.chains
+	@$(call SPOILED,$(HANDOFF_DIR)/scan/gas_tile.chains,$(FAULT_DIR)/stale.chains)
+	@if python3 flow/handoff/manifest.py --folder $(HANDOFF_DIR) --sources $(FINAL_FILES) \
+	  --rules $(HANDOFF_KIT)/rcx_patterns.rules --scan $(FAULT_DIR)/stale.chains \
+	  --output $(FAULT_DIR)/MANIFEST.txt > $(FAULT_DIR)/scan_stale.log 2>&1; then \
+	  echo "handoff-faults: scan_stale passed a bad input" >&2; exit 1; \
+	else echo "handoff-faults: scan_stale failed as it must: $$(tail -n 1 $(FAULT_DIR)/scan_stale.log)"; fi

@@ -11,42 +11,12 @@ import sys
 import time
 
 from netlist_ports import module_ports
+from scan_description import match_netlists, netlist_flops, read_description
 
 TIMEOUT_S = 3600
 PERIOD_NS = 10.0
 PATTERN = [0, 0, 1, 1] * 8 + [1, 1, 0, 0] * 8
 TAIL = 32
-
-
-def read_chains(path):
-    chains = {}
-    for line in open(path):
-        found = re.match(r"chain (\d+) length (\d+) in (\S+) out (\S+) inversions (\d+)", line)
-        member = re.match(r"(\d+) (\d+) (\S+)\s*$", line)
-        if found:
-            number, length, port_in, port_out, inversions = found.groups()
-            chains[int(number)] = {"length": int(length), "in": port_in, "out": port_out,
-                                   "inversions": int(inversions), "members": []}
-        elif member and int(member.group(1)) in chains:
-            chains[int(member.group(1))]["members"].append(member.group(3))
-        elif line.strip() and not line.startswith("#"):
-            sys.exit(f"scan_shift.py: unparsed line in {path}: {line.strip()}")
-    if not chains:
-        sys.exit(f"scan_shift.py: no chain header in {path}")
-    for number, entry in chains.items():
-        if len(entry["members"]) != entry["length"]:
-            sys.exit(f"scan_shift.py: chain {number} lists {len(entry['members'])} members for length {entry['length']}")
-    return chains
-
-
-def scan_flops(path, top):
-    # Every scan flip-flop of the top module, by the name the chain files use
-    text = open(path).read()
-    found = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
-    if not found:
-        sys.exit(f"scan_shift.py: no module {top} in {path}")
-    names = re.findall(r"^\s*SDF\w*_ASAP7_75t_\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", found.group(1), re.M)
-    return [name.lstrip("\\") for name in names]
 
 
 def stream(chain, count):
@@ -100,11 +70,11 @@ def write_bench(path, top, ports, clocks, cycles, stimulus):
 
 
 def judge(listed, bits, seen):
-    # seen[k] is scan_out after k shift edges; listed length L and parity p
+    # seen[k] is scan_out after k shift edges; listed length L and polarity p
     # give seen[k] = bits[k - L] ^ p for k >= L, and X before while the chain
     # still holds its unknown start.
     length = listed["length"]
-    parity = listed["inversions"] % 2
+    parity = listed["inverted"]
     problems = []
     early = [k for k in range(min(length, len(seen))) if seen[k] in "01"]
     if early:
@@ -126,28 +96,41 @@ def judge(listed, bits, seen):
     return problems, measured
 
 
+def balance(chains, clock, limit_pct):
+    lengths = {number: entry["length"] for number, entry in chains.items() if entry["clock"] == clock}
+    if not lengths:
+        print(f"balance {clock}: FAIL, no chain on clock {clock}")
+        return False
+    mean = sum(lengths.values()) / len(lengths)
+    longest = max(lengths, key=lengths.get)
+    ratio = lengths[longest] / mean
+    verdict = "pass" if ratio <= 1 + limit_pct / 100 else "FAIL"
+    print(f"balance {clock}: {len(lengths)} chains, lengths {' '.join(str(lengths[n]) for n in sorted(lengths))}")
+    print(f"balance {clock}: mean {mean:.1f}, longest {lengths[longest]} (chain {longest}), "
+          f"ratio {ratio:.4f} against at most {1 + limit_pct / 100:.4f}: {verdict}")
+    return verdict == "pass"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True, help="netlist holding the top module")
-    parser.add_argument("--chains", nargs="+", required=True, help="chain files of the top's own chains")
-    parser.add_argument("--tile-chains", help="chain file of the tile, repeated for each tile instance")
-    parser.add_argument("--tiles", type=int, default=0)
-    parser.add_argument("--models", nargs="*", default=[], help="cell, macro and block models")
+    parser.add_argument("--blocks", nargs="*", default=[], help="netlists of the blocks that the top instantiates")
+    parser.add_argument("--description", required=True, help="scan chain description of these netlists")
+    parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--clocks", nargs="+", default=["clk"])
+    parser.add_argument("--balance", help="clock whose chains are held to the balance limit")
+    parser.add_argument("--balance-limit-pct", type=float, default=5.0,
+                        help="how far the longest chain may exceed the mean length")
     parser.add_argument("--simulator", required=True, help="wrapper command: --top T --log L FILES")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
-    chains = {}
-    for path in args.chains:
-        chains.update(read_chains(path))
-    if args.tile_chains:
-        tile = read_chains(args.tile_chains)
-        for t in range(args.tiles):
-            for number, entry in tile.items():
-                chains[len(tile) * t + number] = dict(entry, **{"in": f"scan_in[{len(tile) * t + number}]",
-                                                               "out": f"scan_out[{len(tile) * t + number}]"})
+    description = read_description(args.description)
+    if description["top"] != args.top:
+        sys.exit(f"scan_shift.py: FAIL, the description is of {description['top']}, not {args.top}")
+    match_netlists(description, [args.netlist] + args.blocks, "scan_shift.py")
+    chains = description["chains"]
 
     ports = module_ports(args.netlist, args.top)
     for name in ("scan_in", "scan_out", "scan_en") + tuple(args.clocks):
@@ -159,21 +142,23 @@ def main():
     for number, entry in chains.items():
         if entry["in"] != f"scan_in[{number}]" or entry["out"] != f"scan_out[{number}]":
             sys.exit(f"scan_shift.py: chain {number} runs from {entry['in']} to {entry['out']}")
+        if entry["clock"] not in args.clocks:
+            sys.exit(f"scan_shift.py: chain {number} is clocked by {entry['clock']}, which the bench does not drive")
 
-    # Every scan flip-flop of the top stands in exactly one of its own chains.
-    own = [name for path in args.chains for entry in read_chains(path).values() for name in entry["members"]]
-    flops = scan_flops(args.netlist, args.top)
-    repeated = len(own) - len(set(own))
-    unlisted = set(flops) - set(own)
-    absent = set(own) - set(flops)
-    print(f"scan_shift.py: {len(flops)} scan flip-flops in {args.top}, {len(own)} listed in its own chains")
-    if repeated or unlisted or absent:
-        for name in sorted(unlisted)[:5]:
-            print(f"  on no chain: {name}")
-        for name in sorted(absent)[:5]:
-            print(f"  listed but not in the netlist: {name}")
-        sys.exit(f"scan_shift.py: FAIL, {len(unlisted)} scan flip-flops on no chain, {len(absent)} listed "
-                 f"that the netlist lacks, {repeated} listed twice")
+    # Every scan flip-flop stands in exactly one chain. A shortfall is
+    # counted, and the chains are still shifted.
+    named = [name for entry in chains.values() for name in entry["members"]]
+    flops = netlist_flops(args.netlist, args.top, args.blocks)
+    unlisted = set(flops) - set(named)
+    absent = set(named) - set(flops)
+    print(f"scan_shift.py: {len(flops)} scan flip-flops in {args.top}, {len(named)} in the description")
+    for name in sorted(unlisted)[:5]:
+        print(f"  on no chain: {name}")
+    for name in sorted(absent)[:5]:
+        print(f"  listed but not in the netlist: {name}")
+    covered = not unlisted and not absent
+    if not covered:
+        print(f"scan_shift.py: {len(unlisted)} scan flip-flops on no chain, {len(absent)} listed that the netlist lacks")
 
     longest = max(entry["length"] for entry in chains.values())
     cycles = longest + len(PATTERN) + TAIL
@@ -189,7 +174,7 @@ def main():
 
     log = os.path.join(args.work, "sim.log")
     command = shlex.split(args.simulator) + ["--top", "scan_shift_tb", "--log", log,
-                                            *args.models, args.netlist, bench]
+                                            *args.models, *args.blocks, args.netlist, bench]
     print(f"scan_shift.py: {len(chains)} chains, longest {longest}, {cycles} shift cycles at {PERIOD_NS:g} ns")
     start = time.time()
     try:
@@ -225,12 +210,20 @@ def main():
         problems, measured = judge(listed, bits[number], seen[number])
         found = f"measured {measured[0]}, inverted {measured[1]}" if measured else "no consistent delay found"
         verdict = "FAIL" if problems else "pass"
-        print(f"chain {number:2d} listed {listed['length']:5d} inversions {listed['inversions'] % 2}: {found}: {verdict}")
+        print(f"chain {number:2d} listed {listed['length']:5d} inverted {listed['inverted']}: {found}: {verdict}")
         for problem in problems:
             print(f"  {problem}")
         failed += bool(problems)
+    balanced = balance(chains, args.balance, args.balance_limit_pct) if args.balance else True
+    reasons = []
     if failed:
-        print(f"scan_shift.py: FAIL, {failed} of {len(chains)} chains broken or of the wrong length")
+        reasons.append(f"{failed} of {len(chains)} chains broken or of the wrong length")
+    if not covered:
+        reasons.append("the description and the netlist name different flip-flops")
+    if not balanced:
+        reasons.append(f"the {args.balance} chains out of balance")
+    if reasons:
+        print(f"scan_shift.py: FAIL, {'; '.join(reasons)}")
         sys.exit(1)
     print(f"scan_shift.py: PASS, {len(chains)} chains shift at their listed lengths")
 

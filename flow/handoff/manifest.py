@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--sources", nargs="+", required=True, help="final databases the views were built from")
     parser.add_argument("--rules", required=True, help="the kit's extraction rules")
+    parser.add_argument("--scan", nargs="*", default=[], help="scan chain descriptions in the folder")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -63,6 +64,26 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"manifest.py: source {path} is missing")
 
+    # Each scan description must be traced from netlists of this folder.
+    present = {digest(path) for path in files if path.endswith(".v")}
+    for path in args.scan:
+        if not os.path.isfile(path):
+            sys.exit(f"manifest.py: scan description {path} is missing")
+        with open(path) as stream:
+            traced = re.findall(r"^# netlist ([0-9a-f]{64}) (\S+)$", stream.read(), re.M)
+        stale = [name for value, name in traced if value not in present]
+        if not traced or stale:
+            sys.exit(f"manifest.py: {path} was traced from netlists that the folder does not hold "
+                     f"({', '.join(stale) or 'none named'})")
+
+    scan_note = []
+    if args.scan:
+        names = " and ".join(os.path.relpath(path, args.folder) for path in args.scan)
+        scan_note = [f"Scan chains: {names} list every chain of the netlists",
+                     "in this folder, as traced from them, with each flip-flop's position and polarity.",
+                     "Each names its netlists by digest.",
+                     ""]
+
     lines = [
         "Quilting-GAS hand-off views",
         "",
@@ -80,6 +101,7 @@ def main():
         "",
         "Constraints: the SDC files source the sign-off command's helper /opt/signoff/sdc.tcl.",
         "",
+        *scan_note,
         "Final databases (sha256, bytes, path):",
         *table(args.sources, "."),
         "",
