@@ -183,7 +183,7 @@ The findings are listed below in the order they were raised.
        each tile chain, so every pattern shifts for 3,817 cycles while the tile chains sit idle
        after 713.
      - medium
-     - A segment of the top's clk flip-flops from each tile's band slot runs ahead of each tile
+     - A segment of the top's clk flip-flops from each tile's band slot runs behind each tile
        chain, the rest of the top's clk flip-flops form seven chains and the pclk flip-flops one
        (plan, section 8.1). The longest clk chain is held to 5% over the mean.
      - Own scan shift check, which reads the traced chain description, shifts every chain at its

@@ -226,37 +226,41 @@ under ``scan_en``. Memory BIST runs March C- on all 24 macros from an APB comman
 ----------
 
 Each tile has four chains of its own, stitched by location after a first global placement. The
-engine's 40 ports carry 39 ``clk`` chains and one ``pclk`` chain. Engine chain 4t+k starts with a
-segment of the top's ``clk`` flip-flops from the band slot of tile t, which ends on the tile's
-``scan_in[k]`` pin, and continues through the tile's chain k to ``scan_out[4t+k]``. Chains 32 to 38
-take the rest of the top's ``clk`` flip-flops, and chain 39 every ``pclk`` flip-flop. The segment
-lengths bring every tile chain to the mean length of the ``clk`` chains, so that the shift time is
-set by a chain of about 978 flip-flops instead of the 3,817 of release 1.0. The lengths below are
-those of the frozen RTL.
+engine's 40 ports carry 39 ``clk`` chains and one ``pclk`` chain. Engine chain 4t+k enters tile t at
+its ``scan_in[k]`` pin, straight from ``scan_in[4t+k]`` as the RTL ties them, passes the tile's
+chain k, and leaves the tile's ``scan_out[k]`` pin for a segment of the top's ``clk`` flip-flops
+in the band slot of tile t, which ends on ``scan_out[4t+k]``. Chains 32 to 38 take the rest of the
+top's ``clk`` flip-flops, and chain 39 every ``pclk`` flip-flop. The segment lengths bring every
+tile chain to the mean length of the ``clk`` chains, so that the shift time is set by a chain of
+about 978 flip-flops instead of the 3,817 of release 1.0. The lengths below are those of the
+frozen RTL.
 
 =============================== ========= ================ =============================
 Chains                          Clock     Flip-flops       Length
 =============================== ========= ================ =============================
-0 to 31, tile chain 0 to 2      clk       263 top + 713    976
-0 to 31, tile chain 3           clk       264 top + 712    976
+0 to 31, tile chain 0 to 2      clk       713 + 263 top    976
+0 to 31, tile chain 3           clk       712 + 264 top    976
 32 to 38                        clk       6,841 in all     977 or 978
 39                              pclk      255              255
 =============================== ========= ================ =============================
 
 The 38,073 ``clk`` flip-flops (15,265 at the top and 2,851 in each tile) give a mean of 976.2 per
-``clk`` chain, and the longest is 0.2% over it, against a target of at most 5%. A segment takes
-the flip-flops of its slot that lie nearest the tile's scan pins, on the tile's west edge, and
-its members stay fixed from placement on. At the top the chains are stitched after the first
-global placement and ordered again once the clock tree stands, so that the flip-flops of one
-clock leaf follow each other. A segment keeps its members through that second ordering.
+``clk`` chain, and the longest is 0.2% over it, against a target of at most 5%. The segment
+stands behind the tile chain, not ahead of it, so that every tile pin keeps the net that the RTL
+gives it and the equivalence checks compare the tiles' inputs unchanged. At placement a segment
+takes the flip-flops of its slot that lie nearest the tile's scan pins, on the tile's west edge.
+At the top the chains are stitched after the first global placement and ordered again once the
+clock tree stands, so that the flip-flops of one clock leaf follow each other. Each tile's
+segments are then formed again from the whole clock leaves that they touch, nearest the tile's
+pins first, so that few leaves are shared between chains.
 
-The last flip-flop of a segment is clocked by the top's tree and the first of the tile chain by
-the tile's own, which the top's tree balances against the tile's insertion delay. The two
-arrive within some tens of picoseconds of each other (Engine Integration Notes, section 4.1,
-gives the measured arrivals), far from half the 10 ns shift period. Hold repair therefore keeps the crossing safe,
-and a lockup latch is not used. The tile's timing model carries setup and hold arcs on its scan
-pins, so the top's hold repair sees each crossing, and the flat timing check times it with the
-tile's own netlist.
+The last flip-flop of a tile chain is clocked by the tile's own tree and the first of its segment
+by the top's, which the top's tree balances against the tile's insertion delay. The two arrive
+within some tens of picoseconds of each other (Engine Integration Notes, section 4.1, gives the
+measured arrivals), far from half the 10 ns shift period. Hold repair therefore keeps the
+crossing safe, and a lockup latch is not used. The tile's timing model carries the
+clock-to-output arc of its scan outputs, so the top's hold repair sees each crossing, and the
+flat timing check times it with the tile's own netlist.
 
 8.2 Scan Enable
 ---------------

@@ -67,6 +67,13 @@ scheme = "qualified"
 from   = ["u_status_cdc.data_q"]
 reason = "completion data is held from the completion toggle on, and the APB registers take it only in the cycle that its synchronized toggle flags the completion"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "scan data is not taken in the functional mode: scan_en at 0 holds every scan multiplexer, the tiles' too, on functional data"
+
 # ----------------------------------------------------------------------------
 # Scan and unread bits
 # ----------------------------------------------------------------------------

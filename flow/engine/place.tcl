@@ -28,8 +28,8 @@ global_placement -timing_driven -keep_resize_below_overflow 0 \
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# One clock domain a chain. Chains 0 to 31 each start with a segment of the
-# top's clk flip-flops in the slot of their tile, ahead of the tile's own
+# One clock domain a chain. Chains 0 to 31 each end with a segment of the
+# top's clk flip-flops in the slot of their tile, behind the tile's own
 # chain, chains 32 to 38 take the rest of the clk flip-flops and 39 every
 # pclk one, so that the clk chains shift in about equal lengths. No chain
 # ends on a synchronizer's first stage, whose output would then leave the

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Sourced by cts.tcl once the tree stands. The chain files of the placement
 # give each clock domain's flip-flops and chain numbers, and the segment
-# file the top's flip-flops ahead of each tile chain. The ports, lengths,
+# file the top's flip-flops behind each tile chain. The ports, lengths,
 # domains and segment members stay; only the order changes.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -70,7 +70,7 @@ set segments {}
 set segment_file $out_dir/scan_segments.txt
 set stream [open $segment_file]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^segment (\d+) length \d+ in \S+ out (\S+)/(\S+) } $line -> number tile_name pin_name]} {
+  if {[regexp {^segment (\d+) length \d+ in (\S+)/(\S+) out } $line -> number tile_name pin_name]} {
     set tile_inst [$block findInst $tile_name]
     if {$tile_inst eq "NULL" || [$tile_inst findITerm $pin_name] eq "NULL"} {
       error "scan_order.tcl: no pin $tile_name/$pin_name for segment $number"
@@ -289,17 +289,27 @@ proc order_band {band at_x at_y climbing} {
   return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 }
 
-# The pin that a segment's last QN reaches, through repeaters
-proc segment_tail {iterm} {
-  set tail $iterm
-  while {[$tail getNet] ne "NULL" && [load_count [$tail getNet]] == 1} {
-    set driver [[$tail getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+# The net behind a tile's scan output and the repeaters on it, which the
+# segment's first flip-flop takes
+proc segment_head {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [load_count $net] == 1} {
+    set load ""
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        set load $other
+      }
+    }
+    if {$load eq "" || ![is_repeater [$load getInst]]} {
       break
     }
-    set tail [[$driver getInst] findITerm A]
+    foreach other [[$load getInst] getITerms] {
+      if {[$other isOutputSignal]} {
+        set net [$other getNet]
+      }
+    }
   }
-  return $tail
+  return $net
 }
 
 # ----------------------------------------------------------------------------
@@ -465,21 +475,20 @@ foreach domain $domains {
 set lengths {}
 foreach segment $segments {
   lassign $segment number tile_pin members
-  set head [chain_head $block "scan_in\[$number\]"]
-  set tail [segment_tail $tile_pin]
-  set in_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+  set head [segment_head $tile_pin]
+  set tail [chain_tail $block "scan_out\[$number\]"]
+  set pin_box [$tile_pin getBBox]
   set sum_y 0
   foreach inst $members {
     incr sum_y [lindex [dict get $place_of $inst] 1]
   }
-  set pin_box [$tile_pin getBBox]
-  set climbing [expr {[$pin_box yMin] >= double($sum_y) / [llength $members]}]
-  set order [order_band $members [$in_box xMin] [$in_box yMin] $climbing]
+  set climbing [expr {double($sum_y) / [llength $members] >= [$pin_box yMin]}]
+  set order [order_band $members [$pin_box xMin] [$pin_box yMin] $climbing]
   set pin_name "[[$tile_pin getInst] getName]/[[$tile_pin getMTerm] getName]"
   lappend stitches [list segment $number $head $tail $order $pin_name]
   lappend lengths [llength $members]
 }
-puts "scan_order: [llength $segments] segments ahead of the tile chains, [join [lsort -unique $lengths] /] flip-flops"
+puts "scan_order: [llength $segments] segments behind the tile chains, [join [lsort -unique $lengths] /] flip-flops"
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -534,13 +543,13 @@ foreach clock {clk pclk} {
 }
 set stream [open $segment_file w]
 puts $stream "# segment position instance, as named in the netlist"
-puts $stream "# SI of each flip-flop takes QN of the one before; the segment's last QN feeds the tile's scan input"
+puts $stream "# SI of each flip-flop takes QN of the one before; the tile's scan output feeds the first"
 dict set chain_streams segment $stream
 foreach stitch $stitches {
   lassign $stitch clock number head tail order tile_pin
   set stream [dict get $chain_streams $clock]
   if {$clock eq "segment"} {
-    puts $stream "segment $number length [llength $order] in scan_in\[$number\] out $tile_pin inversions [llength $order]"
+    puts $stream "segment $number length [llength $order] in $tile_pin out scan_out\[$number\] inversions [llength $order]"
   } else {
     puts $stream "chain $number length [llength $order] in scan_in\[$number\] out scan_out\[$number\] inversions [llength $order]"
   }

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# scan_segments.tcl : top flip-flops stitched ahead of each tile chain
+# scan_segments.tcl : top flip-flops stitched behind each tile chain
 # ----------------------------------------------------------------------------
 # Sourced by place.tcl after the first global placement, while the slot
 # regions still stand. The caller names the clk scan flip-flops
@@ -37,8 +37,9 @@ if {$tile_chains == 0} {
 # ----------------------------------------------------------------------------
 # Tiles, their scan inputs and slots
 # ----------------------------------------------------------------------------
-# Each tile chain k of tile t reaches the engine as chain t * 4 + k, on the
-# port net that the RTL ties to the tile's scan input.
+# Each tile chain k of tile t reaches the engine as chain t * 4 + k. The RTL
+# ties the tile's scan output to the port, and the segment goes between them,
+# so that the tile's scan input stays on its port as the RTL has it.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "gas_tile"} {
@@ -85,11 +86,11 @@ foreach entry $tiles {
   set pin_x 0
   set pin_y 0
   for {set chain 0} {$chain < $tile_chains} {incr chain} {
-    set iterm [$tile_inst findITerm "scan_in\[$chain\]"]
+    set iterm [$tile_inst findITerm "scan_out\[$chain\]"]
     set number [expr {$tile * $tile_chains + $chain}]
-    set port [$block findBTerm "scan_in\[$number\]"]
+    set port [$block findBTerm "scan_out\[$number\]"]
     if {$iterm eq "NULL" || $port eq "NULL" || [$iterm getNet] ne [$port getNet]} {
-      error "scan_segments.tcl: tile $tile scan input $chain is not on port scan_in\[$number\]"
+      error "scan_segments.tcl: tile $tile scan output $chain is not on port scan_out\[$number\]"
     }
     set box [$iterm getBBox]
     lappend pins [list $chain $number $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -99,7 +100,7 @@ foreach entry $tiles {
   set pin_x [expr {$pin_x / $tile_chains}]
   set pin_y [expr {$pin_y / $tile_chains}]
 
-  # The slot's flip-flops nearest the tile's scan inputs
+  # The slot's flip-flops nearest the tile's scan outputs
   set chosen {}
   foreach inst $flops {
     if {[dict exists $slot_members $inst]} {
@@ -117,9 +118,9 @@ foreach entry $tiles {
   set chosen [lrange [lsort -integer -index 3 $chosen] 0 [expr {$wanted - 1}]]
 
   # West to east in strips, one a segment. Each strip runs in lanes of the
-  # scan lane height from the side away from the tile to the side facing
-  # it, east on the first lane and west on the next, and an even lane count
-  # starts it toward the west ports and ends it beside the tile's pins.
+  # scan lane height from the side facing the tile to the side away from it,
+  # east on the first lane and west on the next, so that it starts beside the
+  # tile's pins and an even lane count ends it toward the west ports.
   set chosen [lsort -integer -index 1 $chosen]
   set start 0
   foreach pin $pins {
@@ -130,7 +131,7 @@ foreach entry $tiles {
     set by_height [lsort -integer -index 2 $strip]
     set low  [lindex [lindex $by_height 0] 2]
     set high [lindex [lindex $by_height end] 2]
-    if {$pin_y < ($low + $high) / 2} {
+    if {$pin_y > ($low + $high) / 2} {
       set by_height [lreverse $by_height]
     }
     set lanes [expr {max(2, 2 * int(round(double($high - $low) / $dbu / $segment_lane_height / 2.0)))}]
@@ -159,19 +160,22 @@ foreach entry $tiles {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-# The tile's scan input leaves the port net, which now feeds the segment's
-# first flip-flop; the segment's last QN feeds the tile.
+# The tile's scan output leaves the port net for a net of its own, which
+# feeds the segment's first flip-flop. The segment's last QN drives the port
+# through a new buffer.
 set stream [open $segment_file w]
 puts $stream "# segment position instance, as named in the netlist"
-puts $stream "# SI of each flip-flop takes QN of the one before; the segment's last QN feeds the tile's scan input"
+puts $stream "# SI of each flip-flop takes QN of the one before; the tile's scan output feeds the first"
 set wire_length 0
 foreach segment $segments {
   lassign $segment number tile_inst iterm order
   set tile_pin "[$tile_inst getName]/[[$iterm getMTerm] getName]"
-  set previous [$iterm getNet]
-  set previous_place [lrange [segment_center [lindex $order 0]] 0 1]
+  set out_net [$iterm getNet]
   $iterm disconnect
-  puts $stream "segment $number length [llength $order] in scan_in\[$number\] out $tile_pin inversions [llength $order]"
+  set previous [odb::dbNet_create $block "scan_segment${number}_head"]
+  $iterm connect $previous
+  set previous_place [lrange [segment_center [lindex $order 0]] 0 1]
+  puts $stream "segment $number length [llength $order] in $tile_pin out scan_out\[$number\] inversions [llength $order]"
   set position 0
   foreach inst $order {
     [$inst findITerm SI] connect $previous
@@ -186,7 +190,9 @@ foreach segment $segments {
     puts $stream "$number $position [string map {\\ {}} [$inst getName]]"
     incr position
   }
-  $iterm connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer$number"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
 }
 close $stream
 
