@@ -135,8 +135,8 @@ below (``flow/sdc/engine_func.sdc``, ``flow/sdc/engine_shift.sdc``).
 Clock  func          shift         Uncertainty       Domain
 ====== ============= ============= ================= ============================================
 clk    1.176 ns      10 ns         35 ps setup,      tiles, crossbar, phase control, BIST, SRAMs,
-       (850 MHz)     (100 MHz)     8 ps hold         streams, scan chains 0 to 35
-pclk   10 ns         10 ns         35 ps setup,      APB registers, ``irq``, scan chains 36 to 39
+       (850 MHz)     (100 MHz)     8 ps hold         streams, scan chains 0 to 38
+pclk   10 ns         10 ns         35 ps setup,      APB registers, ``irq``, scan chain 39
        (100 MHz)     (100 MHz)     8 ps hold
 ====== ============= ============= ================= ============================================
 
@@ -152,9 +152,9 @@ instance's extracted wires.
 =============================== ========= ========== =========== ==========
 Registers                       Count     Min (ps)   Mean (ps)   Max (ps)
 =============================== ========= ========== =========== ==========
-Top, clk                        15,267    358.3      386.2       433.7
-Tiles in the engine, clk        22,808    364.2      376.3       388.9
-Top, pclk                       257       109.5      113.1       115.0
+Top, clk                        15,267    334.9      383.3       420.6
+Tiles in the engine, clk        22,808    361.3      374.2       386.4
+Top, pclk                       257       101.4      102.3       103.7
 =============================== ========= ========== =========== ==========
 
 4.2 Resets
@@ -186,32 +186,115 @@ offers a transfer while its domain is in reset, and both resets together leave t
 
 All flip-flops are mux-D scan flip-flops, except the four flip-flops of the two reset
 synchronizers. The engine has 40 chains, one clock domain each, with clock gates transparent
-while ``scan_en`` is 1. Chain k of tile t comes out at the engine's ports as chain 4t+k, and
-chains 32 to 39 lie in the top. The chains are listed below, from the flow's chain files of the
-release layout (``build/tile/scan_chains.txt`` and ``build/engine/scan_chains_{clk,pclk}.txt``).
+while ``scan_en`` is 1. Chain 4t+k enters tile t at its ``scan_in[k]`` from ``scan_in[4t+k]``,
+passes the tile's chain k of 712 or 713 flip-flops, leaves the tile at its ``scan_out[k]``, passes
+263 or 264 flip-flops of the top in the band slot of tile t and leaves at ``scan_out[4t+k]``. Chains 32 to 38 hold the rest of the
+top's ``clk`` flip-flops, and chain 39 holds every ``pclk`` flip-flop. The chains are listed
+below, from the chain description of the release layout (section 5.1).
 
 =============== ======= ========= ===========================================
 Chains          Clock   Length    Stream at ``scan_out``
 =============== ======= ========= ===========================================
-4t, 4t+1, 4t+2  clk     713       inverted
-4t+3            clk     712       as shifted in
-32              clk     3,817     inverted
-33 to 35        clk     3,816     as shifted in
-36 to 38        pclk    64        as shifted in
-39              pclk    63        inverted
+0 to 31         clk     976       as shifted in, but 12 and 24 inverted
+32, 33          clk     978       as shifted in
+34 to 38        clk     977       inverted
+39              pclk    255       inverted
 =============== ======= ========= ===========================================
 
-The scan flip-flops have an inverted output only, and each takes its scan input from the
-inverted output of the one before. A chain therefore returns the stream inverted when its length
-is odd. The project's scan check shifted all 40 chains through the engine's ports on the netlist of
-the release layout with ``scan_en`` at 1 and both clocks at 10 ns, and each came out at its
-listed length and polarity. The shift mode met setup with +4,312.0 ps at SS and hold with
-+7.0 ps at FF in flat timing.
+A pattern shifts in 978 cycles, against 3,817 in release 1.0, and the longest ``clk`` chain is
+0.2% over the mean of the 39 ``clk`` chains (976.2). The scan flip-flops have an inverted output
+only, and each takes its scan input from the inverted output of the one before. Chains 12 and 24
+also pass an inverter that repair put on the way to their ``scan_out`` port.
 
-Two modes are constrained, ``func`` and ``shift``, and each holds ``scan_en`` constant. So the
-switching of ``scan_en`` itself is timed in neither mode. A capture cycle with ``scan_en`` at 0
-uses the functional paths, which the functional mode times. In the netlist each ``scan_out`` is
-the last flip-flop of its chain, and its value in the functional mode is not specified.
+Two modes are constrained, ``func`` and ``shift``. The functional mode holds ``scan_en`` at 0. The
+shift mode leaves it free with an input delay of 5 ns on both clocks, so it times the shift
+paths, a capture cycle at the 10 ns test clock and the switching of ``scan_en`` itself. The
+enable reaches 15,922 SE pins at the top and 2,867 in each tile through 426 buffers at the top and
+140 in each tile. Its latest arrival at SS is 2,363.5 ps after the port, at an SE pin in
+``u_tile6``, which leaves +2,468.4 ps of setup against the 5 ns budget. Its hold slack at FF is
++23.5 ps (own flat timing check of the release run). In the netlist each ``scan_out`` is the last
+flip-flop of its chain, and its value in the functional mode is not specified.
+
+5.1 Chain Description
+---------------------
+
+Each level's chains are given in a chain description, a text file traced from the level's final
+netlist. The hand-off folder holds both, as ``scan/gas_tile.chains`` and
+``scan/gas_engine.chains``. The tracer starts at each bit of ``scan_in`` and follows its net
+through buffers and inverters to the SI pin of a flip-flop, from that flip-flop's QN output to the
+next SI pin, and at the engine through each tile instance's scan pins and the tile's own chain,
+until it reaches ``scan_out``. The clock of every flip-flop is traced back through the clock
+tree's buffers, inverters and clock gates, and through the tile's ``clk`` pin, to a clock port of
+the level. A description is written only when every chain ends at its own ``scan_out`` bit and
+every scan flip-flop of the netlist lies on exactly one chain.
+
+The lines of a description are listed below. Other lines that begin with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Line
+     - Content
+   * - ``# top MODULE``
+     - Module between whose ports the chains run
+   * - ``# netlist DIGEST PATH``
+     - One line for each netlist traced, with its SHA-256 digest
+   * - ``chain N in scan_in[N] out scan_out[N] clock CLOCK length L inverted P``
+     - Chain N, clocked by the port CLOCK, with L flip-flops. P is 1 when the bit seen at
+       ``scan_out`` after L shift cycles is the complement of the first bit shifted in.
+   * - ``POSITION C NAME``
+     - One line for each flip-flop of the chain above, position 0 nearest ``scan_in``. C is 1 when
+       the flip-flop holds the complement of the bit shifted in for it.
+
+Names are those of the netlist without the escape character. At the engine a tile's flip-flop is
+named by its instance and its name in the tile, as in ``u_tile0/u_scatter.skid_word[37]$_DFFE_PP_``.
+C changes at every position unless an inverter lies between two flip-flops. To load state S into
+position p of a chain of length L, the bit S xor C is applied at ``scan_in`` before shift cycle
+L - p, counting from 1, of a load of L cycles. After a capture, the state of position p is seen at
+``scan_out`` after L - 1 - p further shift cycles, as S xor C xor P.
+
+5.2 Scan Checks
+---------------
+
+The project's two scan checks read the descriptions and simulate the final netlists of both
+levels, with every tile instance simulated as the tile's netlist, ``scan_en`` at 1 while shifting
+and both clocks at 10 ns in phase. Each refuses a description whose digests do not match the
+netlists that it is given. The checks are listed below.
+
+=========== ======================================================================================
+Check       Passes when
+=========== ======================================================================================
+Shift       Each chain returns a known stream exactly after its listed length, with its listed
+            polarity, and every scan flip-flop of the netlist is named in the description. At
+            the engine the longest ``clk`` chain is at most 5% longer than the mean of the
+            ``clk`` chains.
+Capture     Every position, in each of four rounds, unloads through the ports the state that the
+            flip-flop named there captured, and no compared position is unknown.
+=========== ======================================================================================
+
+The capture check simulates each netlist twice. In the first run every round draws a state for
+each position, loads it through the ports, gives one capture cycle with ``scan_en`` at 0 and
+unloads the chains while the next round loads. The second run reaches the same state directly.
+At one load edge it forces every flip-flop's SI pin to the state that the description gives its
+position, it takes the SRAM models' contents as the first run left them before that capture, and
+it gives the same capture cycle. The state of every flip-flop is then read from its output. Each
+position's unloaded value, corrected by the description's polarities, is compared with the state
+that the named flip-flop captured in the second run. The check also compares the loaded state of
+every flip-flop with the drawn one in both runs, and the four reset-synchronizer flip-flops
+between the runs.
+
+Both runs start every cell flip-flop and latch from values drawn from one seed, and the first run
+starts the SRAM models from drawn words. A read of the row that is written in the same cycle
+leaves an SRAM model's read register unknown. Such a register is given a drawn value before the
+capture in both runs, so that the unknown cannot hide the flip-flops that capture it, and the
+check counts these registers in its output. Both checks and the tracer were seen to fail on
+spoiled copies of the tile's description and netlist, and the tracer on an engine netlist with a
+chain of two clocks (``make check-scan-faults``).
+
+The capture check shows that the description names the flip-flop and the polarity of every
+position. It does not grade the chains' test coverage, the resets are held inactive in it, and
+captures of SRAM read data rest on the project's SRAM models.
 
 6. Memory BIST
 ==============

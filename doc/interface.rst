@@ -36,7 +36,8 @@ clk      1.176 ns    Tiles, crossbar, phase control, BIST, SRAMs, streams
 pclk     10 ns       APB registers and ``irq``
 ======== =========== ================================================
 
-In the scan shift mode both clocks run at 10 ns and ``scan_en`` is 1.
+In the scan shift mode both clocks run at 10 ns. ``scan_en`` is 1 while the chains shift and 0 for
+a capture cycle.
 
 2.2 Resets
 ----------
@@ -90,12 +91,12 @@ release, leave the engine idle with ``STATUS.busy`` 0, ``IRQ_STATUS`` 0 and no c
 Mode     Description
 ======== ====================================================================
 func     Both clocks at their functional periods, ``scan_en`` 0
-shift    Both clocks at 10 ns, ``scan_en`` 1; the scan chains shift
+shift    Both clocks at 10 ns; the chains shift with ``scan_en`` at 1 and capture at 0
 ======== ====================================================================
 
 Every flip-flop except the reset synchronizers is a mux-D scan flip-flop. The engine has 40 scan
-chains: chains 4t to 4t+3 lie in tile t, and chains 32 to 39 lie in the top level (32 to 35 on
-``clk``, 36 to 39 on ``pclk``). Clock gates are transparent while ``scan_en`` is 1. The chains
+chains: chain 4t+k passes tile t's chain k and then a segment of the top's ``clk`` flip-flops,
+chains 32 to 38 lie in the top level on ``clk`` and chain 39 on ``pclk``. Clock gates are transparent while ``scan_en`` is 1. The chains
 are inserted after synthesis. In the RTL ``scan_out`` is 0; in the netlist each ``scan_out`` is
 the last flip-flop of its chain, and its value in the functional mode is not specified.
 

@@ -31,7 +31,7 @@ engine    gas_engine   8 tiles, crossbar, 24 macros,   about 16,000 of its own (
 ========= ============ =============================== ======================================
 
 The clocks are ``clk`` (1.176 ns) and ``pclk`` (10 ns), asynchronous to each other. The modes are
-``func`` and ``shift``; in ``shift`` both clocks run at 10 ns with ``scan_en`` held at 1. The
+``func`` and ``shift``; in ``shift`` both clocks run at 10 ns and ``scan_en`` is free. The
 corners are SS (0.63 V, 100 C) for setup and hold, FF for hold, and TT for power.
 
 3. Pipelines
@@ -268,7 +268,7 @@ flat timing check times it with the tile's own netlist.
 The functional mode holds ``scan_en`` at 0. The shift mode leaves it free, so that shift paths,
 a capture cycle at the 10 ns test clock and the switching of ``scan_en`` are all timed there.
 ``scan_en`` takes the shift budget of 5 ns on both clocks at the engine's port. At the tile's own
-port it takes 6 ns, which leaves the top's tree about 1 ns. The tile's timing model is written
+port it takes 7 ns, which leaves the top's tree 2 ns. The tile's timing model is written
 with ``scan_en`` free, so that its pin carries setup and hold arcs. The flow's repairs see the
 enable with the shift mode's minimum delay, so that hold is repaired at every scan flip-flop and
 clock gate that it reaches.

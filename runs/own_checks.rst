@@ -430,3 +430,72 @@ test removed, the target failed on the missing expected lines.
 - Clock, reset and scan pins are not held to a side.
 - The meshes need two straps a layer and rail. Their pitch and span are printed, not judged.
 - The check is not part of CI, which places only the tile.
+
+7. Scan Checks of Release 1.1
+=============================
+
+Release 1.1 rebalances the engine's chains and adds a chain description and a capture check
+(plan, section 8). The scan targets are now the ones below. Each reads the chain description of
+its level, traced from the final netlists by ``flow/checks/scan_description.py``, in place of
+the flow's own chain files.
+
+=================== ============================================================================
+Target              Check
+=================== ============================================================================
+check-scan          As before, through every chain of the description; at the engine it also
+                    fails where the longest clk chain is more than 5% over the mean clk chain.
+check-capture       Four rounds of load through the ports, one capture cycle with ``scan_en`` at
+                    0 and unload, against a second run that forces the described state into
+                    every flip-flop and gives the same capture (Engine Integration Notes,
+                    section 5.2).
+check-scan-faults   The tracer, the shift check and the capture check on spoiled copies of the
+                    tile's description and netlist, and the tracer on an engine netlist with a
+                    chain of two clocks. Passes only if each fails where it must.
+=================== ============================================================================
+
+On the final layout of commit 4c6261b, with the segments behind the tile chains, all three passed
+(``make check-scan check-capture check-scan-faults``, about 100 s beside a sign-off run).
+
+=================== ===========================================================================
+Target              Result
+=================== ===========================================================================
+check-scan          Tile 4 chains, engine 40 chains (38,328 flip-flops) at their listed lengths
+                    and polarities; longest clk chain 978, mean 976.2, ratio 1.0018
+check-capture       Tile 11,404 and engine 153,312 positions compared over four rounds, none
+                    different or unknown; 1,362 and 24,666 of them changed state at their
+                    capture; 17 SRAM model read registers took drawn values at the engine
+check-scan-faults   PASS, each spoiled case failed as listed below
+=================== ===========================================================================
+
+The spoiled cases and the first lines that failed are listed below.
+
+=============================================== ===============================================
+Spoiled input                                   Failure
+=============================================== ===============================================
+Tile description, chain 1 one flip-flop short   ``chain  1 listed 712 inverted 1: measured 713,
+                                                inverted 1: FAIL``
+Tile description, chain 0 positions 0 and 54    ``loaded through the ports as described: 11404
+swapped                                         positions compared, 4 differ``, and 5 differ
+                                                after the unload
+Tile description without chain 2 position 356   ``1739 differ``, and ``1 on no described chain``
+Tile description, balance limit of 0%           ``ratio 1.0004 against at most 1.0000: FAIL``
+Tile netlist, SI fed from another position      ``chain from scan_in[0] forks after 10
+                                                flip-flops``
+Tile netlist, chains 0 and 1 crossed            ``ends at scan_out[1], not at its own scan
+                                                output``
+Tile netlist, an AND gate ahead of an SI pin    ``reaches no scan input or scan output``
+Tile netlist, one scan flip-flop on no chain    ``1 of its scan flip-flops ... lie on no chain``
+Engine netlist, a pclk flip-flop in chain 0     ``holds flip-flops of 2 clocks (clk, pclk)``
+Description of another netlist                  ``the description was written from other
+                                                netlists``
+=============================================== ===============================================
+
+The swapped positions are chosen so that their loaded values differ in a round, which makes the
+failure certain. An inverter put ahead of an SI pin must pass, and did: the tracer turned the
+chain's polarity, and both simulations passed on the new description.
+
+The capture check shows that the description names the flip-flop and polarity of every position.
+It does not grade test coverage. The resets are held inactive in it, and captures of SRAM read
+data rest on the project's SRAM models. The second run settles four cycles and loads the SRAM
+models' contents from the first run instead of repeating the whole load, because forcing every SI
+pin slowed each simulated cycle about fifty times.
