@@ -102,19 +102,19 @@ stays checked. ``rst_n`` and ``presetn`` are asynchronous, and only the wire fro
 synchronizer is bounded, to 1,176 ps (10 ns in the shift mode).
 
 In the shift mode (``flow/sdc/engine_shift.sdc``) all ports take 5,000 ps in and out. The
-streams and chains 0 to 35 are timed on ``clk``, and APB, ``irq`` and chains 36 to 39 on
-``pclk``.
+streams and chains 0 to 38 are timed on ``clk``, and APB, ``irq`` and chain 39 on ``pclk``.
+``scan_en`` takes its 5,000 ps on both clocks, so its switching is timed there.
 
 The timing of the release layout against these budgets is listed below.
 
 =================================== ============ ==============================================
 Figure                              Value        Check
 =================================== ============ ==============================================
-Setup slack, worst, at SS           +48.1 ps     sign-off command, slack
-Hold slack, worst, at FF            +6.0 ps      sign-off command, slack
-Port register skew                  46.6 ps      sign-off command, clocks (at most 58.8 ps)
-Flat setup and hold, func           +27.5 ps SS, own flat timing check
-                                    +7.0 ps FF
+Setup slack, worst, at SS           +129.7 ps    sign-off command, slack
+Hold slack, worst, at FF            +5.6 ps      sign-off command, slack
+Port register skew                  42.1 ps      sign-off command, clocks (at most 58.8 ps)
+Flat setup and hold, func           +34.1 ps SS, own flat timing check
+                                    +7.1 ps FF
 =================================== ============ ==============================================
 
 The flat check takes the ports' reference from the mean clock arrival over the tiles' registers
@@ -369,12 +369,12 @@ bumps is not part of either figure. The measured static drops at full load are l
 =========== ========== =========== ==========================================================
 Level       Share      Drop        Run
 =========== ========== =========== ==========================================================
-Tile        0.4%       0.183%      tile sign-off of the release run, VSS (VDD 0.174%)
-Top         2.0%       1.007%      engine sign-off of the release run, VSS (VDD 0.998%)
-Sum         2.4%       1.19%
+Tile        0.4%       0.177%      tile sign-off of the release run, VSS (VDD 0.174%)
+Top         2.0%       1.006%      engine sign-off of the release run, VSS (VDD 1.002%)
+Sum         2.4%       1.18%
 =========== ========== =========== ==========================================================
 
-The top's drop rests on estimated SRAM currents (section 11). The same run gives 131.0 mW for the
+The top's drop rests on estimated SRAM currents (section 11). The same run gives 131.3 mW for the
 whole engine at full load, 114.9 mW of it the SRAMs and the tiles taken as blocks, which is also
 an estimate.
 
@@ -393,11 +393,11 @@ tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate, 
 Condition        Bench run and window (ns)    Tile 0 Tiles  Top    Engine Ratio  Limit Verdict
                                               (mW)   (mW)   (mW)   (mW)
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
-Full load        ``workload``,                3.185  25.746 16.367 42.113 1.000
+Full load        ``workload``,                3.187  25.763 16.595 42.358 1.000
                  697.300 to 4,797.492
-Idle             ``idle``,                    0.126  1.008  1.544  2.552  0.061  0.15  pass
+Idle             ``idle``,                    0.126  1.008  1.534  2.542  0.060  0.15  pass
                  677.300 to 20,737.300
-Two scattering   ``two_scatter``,             2.090  8.464  5.948  14.412 0.342  0.35  pass
+Two scattering   ``two_scatter``,             2.091  8.469  6.080  14.549 0.343  0.35  pass
                  697.300 to 4,308.276
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
 
@@ -410,7 +410,7 @@ engine's. In each run 99% of the pins of the top and of each tile were annotated
 and the tiles' timing models are not standard cells. The SRAMs took 38.3 mW at full load, 3.1 mW
 idle and 13.1 mW with two tiles scattering, from their typical-only views, which is an estimate.
 
-The free clock tree of the top draws 1.29 mW in every window and is half of the idle figure. The
+The free clock tree of the top draws 1.27 mW in every window and is half of the idle figure. The
 top's power by kind of cell is given in the power record, section 6.
 
 9. Keep-outs for the Thermal Sensor and Process Monitor
@@ -488,15 +488,15 @@ Figure                        Value             Rests on
 SRAM read access              218 ps, 240 ps    The typical view, derated by 10% each way at every
                               derated           corner (``flow/sdc/engine_func.sdc``,
                                                 Implementation Plan, section 3.2)
-Worst setup and hold slack    +48.1 ps, +6.0 ps The same derated view on the paths to and from
+Worst setup and hold slack    +129.7, +5.6 ps   The same derated view on the paths to and from
                                                 the SRAMs, which these include (sign-off of the
                                                 release run)
-Engine power at full load     131.0 mW          The SRAMs' typical view and the specification's
+Engine power at full load     131.3 mW          The SRAMs' typical view and the specification's
                                                 2.0 mW for each sum macro and 2.5 mW for each rank
                                                 macro, in the ``[power]`` table of
                                                 ``signoff/engine.limits.toml`` (sign-off of the
                                                 release run)
-Static IR drop of the top     1.007%            The same SRAM currents (sign-off of the release
+Static IR drop of the top     1.006%            The same SRAM currents (sign-off of the release
                                                 run)
 SRAM power in the ratio runs  3.1 to 38.3 mW    The typical view, not counted in the ratios
                                                 (``build/checks/power.txt``)

@@ -250,6 +250,30 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS, hand-off PASS; flat +27.5 / +7.0; two scattering 34.2%
+   * - Engine scan segments ahead of the tile chains, placement members (engine_scan.rst, 8f9d0e0)
+     - GDS, own power check
+     - +99.8 (flow)
+     - 0
+     - +7.2 (flow)
+     - 0
+     - 0
+     - 52,651 top cells, 4,297 hold buffers, 2,349 leaf changes; two scattering 34.5%
+   * - Same, segments from whole clock leaves (engine_scan.rst, 2e4fc26)
+     - sign-off FAIL (equiv, rtl) at the engine, tile PASS
+     - +64.4
+     - 0
+     - +5.8
+     - 0
+     - 0 judged markers
+     - 32 tile scan inputs differ from the RTL; 52,520 top cells, 4,241 hold buffers; 34.4%
+   * - Segments behind the tile chains (engine_scan.rst, 4c6261b)
+     - SIGNOFF PASS at both levels
+     - +129.7 (tile +43.1)
+     - 0
+     - +5.6 (tile +13.2)
+     - 0
+     - 0 judged markers
+     - every own check PASS; flat +34.1 / +7.1; 52,876 top cells, 5,021 hold buffers; 34.3%
 
 2. Records
 ==========
@@ -271,5 +295,8 @@ handoff.rst         Hand-off views, their read-backs and the engine model agains
                     on the landing layout and on the release layout
 engine_power.rst    Two-scatter power ratio: SRAM clock gates, gated control registers
 engine_hold.rst     Engine scan chains ordered by clock leaf, hold margins from extraction
-release.rst         Release 1.0: the whole run at e8541be, both verdicts, own checks, hand-off
+engine_scan.rst     Engine scan segments behind the tile chains, free scan enable, hold
+                    buffers and power against release 1.0
+release.rst         Releases 1.0 and 1.1: the whole run at each release commit, both verdicts,
+                    own checks, hand-off
 =================== ========================================================================

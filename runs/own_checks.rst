@@ -467,27 +467,26 @@ check-capture       Tile 11,404 and engine 153,312 positions compared over four 
 check-scan-faults   PASS, each spoiled case failed as listed below
 =================== ===========================================================================
 
-The spoiled cases and the first lines that failed are listed below.
+The spoiled cases and what each check reported are listed below.
 
 =============================================== ===============================================
 Spoiled input                                   Failure
 =============================================== ===============================================
-Tile description, chain 1 one flip-flop short   ``chain  1 listed 712 inverted 1: measured 713,
-                                                inverted 1: FAIL``
-Tile description, chain 0 positions 0 and 54    ``loaded through the ports as described: 11404
-swapped                                         positions compared, 4 differ``, and 5 differ
-                                                after the unload
-Tile description without chain 2 position 356   ``1739 differ``, and ``1 on no described chain``
-Tile description, balance limit of 0%           ``ratio 1.0004 against at most 1.0000: FAIL``
-Tile netlist, SI fed from another position      ``chain from scan_in[0] forks after 10
-                                                flip-flops``
-Tile netlist, chains 0 and 1 crossed            ``ends at scan_out[1], not at its own scan
-                                                output``
-Tile netlist, an AND gate ahead of an SI pin    ``reaches no scan input or scan output``
-Tile netlist, one scan flip-flop on no chain    ``1 of its scan flip-flops ... lie on no chain``
-Engine netlist, a pclk flip-flop in chain 0     ``holds flip-flops of 2 clocks (clk, pclk)``
-Description of another netlist                  ``the description was written from other
-                                                netlists``
+Tile description, chain 1 one flip-flop short   chain 1 listed at 712, measured 713
+Tile description, chain 0 positions 0 and 54    4 positions differ after the load and 5 after
+swapped                                         the unload
+Tile description without chain 2 position 356   1,739 positions differ, 1 flip-flop on no
+                                                described chain
+Tile description, balance limit of 0%           ratio 1.0004 against at most 1.0000
+Tile netlist, SI fed from another position      the chain from ``scan_in[0]`` forks after 10
+                                                flip-flops
+Tile netlist, chains 0 and 1 crossed            a chain ends at ``scan_out[1]``, not at its own
+                                                scan output
+Tile netlist, an AND gate ahead of an SI pin    the net reaches no scan input or scan output
+Tile netlist, one scan flip-flop on no chain    1 scan flip-flop lies on no chain
+Engine netlist, a pclk flip-flop in chain 0     the chain holds flip-flops of 2 clocks
+Description of another netlist                  the description was written from other
+                                                netlists
 =============================================== ===============================================
 
 The swapped positions are chosen so that their loaded values differ in a round, which makes the

@@ -1,13 +1,126 @@
 .. ----------------------------------------------------------------------------
-.. release.rst : release 1.0 run
+.. release.rst : release runs
 .. ----------------------------------------------------------------------------
 
-===========
-Release 1.0
-===========
+============
+Release Runs
+============
 
-1. Run
-======
+Each release is built from a clean checkout of its commit with an empty build folder, and the
+record of each run is kept below, newest first.
+
+1. Release 1.1
+==============
+
+1.1 Run
+-------
+
+Release 1.1 is commit 63844b3. It was built from a clean checkout of that commit (no uncommitted
+path) with an empty build folder, in three make calls one after the other, at 4 layout threads.
+The continuous-integration script (``.ci/run``, empty home folder) ran on a clean checkout of
+commit 4c6261b, which differs from 63844b3 only in documents, run records, pictures and
+``runs/signoff.csv``, and passed. It ran again on the commit that states this record.
+
+==================================== ============== ======== ==========================================
+Call                                 Time (UTC)     Exit     Result
+==================================== ============== ======== ==========================================
+``make signoff RELEASE=1``           00:36 to 01:43 0        both levels rebuilt to GDS, bump feed
+                                                             points equal to the grid, engine floorplan
+                                                             check PASS, SIGNOFF PASS at both levels in
+                                                             release mode, every own check PASS
+``make handoff``                     01:43 to 01:48 0        every read-back PASS, model against flat
+                                                             timing within 1.08 ps (tolerance 3 ps),
+                                                             manifest of 25 files with both chain
+                                                             descriptions, commit 63844b3, clean
+                                                             checkout
+``make handoff-faults``              01:48 to 01:48 0        all eight checks failed on their spoiled
+                                                             views, the stale chain description among
+                                                             them, as they must
+==================================== ============== ======== ==========================================
+
+The layouts equal those of the run that recorded ``runs/signoff.csv`` at 4c6261b, cell for cell,
+and the layout pictures that the run wrote equal the committed ones.
+
+1.2 Sign-off Command
+--------------------
+
+Each level was judged once, with ``signoff run signoff/LEVEL.toml --release``. The verdicts are
+given below, as the command printed them.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures that the two runs gave are listed below, with release 1.0's in brackets.
+
+=============================== ==================================== ====================================
+Figure                          Tile                                 Engine
+=============================== ==================================== ====================================
+Setup slack, worst (SS)         +43.1 ps (+36.2), ``u_accumulate``   +129.7 ps (+48.1), residual operand
+                                ``u_add.subtract_q`` to ``sum[13]``  to ``small_aligned_q[0]``
+Hold slack, worst (FF)          +13.2 ps (+11.8),                    +5.6 ps (+6.0), crossbar queue 3,
+                                ``cfg_damping[18]`` to ``damping``   FIFO 0 to FIFO 5, entry 2 data
+Port register skew, worst       4.0 ps (SS)                          42.1 ps on ``clk`` at SS (at most 58.8)
+Clock slew, worst (TT)          29.9 ps                              27.9 ps
+Static IR drop                  0.177% VSS, 0.174% VDD               1.006% VSS, 1.002% VDD
+Power at full load (TT)         3.157 mW                             131.3 mW
+Cells synthesized               15,798                               40,534 (top)
+Wire length                     78,392 um                            930,642 um
+Mutants, all and control        27 of 30, 16 of 20                   28 of 30, 17 of 20
+Coverage, lines and branches    99.20%, 98.06%                       99.45%, 97.85%
+=============================== ==================================== ====================================
+
+As in release 1.0, release mode counts only the design's own bench for mutants, so the tile's
+figures leave out the two mutants that only its port-level bench catches (28 of 30 and 17 of 20
+outside release mode).
+
+1.3 Own Checks
+--------------
+
+``make -k own-checks`` ran after the command in the same call. Every check passed.
+
+=============================== ================================================================
+Check                           Result
+=============================== ================================================================
+Scan shift                      PASS, 4 tile chains and 40 engine chains (38,328 flip-flops) of
+                                the chain descriptions at their lengths and polarities; longest
+                                clk chain 978 against a mean of 976.2 (bound 5%)
+Scan capture                    PASS, tile 11,404 and engine 153,312 positions over four rounds
+                                unloaded as the described flip-flops captured them
+Unknown outputs after reset     PASS on the engine RTL (5 outputs), the tile netlist (12) and the
+                                engine netlist (5)
+SLVT share                      PASS, 0% at both levels (tile 18,000 cells, 16.7% LVT; top 52,876
+                                cells, 7.7% LVT)
+BIST on the netlist             PASS, ``BIST_RESULT`` 0x8000_0000 at 3,407.3 ns, 24 of 24 macros
+Power ratios (TT)               PASS, idle 6.0% (2.542 of 42.358 mW), two scattering 34.3%
+                                (14.549 of 42.358 mW)
+Flat timing, func               PASS, setup +34.1 ps at SS, hold +7.1 ps at FF
+Flat timing, shift              PASS, setup +2,468.4 ps at SS, hold +7.1 ps at FF; ``scan_en``
+                                setup +2,468.4 ps at SS and hold +23.5 ps at FF, latest arrival
+                                2,363.5 ps after the port, 1,546 tree cells
+Clocks and utilization          measured: tile 69.2%, engine 31.4% of the core
+=============================== ================================================================
+
+The accumulate loop's worst setup slacks at SS in flat timing are 245.3 ps on the sum banks' read
+address and enable, 433.9 ps through their read data, and 34.1 ps into the accumulate unit's
+registers. The top holds 5,021 hold buffers (3,056 in release 1.0), which take 0.248 mW of the
+two-scattering window (0.126 mW); the engine scan record, section 2, gives the cause as far as it
+was read.
+
+1.4 Not Run
+-----------
+
+- The command's own DRC and LVS judged the GDS; no other deck ran.
+- The release was not repeated at another thread count.
+- No test pattern set was generated from the chain descriptions; the capture check uses drawn
+  patterns.
+
+2. Release 1.0
+==============
+
+2.1 Run
+-------
 
 Release 1.0 is commit e8541be. It was built from a clean checkout of that commit (``git clean
 -xfd``, no uncommitted path) with an empty build folder, in three make calls one after the other,
@@ -32,8 +145,8 @@ Call                                 Time (UTC)     Exit     Result
 The layout pictures that the run wrote equal the committed ones (no path changed in the checkout
 after the run).
 
-2. Sign-off Command
-===================
+2.2 Sign-off Command
+--------------------
 
 Each level was judged once, with ``signoff run signoff/LEVEL.toml --release``. The verdicts are
 given below, as the command printed them.
@@ -69,8 +182,8 @@ which only that bench catches, count as survivors at release: 27 of 30 and 16 of
 bars of 26 and 14. Outside release mode the same draw gives 28 and 17 (tests/README.rst, section
 7.1).
 
-3. Own Checks
-=============
+2.3 Own Checks
+--------------
 
 ``make -k own-checks`` ran after the command in the same call. Every check passed.
 
@@ -109,14 +222,14 @@ Two scattering  5.948    8.464    14.412   0.342     13.120
 The top's power by kind of cell equals the table of the power record, section 6, to the last
 digit, and the clock arrivals equal those of doc/integration.rst, section 4.1.
 
-4. Hand-off
-===========
+2.4 Hand-off
+------------
 
 The hand-off record, section 5, gives the read-backs and the model's comparison with flat timing
 on the release layout.
 
-5. Not Run
-==========
+2.5 Not Run
+-----------
 
 - The command's own DRC and LVS judged the GDS; no other deck ran.
 - The release was not repeated at another thread count.
