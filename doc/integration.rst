@@ -455,6 +455,8 @@ Netlist  The routed top, with scan, which             The routed tile, with scan
          instantiates ``gas_tile`` and the SRAMs
 SPEF     The top's extracted wires                    The tile's extracted wires
 SDC      ``engine_func.sdc``, ``engine_shift.sdc``    ``tile_func.sdc``, ``tile_shift.sdc``
+Scan     ``scan/gas_engine.chains``, the 40 chains    ``scan/gas_tile.chains``, the 4 chains
+         through the tiles (section 5.1)              (section 5.1)
 ======== ============================================ ============================================
 
 The SRAM cells in the GDS hold no device layout, because the kit has none. The netlists omit taps
@@ -465,7 +467,8 @@ constraints take ``at_mean_arrival`` from a Tcl file of the sign-off command's i
 The abstract is meant for the chip's floorplan, in which the engine is placed, its bumps are
 planned and its pins on the west and south edges are reached. Nothing is routed across its
 outline (section 2). The timing models are meant for the chip's paths to and from the engine's
-ports. Like the tile's models, they are meant to be written from the routed layout with its
+ports in the functional mode, and hold ``scan_en`` at 0, so the enable's own timing stands in the
+engine's shift mode (section 5). Like the tile's models, they are meant to be written from the routed layout with its
 extracted wires and propagated clock tree, one corner a session, with the functional constraints
 read without a driving cell (tile clock tree and routing record, section 5). Each model then
 carries the engine's clock insertion delay (section 4.1), and the chip's tree delivers ``clk`` and
