@@ -219,6 +219,166 @@ puts "cts: [llength $early_lines] registers clocked $engine_early_clock_levels l
 source $flow_dir/engine/scan_order.tcl
 read_engine_constraints 1
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock arrival targets
+# ----------------------------------------------------------------------------
+# A tile clocks its registers through its own tree, the model's insertion
+# delay after its pin. An SRAM clocked after the registers of its tile, or
+# an edge port register clocked after the ports' reference, takes a hold
+# buffer on nearly every input bit. Each such gate climbs its branch until
+# its sinks are clocked a set lead ahead of their target.
+proc liberty_insertion {file slew} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {lu_table_template\(template_2\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\);} $text -> index]} {
+    error "cts.tcl: no slew index for the clock tree path in $file"
+  }
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(template_2\) \{\s*values\("([^"]+)"\)} $text -> values]} {
+    error "cts.tcl: no max_clock_tree_path in $file"
+  }
+  set index  [split $index ,]
+  set values [split $values ,]
+  set last   [expr {[llength $index] - 1}]
+  for {set k 1} {$k < $last && $slew > [lindex $index $k]} {incr k} {}
+  set x0 [lindex $index [expr {$k - 1}]]
+  set x1 [lindex $index $k]
+  set y0 [lindex $values [expr {$k - 1}]]
+  set y1 [lindex $values $k]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# mean clock arrival at the sinks behind a gate
+proc sink_arrival {gate} {
+  set arrivals {}
+  set queue {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock]} {
+        lappend arrivals [pin_arrival $iterm]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "cts.tcl: [$gate getName] drives no clock sink"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The gate climbs one tap at a time while its sinks are clocked later than
+# the target and the tolerance, then keeps whichever of its last two taps
+# comes nearer the target.
+proc retarget_gate {gate target levels tolerance} {
+  set clock_pin [$gate findITerm CLK]
+  set tap       [$clock_pin getNet]
+  set arrival   [sink_arrival $gate]
+  set previous  {}
+  set level     0
+  while {$arrival > $target + $tolerance && $level < $levels} {
+    set driver [clock_driver $tap]
+    if {$driver eq ""} {
+      break
+    }
+    set previous [list $tap $arrival]
+    set tap [input_net $driver]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    estimate_parasitics -placement
+    set arrival [sink_arrival $gate]
+    incr level
+  }
+  if {[llength $previous] > 0 && $arrival < $target} {
+    lassign $previous previous_tap previous_arrival
+    if {$previous_arrival - $target < $target - $arrival} {
+      $clock_pin disconnect
+      $clock_pin connect $previous_tap
+      estimate_parasitics -placement
+    }
+  }
+}
+
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock] && ![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_property [lindex $clocks 0] name] eq "clk"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+}
+set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Each gate with its target: an SRAM's gate ahead of its tile's registers,
+# an edge port register's gate ahead of the mean.
+set targets {}
+foreach entry $sram_gates {
+  lassign $entry gate pin clock_net
+  if {![regexp {^u_mem(\d+)} [[$pin getInst] getName] -> tile]} {
+    error "cts.tcl: [[$pin getInst] getName] belongs to no tile"
+  }
+  set tile_clock [get_pins u_tile$tile/clk]
+  set insertion  [liberty_insertion $::env(TILE_VIEW_DIR)/gas_tile_SS.lib [get_property $tile_clock slew_max_rise]]
+  lappend targets $gate [expr {[get_property $tile_clock arrival_max_rise] + $insertion - $engine_sram_clock_lead}]
+}
+foreach pattern $engine_port_clock_gates {
+  foreach gate [$block getInsts] {
+    if {[string match $pattern [$gate getName]]} {
+      lappend targets $gate [expr {$clock_mean - $engine_port_clock_lead}]
+    }
+  }
+}
+
+# A move loads the taps that other gates share, so a second pass mends the
+# arrivals that later moves shifted.
+set first_taps [dict create]
+set first_arrivals [dict create]
+foreach {gate target} $targets {
+  dict set first_taps $gate [[[$gate findITerm CLK] getNet] getName]
+  dict set first_arrivals $gate [sink_arrival $gate]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach {gate target} $targets {
+    retarget_gate $gate $target $engine_clock_tap_levels $engine_clock_tap_tolerance
+  }
+}
+
+set stream [open $report_dir/cts_clock_targets.txt w]
+puts $stream [format "%-40s %8s %8s %8s  %s" gate target before after "tap (was)"]
+set moved 0
+foreach {gate target} $targets {
+  set first [dict get $first_taps $gate]
+  set now   [[[$gate findITerm CLK] getNet] getName]
+  if {$now ne $first} {
+    incr moved
+  }
+  puts $stream [format "%-40s %8.1f %8.1f %8.1f  %s (%s)" [$gate getName] $target \
+                  [dict get $first_arrivals $gate] [sink_arrival $gate] $now $first]
+}
+close $stream
+puts "cts: $moved of [expr {[llength $targets] / 2}] clock gates moved toward their targets, clk mean [format %.1f $clock_mean] ps"
 report_engine_stage cts_built
 
 repair_design
