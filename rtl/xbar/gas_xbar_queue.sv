@@ -55,11 +55,10 @@ module gas_xbar_queue
   // ---------------------------------------------------------------------------
   // Queue clock
   // ---------------------------------------------------------------------------
-  // Every pointer, picker and output-register change needs a write or a
-  // nonempty FIFO, and the credit returns and the output valid clear one
-  // cycle after their last pop or load. The queue clock, and the entry and
-  // output gates below it, stop otherwise. Every term comes from a
-  // flip-flop.
+  // Every picker and output-register change needs a write or a nonempty
+  // FIFO, and the credit returns and the output valid clear one cycle after
+  // their last pop or load. The queue clock, and the output gate below it,
+  // stop otherwise. Every term comes from a flip-flop.
   assign queue_active = (|write_valid) | (|fifo_nonempty) | (|credit_return) | valid_q;
 
   gas_clock_gate u_queue_gate (
@@ -72,10 +71,23 @@ module gas_xbar_queue
   // ---------------------------------------------------------------------------
   // Source FIFOs
   // ---------------------------------------------------------------------------
+  // A FIFO's pointers, flag and entry gates change only on its own write or
+  // pop, and a pop needs a nonempty FIFO, so each FIFO takes a gate of its
+  // own beside the queue gate. With two sources scattering, the other six
+  // FIFOs of every queue stay stopped while the queue runs.
   for (genvar s = 0; s < NUM_TILES; s++) begin : g_fifo
+    logic fifo_clk;
+
+    gas_clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (write_valid[s] || fifo_nonempty[s] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk)
+    );
+
     gas_xbar_fifo u_fifo (
-      .clk         (queue_clk),
-      .control_clk (queue_clk),
+      .clk         (fifo_clk),
+      .control_clk (fifo_clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .write       (write_valid[s]),
