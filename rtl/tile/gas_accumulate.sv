@@ -325,11 +325,12 @@ module gas_accumulate (
     end
   end
 
-  // The selects are cleared behind each update, so their clock also runs in
-  // the cycle after A2 held one.
+  // The selects load only for an update leaving A1. Behind an update they
+  // keep its selects, which reach only the adder's first stage, and that
+  // stage feeds a sum only through an update of its own.
   gas_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (a1_valid | a2_valid | ~rst_n),
+    .enable      (a1_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
   );
@@ -377,13 +378,14 @@ module gas_accumulate (
     end
   end
 
-  // The adder's clock runs from an update's A2 cycle to its A4 cycle. The
-  // cycles after its sum take the cleared operands, as an ungated adder
-  // would, so the write data seen at the bank pins is unchanged. An enable
-  // would instead put a data mux at the end of both adder stages.
+  // The adder's clock runs in an update's A2 and A3 cycles. The sum register
+  // then holds through A4, where the bank write, the distance-2 forward and
+  // the first history register read it, and keeps it after, where the bank
+  // pins show it with the write enable low. An enable would instead put a
+  // data mux at the end of both adder stages.
   gas_clock_gate u_add_gate (
     .clk         (clk),
-    .enable      (a2_valid | a3_valid | a4_valid | ~rst_n),
+    .enable      (a2_valid | a3_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (add_clk)
   );
