@@ -226,8 +226,11 @@ estimate_parasitics -placement
 # A tile clocks its registers through its own tree, the model's insertion
 # delay after its pin. An SRAM clocked after the registers of its tile, or
 # an edge port register clocked after the ports' reference, takes a hold
-# buffer on nearly every input bit. Each such gate climbs its branch until
-# its sinks are clocked a set lead ahead of their target.
+# buffer on nearly every input bit. The gates of each tile's SRAMs, and those
+# of each edge port's data registers, are hung on a buffer of their own,
+# which climbs its branch until their sinks are clocked a set lead ahead of
+# their target. The buffer stands beside its tap, so that the tap takes one
+# pin and no long wire, and the registers below the tap keep their arrival.
 proc liberty_insertion {file slew} {
   set stream [open $file]
   set text [read $stream]
@@ -254,15 +257,21 @@ proc pin_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# mean clock arrival at the sinks behind a gate
-proc sink_arrival {gate} {
-  set arrivals {}
-  set queue {}
-  foreach iterm [$gate getITerms] {
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend queue [$iterm getNet]
+      lappend nets [$iterm getNet]
     }
   }
+  return $nets
+}
+
+# mean clock arrival at the registers and SRAM pins behind a cell, through
+# buffers and gates
+proc sink_arrival {inst} {
+  set arrivals {}
+  set queue [output_nets $inst]
   while {[llength $queue] > 0} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -270,33 +279,39 @@ proc sink_arrival {gate} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$inst getMaster] isBlock]} {
+      set sink [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$sink getMaster] getName]]} {
+        lappend queue {*}[output_nets $sink]
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$sink getMaster] isBlock]} {
         lappend arrivals [pin_arrival $iterm]
       }
     }
   }
   if {[llength $arrivals] == 0} {
-    error "cts.tcl: [$gate getName] drives no clock sink"
+    error "cts.tcl: [$inst getName] drives no clock sink"
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# The gate climbs one tap at a time while its sinks are clocked later than
+proc place_beside {inst net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set box [[$driver getInst] getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# The buffer climbs one tap at a time while its sinks are clocked later than
 # the target and the tolerance, then keeps whichever of its last two taps
 # comes nearer the target.
-proc retarget_gate {gate target levels tolerance} {
-  set clock_pin [$gate findITerm CLK]
-  set tap       [$clock_pin getNet]
-  set arrival   [sink_arrival $gate]
-  set previous  {}
-  set level     0
+proc retarget_buffer {buffer target levels tolerance} {
+  set input    [$buffer findITerm A]
+  set tap      [$input getNet]
+  set arrival  [sink_arrival $buffer]
+  set previous {}
+  set level    0
   while {$arrival > $target + $tolerance && $level < $levels} {
     set driver [clock_driver $tap]
     if {$driver eq ""} {
@@ -304,20 +319,41 @@ proc retarget_gate {gate target levels tolerance} {
     }
     set previous [list $tap $arrival]
     set tap [input_net $driver]
-    $clock_pin disconnect
-    $clock_pin connect $tap
+    $input disconnect
+    $input connect $tap
+    place_beside $buffer $tap
     estimate_parasitics -placement
-    set arrival [sink_arrival $gate]
+    set arrival [sink_arrival $buffer]
     incr level
   }
   if {[llength $previous] > 0 && $arrival < $target} {
     lassign $previous previous_tap previous_arrival
     if {$previous_arrival - $target < $target - $arrival} {
-      $clock_pin disconnect
-      $clock_pin connect $previous_tap
+      $input disconnect
+      $input connect $previous_tap
+      place_beside $buffer $previous_tap
       estimate_parasitics -placement
     }
   }
+}
+
+# A buffer on the group's first tap, driving every gate of the group
+proc group_buffer {name gates} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::engine_clock_target_buffer]
+  set tap    [[[lindex $gates 0] findITerm CLK] getNet]
+  set buffer [odb::dbInst_create $block $master clkbuf_target_$name]
+  set net    [odb::dbNet_create $block clknet_target_$name]
+  $net setSigType CLOCK
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $tap
+  place_beside $buffer $tap
+  return $buffer
 }
 
 set arrivals {}
@@ -331,54 +367,58 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-# Each gate with its target: an SRAM's gate ahead of its tile's registers,
-# an edge port register's gate ahead of the mean.
-set targets {}
+# Groups with their targets: each tile's SRAM gates ahead of its registers,
+# each edge port's data gates ahead of the mean.
+set sram_groups [dict create]
 foreach entry $sram_gates {
   lassign $entry gate pin clock_net
   if {![regexp {^u_mem(\d+)} [[$pin getInst] getName] -> tile]} {
     error "cts.tcl: [[$pin getInst] getName] belongs to no tile"
   }
+  dict lappend sram_groups $tile $gate
+}
+set targets {}
+dict for {tile gates} $sram_groups {
   set tile_clock [get_pins u_tile$tile/clk]
   set insertion  [liberty_insertion $::env(TILE_VIEW_DIR)/gas_tile_SS.lib [get_property $tile_clock slew_max_rise]]
-  lappend targets $gate [expr {[get_property $tile_clock arrival_max_rise] + $insertion - $engine_sram_clock_lead}]
+  lappend targets sram$tile $gates [expr {[get_property $tile_clock arrival_max_rise] + $insertion - $engine_sram_clock_lead}]
 }
-foreach pattern $engine_port_clock_gates {
-  foreach gate [$block getInsts] {
-    if {[string match $pattern [$gate getName]]} {
-      lappend targets $gate [expr {$clock_mean - $engine_port_clock_lead}]
-    }
+set port_groups [dict create]
+foreach gate [$block getInsts] {
+  if {[regexp $engine_port_clock_gates [$gate getName] -> port]} {
+    dict lappend port_groups $port $gate
   }
 }
+dict for {port gates} $port_groups {
+  lappend targets port$port $gates [expr {$clock_mean - $engine_port_clock_lead}]
+}
 
-# A move loads the taps that other gates share, so a second pass mends the
+# A move loads the taps that other groups share, so a second pass mends the
 # arrivals that later moves shifted.
-set first_taps [dict create]
-set first_arrivals [dict create]
-foreach {gate target} $targets {
-  dict set first_taps $gate [[[$gate findITerm CLK] getNet] getName]
-  dict set first_arrivals $gate [sink_arrival $gate]
+set buffers {}
+set first_arrivals {}
+foreach {name gates target} $targets {
+  set buffer [group_buffer $name $gates]
+  lappend buffers $buffer $target [[[$buffer findITerm A] getNet] getName]
+}
+estimate_parasitics -placement
+foreach {buffer target first} $buffers {
+  lappend first_arrivals [sink_arrival $buffer]
 }
 for {set pass 0} {$pass < 2} {incr pass} {
-  foreach {gate target} $targets {
-    retarget_gate $gate $target $engine_clock_tap_levels $engine_clock_tap_tolerance
+  foreach {buffer target first} $buffers {
+    retarget_buffer $buffer $target $engine_clock_tap_levels $engine_clock_tap_tolerance
   }
 }
 
 set stream [open $report_dir/cts_clock_targets.txt w]
-puts $stream [format "%-40s %8s %8s %8s  %s" gate target before after "tap (was)"]
-set moved 0
-foreach {gate target} $targets {
-  set first [dict get $first_taps $gate]
-  set now   [[[$gate findITerm CLK] getNet] getName]
-  if {$now ne $first} {
-    incr moved
-  }
-  puts $stream [format "%-40s %8.1f %8.1f %8.1f  %s (%s)" [$gate getName] $target \
-                  [dict get $first_arrivals $gate] [sink_arrival $gate] $now $first]
+puts $stream [format "%-28s %8s %8s %8s  %s" buffer target before after "tap (first)"]
+foreach {buffer target first} $buffers before $first_arrivals {
+  puts $stream [format "%-28s %8.1f %8.1f %8.1f  %s (%s)" [$buffer getName] $target $before [sink_arrival $buffer] \
+                  [[[$buffer findITerm A] getNet] getName] $first]
 }
 close $stream
-puts "cts: $moved of [expr {[llength $targets] / 2}] clock gates moved toward their targets, clk mean [format %.1f $clock_mean] ps"
+puts "cts: [expr {[llength $buffers] / 3}] clock buffers set toward their targets, clk mean [format %.1f $clock_mean] ps"
 report_engine_stage cts_built
 
 repair_design
