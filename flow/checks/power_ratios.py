@@ -173,7 +173,6 @@ def top_kinds(report):
             raise CheckError(f"{name} has power but no kind in {report}.kinds.txt")
         power, count = kinds.get(kind_of[name], (0.0, 0))
         kinds[kind_of[name]] = (power + entry["total"], count + 1)
-    os.remove(report + ".instances.json")
     return kinds
 
 
@@ -335,6 +334,16 @@ def main():
             f"{1e3 * figures[(name, 'top')]['kinds'].get(kind, (0.0, 0))[0]:12.3f}" for name in WINDOWS)
             + f" {kinds[kind][1]:8d}")
     lines.append("")
+
+    # Power by place and unit
+    places = os.path.join(args.work, "places.txt")
+    if os.path.exists(places):
+        os.remove(places)
+    command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_places.py"),
+               "--work", args.work, "--output", places, "--windows", *WINDOWS]
+    if subprocess.run(command).returncode != 0 or not os.path.exists(places):
+        sys.exit("power_ratios.py: FAIL, no power by place and unit")
+    lines += open(places).read().rstrip("\n").split("\n") + [""]
     lines.append("verdict           " + ("FAIL: " + "; ".join(failed) if failed else "PASS"))
     os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
     open(args.output, "w").write("\n".join(lines) + "\n")
