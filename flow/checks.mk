@@ -232,6 +232,33 @@ check-flat-timing:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Hold buffers by launch and capture
+# ----------------------------------------------------------------------------
+# A report, not a check of own-checks: every hold buffer of the top is
+# traced in one flat session at SS and FF and classed by its launch and
+# capture, with the clock arrival at both ends. HOLD_BUILD names another
+# build folder (a release run, say), HOLD_SDC its constraints and HOLD_DIR
+# the report's folder.
+# HOLD_FAULT_DISCONNECT=NAME cuts that buffer's input, where it must fail.
+HOLD_BUILD  ?= build
+HOLD_SDC    ?= flow/sdc/engine_func.sdc
+HOLD_DIR    ?= $(CHECKS_DIR)/hold_groups
+HOLD_REPORT := $(HOLD_DIR)/hold_groups.txt
+
+.PHONY: report-hold-groups
+
+report-hold-groups:
+	@mkdir -p $(HOLD_DIR)
+	HOLD_SDC=$(HOLD_SDC) HOLD_REPORT=$(HOLD_REPORT) \
+	  HOLD_ENGINE_NETLIST=$(HOLD_BUILD)/engine/final/gas_engine.v HOLD_ENGINE_SPEF=$(HOLD_BUILD)/engine/final/gas_engine.spef \
+	  HOLD_TILE_NETLIST=$(HOLD_BUILD)/tile/final/gas_tile.v HOLD_TILE_SPEF=$(HOLD_BUILD)/tile/final/gas_tile.spef \
+	  HOLD_TILE_LIB_SS=$(HOLD_BUILD)/tile/views/gas_tile_SS.lib HOLD_TILE_LIB_FF=$(HOLD_BUILD)/tile/views/gas_tile_FF.lib \
+	  $(PNR) -log $(HOLD_DIR)/hold_groups.log flow/checks/hold_groups.tcl > /dev/null || \
+	  { grep '^hold_groups:' $(HOLD_DIR)/hold_groups.log; exit 1; }
+	@test -s $(HOLD_REPORT) || { echo "hold_groups: FAIL, no report ($(HOLD_DIR)/hold_groups.log)"; exit 1; }
+	@cat $(HOLD_REPORT)
+
+# ----------------------------------------------------------------------------
 # Utilization, clock skew and insertion delay
 # ----------------------------------------------------------------------------
 # The tile from its own final layout, the engine with the tile's SS timing
