@@ -50,6 +50,8 @@ module gas_engine
   logic                          core_busy_at_apb;
   logic [NUM_TILES-1:0]          tile_release_q;
   logic [NUM_TILES-1:0]          tile_rst_n;
+  logic                          tile_clock_on_q;
+  logic [NUM_TILES-1:0]          tile_clk;
 
   // Commands and completions
   logic                          apb_command_event;
@@ -231,6 +233,31 @@ module gas_engine
   end
 
   assign tile_rst_n = tile_release_q & {NUM_TILES{core_rst_n}};
+
+  // ===========================================================================
+  // Tile clocks
+  // ===========================================================================
+  // A tile works only while a command runs. Its start reaches it three
+  // cycles after the command is accepted, every update that it receives and
+  // every result that it streams fall inside the command, and the phase
+  // control goes idle only once all of them are done. Each tile's clock
+  // stops otherwise, at a gate before its clock pin, and runs through the
+  // tile's reset so that the reset reaches every register.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      tile_clock_on_q <= 1'b0;
+    else
+      tile_clock_on_q <= core_busy;
+  end
+
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile_clock
+    gas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tile_clock_on_q || !tile_rst_n[t]),
+      .test_enable (scan_en),
+      .gated_clk   (tile_clk[t])
+    );
+  end
 
   // ===========================================================================
   // APB registers and clock-domain transfers
@@ -810,7 +837,7 @@ module gas_engine
   // Tiles
   // ===========================================================================
   gas_tile u_tile0 (
-    .clk            (clk),
+    .clk            (tile_clk[0]),
     .rst_n          (tile_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -860,7 +887,7 @@ module gas_engine
   );
 
   gas_tile u_tile1 (
-    .clk            (clk),
+    .clk            (tile_clk[1]),
     .rst_n          (tile_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -910,7 +937,7 @@ module gas_engine
   );
 
   gas_tile u_tile2 (
-    .clk            (clk),
+    .clk            (tile_clk[2]),
     .rst_n          (tile_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -960,7 +987,7 @@ module gas_engine
   );
 
   gas_tile u_tile3 (
-    .clk            (clk),
+    .clk            (tile_clk[3]),
     .rst_n          (tile_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
@@ -1010,7 +1037,7 @@ module gas_engine
   );
 
   gas_tile u_tile4 (
-    .clk            (clk),
+    .clk            (tile_clk[4]),
     .rst_n          (tile_rst_n[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
@@ -1060,7 +1087,7 @@ module gas_engine
   );
 
   gas_tile u_tile5 (
-    .clk            (clk),
+    .clk            (tile_clk[5]),
     .rst_n          (tile_rst_n[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:20]),
@@ -1110,7 +1137,7 @@ module gas_engine
   );
 
   gas_tile u_tile6 (
-    .clk            (clk),
+    .clk            (tile_clk[6]),
     .rst_n          (tile_rst_n[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[27:24]),
@@ -1160,7 +1187,7 @@ module gas_engine
   );
 
   gas_tile u_tile7 (
-    .clk            (clk),
+    .clk            (tile_clk[7]),
     .rst_n          (tile_rst_n[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:28]),
