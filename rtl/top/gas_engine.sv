@@ -50,8 +50,6 @@ module gas_engine
   logic                          core_busy_at_apb;
   logic [NUM_TILES-1:0]          tile_release_q;
   logic [NUM_TILES-1:0]          tile_rst_n;
-  logic                          tile_clock_on_q;
-  logic [NUM_TILES-1:0]          tile_clk;
 
   // Commands and completions
   logic                          apb_command_event;
@@ -233,31 +231,6 @@ module gas_engine
   end
 
   assign tile_rst_n = tile_release_q & {NUM_TILES{core_rst_n}};
-
-  // ===========================================================================
-  // Tile clocks
-  // ===========================================================================
-  // A tile works only while a command runs. Its start reaches it three
-  // cycles after the command is accepted, every update that it receives and
-  // every result that it streams fall inside the command, and the phase
-  // control goes idle only once all of them are done. Each tile's clock
-  // stops otherwise, at a gate before its clock pin, and runs through the
-  // tile's reset so that the reset reaches every register.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n)
-      tile_clock_on_q <= 1'b0;
-    else
-      tile_clock_on_q <= core_busy;
-  end
-
-  for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile_clock
-    gas_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (tile_clock_on_q || !tile_rst_n[t]),
-      .test_enable (scan_en),
-      .gated_clk   (tile_clk[t])
-    );
-  end
 
   // ===========================================================================
   // APB registers and clock-domain transfers
@@ -837,7 +810,7 @@ module gas_engine
   // Tiles
   // ===========================================================================
   gas_tile u_tile0 (
-    .clk            (tile_clk[0]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -887,7 +860,7 @@ module gas_engine
   );
 
   gas_tile u_tile1 (
-    .clk            (tile_clk[1]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -937,7 +910,7 @@ module gas_engine
   );
 
   gas_tile u_tile2 (
-    .clk            (tile_clk[2]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -987,7 +960,7 @@ module gas_engine
   );
 
   gas_tile u_tile3 (
-    .clk            (tile_clk[3]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
@@ -1037,7 +1010,7 @@ module gas_engine
   );
 
   gas_tile u_tile4 (
-    .clk            (tile_clk[4]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
@@ -1087,7 +1060,7 @@ module gas_engine
   );
 
   gas_tile u_tile5 (
-    .clk            (tile_clk[5]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:20]),
@@ -1137,7 +1110,7 @@ module gas_engine
   );
 
   gas_tile u_tile6 (
-    .clk            (tile_clk[6]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[6]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[27:24]),
@@ -1187,7 +1160,7 @@ module gas_engine
   );
 
   gas_tile u_tile7 (
-    .clk            (tile_clk[7]),
+    .clk            (clk),
     .rst_n          (tile_rst_n[7]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:28]),
