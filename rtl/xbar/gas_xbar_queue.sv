@@ -73,13 +73,15 @@ module gas_xbar_queue
   // ---------------------------------------------------------------------------
   // A FIFO's pointers, flag and entry gates change only on its own write or
   // pop, and a pop needs a nonempty FIFO, so each FIFO takes a gate of its
-  // own beside the queue gate. With two sources scattering, the other six
-  // FIFOs of every queue stay stopped while the queue runs.
+  // own below the queue gate. With two sources scattering, the other six
+  // FIFOs of every queue stay stopped while the queue runs. Hung on the free
+  // clock instead, the 64 gates added about 50 buffers to the free tree and
+  // 0.3 mW to an idle engine.
   for (genvar s = 0; s < NUM_TILES; s++) begin : g_fifo
     logic fifo_clk;
 
     gas_clock_gate u_fifo_gate (
-      .clk         (clk),
+      .clk         (queue_clk),
       .enable      (write_valid[s] || fifo_nonempty[s] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (fifo_clk)
