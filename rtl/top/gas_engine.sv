@@ -132,6 +132,8 @@ module gas_engine
   logic [NUM_TILES-1:0]          edge_port_ready;
   logic [NUM_TILES-1:0]          edge_end_taken;
   logic [NUM_TILES-1:0]          edge_scatter_start;
+  logic [NUM_TILES-1:0]          edge_port_out_valid;
+  logic [NUM_TILES-1:0]          edge_port_clk;
   logic [7:4]                    edge_link_valid;
   logic [7:4]                    edge_link_ready;
   logic [63:0]                   edge_link_data    [4:7];
@@ -496,9 +498,23 @@ module gas_engine
   assign edge_ready   = edge_port_ready & edge_open_q & {NUM_TILES{core_rst_n}};
   assign result_valid = result_port_valid & {NUM_TILES{core_rst_n}};
 
+  // Each edge port stage takes its clock from a gate of its own, open while
+  // its lane is open or the stage holds a word, and which the layout hangs
+  // on an early tap of the tree, ahead of the ports' reference.
+  assign edge_port_out_valid = {edge_link_valid, tile_edge_valid[3:0]};
+
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_edge_clock
+    gas_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (edge_open_q[t] || edge_port_out_valid[t] || !edge_port_ready[t] || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (edge_port_clk[t])
+    );
+  end
+
   // Edge port registers, south band
   gas_stream_reg u_edge_port0 (
-    .clk       (clk),
+    .clk       (edge_port_clk[0]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[0]),
@@ -510,7 +526,7 @@ module gas_engine
   );
 
   gas_stream_reg u_edge_port1 (
-    .clk       (clk),
+    .clk       (edge_port_clk[1]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[1]),
@@ -522,7 +538,7 @@ module gas_engine
   );
 
   gas_stream_reg u_edge_port2 (
-    .clk       (clk),
+    .clk       (edge_port_clk[2]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[2]),
@@ -534,7 +550,7 @@ module gas_engine
   );
 
   gas_stream_reg u_edge_port3 (
-    .clk       (clk),
+    .clk       (edge_port_clk[3]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[3]),
@@ -546,7 +562,7 @@ module gas_engine
   );
 
   gas_stream_reg u_edge_port4 (
-    .clk       (clk),
+    .clk       (edge_port_clk[4]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[4]),
@@ -558,7 +574,7 @@ module gas_engine
   );
 
   gas_stream_reg u_edge_port5 (
-    .clk       (clk),
+    .clk       (edge_port_clk[5]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[5]),
@@ -570,7 +586,7 @@ module gas_engine
   );
 
   gas_stream_reg u_edge_port6 (
-    .clk       (clk),
+    .clk       (edge_port_clk[6]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[6]),
@@ -582,7 +598,7 @@ module gas_engine
   );
 
   gas_stream_reg u_edge_port7 (
-    .clk       (clk),
+    .clk       (edge_port_clk[7]),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (edge_port_valid[7]),

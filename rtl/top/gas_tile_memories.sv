@@ -58,6 +58,7 @@ module gas_tile_memories (
   logic [63:0] background;
   logic        control_clk;
   logic        bist_clk;
+  logic        sram_clk;
 
   // ---------------------------------------------------------------------------
   // BIST input register
@@ -131,10 +132,24 @@ module gas_tile_memories (
   assign background = {64{data_q}};
 
   // ---------------------------------------------------------------------------
+  // Macro clocks
+  // ---------------------------------------------------------------------------
+  // The three macros' own gates take their clock from one gate of the group,
+  // open while the tile enables a bank or BIST runs, and which the layout
+  // hangs on an early tap of the tree. The long clock wire from that tap to
+  // the macros then runs only in those cycles.
+  gas_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sum0_ren || sum0_wen || sum1_ren || sum1_wen || rank_ce || mode_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Sum banks
   // ---------------------------------------------------------------------------
   gas_sum_bank u_sum0 (
-    .clk        (clk),
+    .clk        (sram_clk),
     .scan_en    (scan_en),
     .ren        (sum0_ren),
     .raddr      (sum0_raddr),
@@ -152,7 +167,7 @@ module gas_tile_memories (
   );
 
   gas_sum_bank u_sum1 (
-    .clk        (clk),
+    .clk        (sram_clk),
     .scan_en    (scan_en),
     .ren        (sum1_ren),
     .raddr      (sum1_raddr),
@@ -173,7 +188,7 @@ module gas_tile_memories (
   // Rank bank
   // ---------------------------------------------------------------------------
   gas_rank_bank u_rank (
-    .clk        (clk),
+    .clk        (sram_clk),
     .scan_en    (scan_en),
     .ce         (rank_ce),
     .we         (rank_we),
