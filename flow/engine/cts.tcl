@@ -20,12 +20,14 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin is driven by its own clock gate in the bank wrapper.
-# The tree builder would put those gates on one tree with the tiles' clock
+# Each SRAM clock pin is driven by its own clock gate in the bank wrapper,
+# and a tile's three macros take their gates' clock from one group gate.
+# The tree builder would put the macros on one tree with the tiles' clock
 # pins, balanced by the tiles' insertion delay, and clock the SRAMs far ahead
-# of the registers that drive their inputs. The gates are taken off the net
-# here and hung on the register tree once it stands.
-set sram_gates {}
+# of the registers that drive their inputs. The group gates are taken off
+# the net here and hung on the register tree once it stands.
+set sram_gates  {}
+set group_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
@@ -39,13 +41,43 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
       error "cts.tcl: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
     }
-    set gate       [$driver getInst]
-    set gate_clock [$gate findITerm CLK]
-    lappend sram_gates [list $gate $iterm [[$gate_clock getNet] getName]]
-    $gate_clock disconnect
+    set gate  [$driver getInst]
+    set group [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$group eq "NULL" || ![string match ICG* [[[$group getInst] getMaster] getName]]} {
+      error "cts.tcl: [$gate getName] takes no clock from a group gate"
+    }
+    lappend sram_gates [list $gate $iterm]
+    dict set group_gates [[$group getInst] getName] [$group getInst]
   }
 }
-puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
+foreach gate [dict values $group_gates] {
+  [$gate findITerm CLK] disconnect
+}
+puts "cts: [dict size $group_gates] SRAM group gates of [llength $sram_gates] SRAM clock gates taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Queue gates together
+# ----------------------------------------------------------------------------
+# Each queue's FIFO gates stand at its queue gate, so that the queue clock,
+# which runs while any FIFO of the queue is busy, takes a short net, and
+# each FIFO's own wire to its entries runs only while that FIFO is busy.
+set stacked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cut  [string first .g_fifo $name]
+  if {![string match *.u_fifo_gate.u_icg $name] || $cut < 0} {
+    continue
+  }
+  set anchor [$block findInst "[string range $name 0 [expr {$cut - 1}]].u_queue_gate.u_icg"]
+  if {$anchor eq "NULL"} {
+    error "cts.tcl: no queue gate for $name"
+  }
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  incr stacked
+}
+detailed_placement
+puts "cts: $stacked FIFO gates moved to their queue gates"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -62,12 +94,14 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM clock gate is placed beside its clock pin and fed from the
-# register tree a set number of levels above the nearest leaf buffer of an
-# ungated branch. On the leaf net itself, the 25 fF of each SRAM clock pin
-# slowed the leaf and its registers, and the SRAMs then took their inputs up
-# to 140 ps after the registers that drive them. The gate is sized to drive
-# the pin as the buffer that it replaces did.
+# Each SRAM clock gate is placed beside its clock pin, sized to drive the
+# pin as a leaf buffer would. Each group gate is fed from the register tree
+# a set number of levels above the nearest leaf buffer of an ungated branch
+# and placed beside that tap, from where it drives the long wire to its
+# macros' gates; the arrival targets below move it further up. On the leaf
+# net itself, the 25 fF of each SRAM clock pin slowed the leaf and its
+# registers, and the SRAMs then took their inputs up to 140 ps after the
+# registers that drive them.
 proc clock_driver {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -120,32 +154,22 @@ foreach net [$block getNets] {
   }
 }
 
+proc place_beside {inst net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set box [[$driver getInst] getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 set gate_master [[ord::get_db] findMaster $engine_sram_clock_gate]
-set report_lines {}
 foreach entry $sram_gates {
-  lassign $entry gate pin clock_net
+  lassign $entry gate pin
   set macro [$pin getInst]
   lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf driver leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance && [ungated_branch $driver $clock_net]} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts.tcl: no ungated register leaf for [$gate getName]"
-  }
-  set tap [input_net $best]
-  for {set level 1} {$level < $engine_sram_clock_levels && [clock_driver $tap] ne ""} {incr level} {
-    set tap [input_net [clock_driver $tap]]
-  }
-
   $gate swapMaster $gate_master
-  [$gate findITerm CLK] connect $tap
 
   # Beside the pin edge, outside the macro; legalized below.
   set box [$macro getBBox]
@@ -156,7 +180,34 @@ foreach entry $sram_gates {
   }
   $gate setLocation $gate_x $y
   $gate setPlacementStatus PLACED
-  lappend report_lines [format "%-40s %-10s from %s" [$gate getName] [[$pin getMTerm] getName] [$tap getName]]
+}
+
+set group_master [[ord::get_db] findMaster $engine_clock_group_gate]
+set report_lines {}
+dict for {name group} $group_gates {
+  set x [[$group getBBox] xCenter]
+  set y [[$group getBBox] yCenter]
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance && [ungated_branch $driver clk]} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts.tcl: no ungated register leaf for $name"
+  }
+  set tap [input_net $best]
+  for {set level 1} {$level < $engine_sram_clock_levels && [clock_driver $tap] ne ""} {incr level} {
+    set tap [input_net [clock_driver $tap]]
+  }
+  $group swapMaster $group_master
+  [$group findITerm CLK] connect $tap
+  place_beside $group $tap
+  lappend report_lines [format "%-40s from %s" $name [$tap getName]]
 }
 global_connect
 detailed_placement
@@ -164,7 +215,7 @@ detailed_placement
 set stream [open $report_dir/cts_sram_clocks.txt w]
 puts $stream [join $report_lines "\n"]
 close $stream
-puts "cts: [llength $report_lines] SRAM clock gates on the register tree"
+puts "cts: [llength $report_lines] SRAM group gates on the register tree"
 
 # ----------------------------------------------------------------------------
 # Early clock for the core reset synchronizer
@@ -226,11 +277,11 @@ estimate_parasitics -placement
 # A tile clocks its registers through its own tree, the model's insertion
 # delay after its pin. An SRAM clocked after the registers of its tile, or
 # an edge port register clocked after the ports' reference, takes a hold
-# buffer on nearly every input bit. The gates of each tile's SRAMs, and those
-# of each edge port's data registers, are hung on a buffer of their own,
-# which climbs its branch until their sinks are clocked a set lead ahead of
-# their target. The buffer stands beside its tap, so that the tap takes one
-# pin and no long wire, and the registers below the tap keep their arrival.
+# buffer on nearly every input bit. Each tile's SRAM group gate and each
+# edge port's gate climbs its branch until its sinks are clocked a set lead
+# ahead of their target. The gate stands beside its tap, so that the tap
+# takes one pin and no long wire and the registers below it keep their
+# arrival, and the long wire beyond it runs only while the gate is open.
 proc liberty_insertion {file slew} {
   set stream [open $file]
   set text [read $stream]
@@ -267,7 +318,7 @@ proc output_nets {inst} {
   return $nets
 }
 
-# mean clock arrival at the registers and SRAM pins behind a cell, through
+# mean clock arrival at the registers and SRAM pins behind a gate, through
 # buffers and gates
 proc sink_arrival {inst} {
   set arrivals {}
@@ -293,23 +344,13 @@ proc sink_arrival {inst} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-proc place_beside {inst net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return
-  }
-  set box [[$driver getInst] getBBox]
-  $inst setLocation [$box xMax] [$box yMin]
-  $inst setPlacementStatus PLACED
-}
-
-# The buffer climbs one tap at a time while its sinks are clocked later than
+# The gate climbs one tap at a time while its sinks are clocked later than
 # the target and the tolerance, then keeps whichever of its last two taps
 # comes nearer the target.
-proc retarget_buffer {buffer target levels tolerance} {
-  set input    [$buffer findITerm A]
+proc retarget_gate {gate target levels tolerance} {
+  set input    [$gate findITerm CLK]
   set tap      [$input getNet]
-  set arrival  [sink_arrival $buffer]
+  set arrival  [sink_arrival $gate]
   set previous {}
   set level    0
   while {$arrival > $target + $tolerance && $level < $levels} {
@@ -321,9 +362,9 @@ proc retarget_buffer {buffer target levels tolerance} {
     set tap [input_net $driver]
     $input disconnect
     $input connect $tap
-    place_beside $buffer $tap
+    place_beside $gate $tap
     estimate_parasitics -placement
-    set arrival [sink_arrival $buffer]
+    set arrival [sink_arrival $gate]
     incr level
   }
   if {[llength $previous] > 0 && $arrival < $target} {
@@ -331,29 +372,10 @@ proc retarget_buffer {buffer target levels tolerance} {
     if {$previous_arrival - $target < $target - $arrival} {
       $input disconnect
       $input connect $previous_tap
-      place_beside $buffer $previous_tap
+      place_beside $gate $previous_tap
       estimate_parasitics -placement
     }
   }
-}
-
-# A buffer on the group's first tap, driving every gate of the group
-proc group_buffer {name gates} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::engine_clock_target_buffer]
-  set tap    [[[lindex $gates 0] findITerm CLK] getNet]
-  set buffer [odb::dbInst_create $block $master clkbuf_target_$name]
-  set net    [odb::dbNet_create $block clknet_target_$name]
-  $net setSigType CLOCK
-  foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $tap
-  place_beside $buffer $tap
-  return $buffer
 }
 
 set arrivals {}
@@ -367,58 +389,47 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-# Groups with their targets: each tile's SRAM gates ahead of its registers,
-# each edge port's data gates ahead of the mean.
-set sram_groups [dict create]
-foreach entry $sram_gates {
-  lassign $entry gate pin clock_net
-  if {![regexp {^u_mem(\d+)} [[$pin getInst] getName] -> tile]} {
-    error "cts.tcl: [[$pin getInst] getName] belongs to no tile"
-  }
-  dict lappend sram_groups $tile $gate
-}
+# Gates with their targets
 set targets {}
-dict for {tile gates} $sram_groups {
+dict for {name group} $group_gates {
+  if {![regexp {^u_mem(\d+)\.} $name -> tile]} {
+    error "cts.tcl: $name belongs to no tile"
+  }
   set tile_clock [get_pins u_tile$tile/clk]
   set insertion  [liberty_insertion $::env(TILE_VIEW_DIR)/gas_tile_SS.lib [get_property $tile_clock slew_max_rise]]
-  lappend targets sram$tile $gates [expr {[get_property $tile_clock arrival_max_rise] + $insertion - $engine_sram_clock_lead}]
+  lappend targets $group [expr {[get_property $tile_clock arrival_max_rise] + $insertion - $engine_sram_clock_lead}]
 }
-set port_groups [dict create]
 foreach gate [$block getInsts] {
-  if {[regexp $engine_port_clock_gates [$gate getName] -> port]} {
-    dict lappend port_groups $port $gate
+  if {[regexp $engine_port_clock_gates [$gate getName]]} {
+    place_beside $gate [[$gate findITerm CLK] getNet]
+    lappend targets $gate [expr {$clock_mean - $engine_port_clock_lead}]
   }
 }
-dict for {port gates} $port_groups {
-  lappend targets port$port $gates [expr {$clock_mean - $engine_port_clock_lead}]
-}
-
-# A move loads the taps that other groups share, so a second pass mends the
-# arrivals that later moves shifted.
-set buffers {}
-set first_arrivals {}
-foreach {name gates target} $targets {
-  set buffer [group_buffer $name $gates]
-  lappend buffers $buffer $target [[[$buffer findITerm A] getNet] getName]
+if {[llength $targets] != 32} {
+  error "cts.tcl: [expr {[llength $targets] / 2}] gates with arrival targets, not 16"
 }
 estimate_parasitics -placement
-foreach {buffer target first} $buffers {
-  lappend first_arrivals [sink_arrival $buffer]
+
+# A move loads the taps that other gates share, so a second pass mends the
+# arrivals that later moves shifted.
+set first {}
+foreach {gate target} $targets {
+  lappend first [[[$gate findITerm CLK] getNet] getName] [sink_arrival $gate]
 }
 for {set pass 0} {$pass < 2} {incr pass} {
-  foreach {buffer target first} $buffers {
-    retarget_buffer $buffer $target $engine_clock_tap_levels $engine_clock_tap_tolerance
+  foreach {gate target} $targets {
+    retarget_gate $gate $target $engine_clock_tap_levels $engine_clock_tap_tolerance
   }
 }
 
 set stream [open $report_dir/cts_clock_targets.txt w]
-puts $stream [format "%-28s %8s %8s %8s  %s" buffer target before after "tap (first)"]
-foreach {buffer target first} $buffers before $first_arrivals {
-  puts $stream [format "%-28s %8.1f %8.1f %8.1f  %s (%s)" [$buffer getName] $target $before [sink_arrival $buffer] \
-                  [[[$buffer findITerm A] getNet] getName] $first]
+puts $stream [format "%-32s %8s %8s %8s  %s" gate target before after "tap (first)"]
+foreach {gate target} $targets {tap before} $first {
+  puts $stream [format "%-32s %8.1f %8.1f %8.1f  %s (%s)" [$gate getName] $target $before [sink_arrival $gate] \
+                  [[[$gate findITerm CLK] getNet] getName] $tap]
 }
 close $stream
-puts "cts: [expr {[llength $buffers] / 3}] clock buffers set toward their targets, clk mean [format %.1f $clock_mean] ps"
+puts "cts: [expr {[llength $targets] / 2}] clock gates set toward their targets, clk mean [format %.1f $clock_mean] ps"
 report_engine_stage cts_built
 
 repair_design

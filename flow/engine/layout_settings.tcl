@@ -23,14 +23,14 @@ set engine_early_clock_registers  {u_core_reset_sync.*}
 set engine_early_clock_levels     1
 # Clock arrival targets (ps, SS). Each tile's SRAMs are clocked this far
 # ahead of the tile's registers, which covers most of the macros' 50 ps
-# input hold, and each edge port's data registers this far ahead of the
-# mean that the port budgets count from, within the ports' skew window of
-# 58.8 ps. A group's buffer climbs at most the set number of taps, and a tap
-# this much late counts as on time.
+# input hold, and each edge port stage this far ahead of the mean that the
+# port budgets count from, within the ports' skew window of 58.8 ps. A gate
+# climbs at most the set number of taps, and a tap this much late counts as
+# on time. The SRAM group gate drives the wire to its three macros' gates.
 set engine_sram_clock_lead        30
 set engine_port_clock_lead        25
-set engine_port_clock_gates       {^u_edge_port(\d+)\.u_(?:main|skid)_gate\.u_icg$}
-set engine_clock_target_buffer    BUFx6f_ASAP7_75t_L
+set engine_port_clock_gates       {^g_edge_clock\\?\[\d+\\?\]\.u_gate\.u_icg$}
+set engine_clock_group_gate       ICGx2_ASAP7_75t_L
 set engine_clock_tap_levels       6
 set engine_clock_tap_tolerance    10
 
