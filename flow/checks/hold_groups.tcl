@@ -146,6 +146,14 @@ proc arrival {pin corner} {
       }
     }
   }
+  # A register with no timed input, as the reset synchronizer's first
+  # stage, gives its late arrival as the source latency of the longest path
+  # that it launches.
+  if {$found eq ""} {
+    foreach end [find_timing_paths -from $pin -path_delay max -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+      set found [expr {[$end source_clk_latency] * 1e12}]
+    }
+  }
   if {$found eq ""} {
     error "no timed check clocked at $name at $corner"
   }
