@@ -345,37 +345,46 @@ proc sink_arrival {inst} {
 }
 
 # The gate climbs one tap at a time while its sinks are clocked later than
-# the target and the tolerance, then keeps whichever of its last two taps
-# comes nearer the target.
+# the target and the tolerance. A tap far up the tree lies far from the
+# sinks, and its wire can make them later again, so the gate keeps the tap
+# that came nearest the target, a late one counting double.
 proc retarget_gate {gate target levels tolerance} {
-  set input    [$gate findITerm CLK]
-  set tap      [$input getNet]
-  set arrival  [sink_arrival $gate]
-  set previous {}
-  set level    0
+  set input   [$gate findITerm CLK]
+  set tap     [$input getNet]
+  set arrival [sink_arrival $gate]
+  set best    $tap
+  set miss    [target_miss $arrival $target]
+  set level   0
   while {$arrival > $target + $tolerance && $level < $levels} {
     set driver [clock_driver $tap]
     if {$driver eq ""} {
       break
     }
-    set previous [list $tap $arrival]
     set tap [input_net $driver]
     $input disconnect
     $input connect $tap
     place_beside $gate $tap
     estimate_parasitics -placement
     set arrival [sink_arrival $gate]
+    if {[target_miss $arrival $target] < $miss} {
+      set best $tap
+      set miss [target_miss $arrival $target]
+    }
     incr level
   }
-  if {[llength $previous] > 0 && $arrival < $target} {
-    lassign $previous previous_tap previous_arrival
-    if {$previous_arrival - $target < $target - $arrival} {
-      $input disconnect
-      $input connect $previous_tap
-      place_beside $gate $previous_tap
-      estimate_parasitics -placement
-    }
+  if {$best ne $tap} {
+    $input disconnect
+    $input connect $best
+    place_beside $gate $best
+    estimate_parasitics -placement
   }
+}
+
+proc target_miss {arrival target} {
+  if {$arrival > $target} {
+    return [expr {2.0 * ($arrival - $target)}]
+  }
+  return [expr {$target - $arrival}]
 }
 
 set arrivals {}

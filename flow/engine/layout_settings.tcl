@@ -30,7 +30,7 @@ set engine_early_clock_levels     1
 set engine_sram_clock_lead        30
 set engine_port_clock_lead        25
 set engine_port_clock_gates       {^g_edge_clock\\?\[\d+\\?\]\.u_gate\.u_icg$}
-set engine_clock_group_gate       ICGx2_ASAP7_75t_L
+set engine_clock_group_gate       ICGx5_ASAP7_75t_L
 set engine_clock_tap_levels       6
 set engine_clock_tap_tolerance    10
 
