@@ -12,7 +12,8 @@ Quilting-GAS Design Review Findings
 The plan was reviewed against the requirements by working concrete cases through it: pipeline
 hazards, reset and clock-domain behaviour, area against the floorplan, and the power and timing
 budgets. A second reading added five cases (R2-1 to R2-5), and a reading of the test structure
-after release 1.0 added three (T-1 to T-3). Each row gives the failing case, its
+after release 1.0 added three (T-1 to T-3), and a reading of release 1.1's power and hold
+figures added two (P-1 and P-2). Each row gives the failing case, its
 severity, the fix taken or the reason for none, and the test or run that covers it. Run names
 refer to the engine bench (tests/README.rst), the tile bench and the protocol models (formal/).
 
@@ -206,3 +207,26 @@ The findings are listed below in the order they were raised.
        (plan, section 8.3).
      - Own capture check on the final netlists of both levels, which fails on a description with
        two positions swapped and on one with a flip-flop left out.
+   * - P-1
+     - With tiles 0 and 1 scattering, every output queue's gate opens the pointers, flags and
+       entry gates of all eight source FIFOs though six never receive (0.674 mW of gated clock
+       buffers in the queues), and an accumulating-only tile clocks its adder a third cycle and
+       its selects a second one per isolated update (0.100 and 0.033 mW against 0.060 and 0.022
+       at the workload's rate). The window reads 34.3% of full load.
+     - medium
+     - Each queue FIFO has a gate of its own below the queue gate, and the tile's adder clock runs
+       in A2 and A3 only and its selects load only for an entry leaving A1 (plan, sections 5 and
+       6.2). The early clock wires of P-2 run behind group gates.
+     - Own power check of the release run: 13.359 mW with two scattering (32.3%) and 2.321 mW
+       idle (5.6%); engine and tile benches, coverage and mutants in the sign-off command.
+   * - P-2
+     - The SRAM clock gates tap the tree a set number of levels above their leaf, so the macros
+       of tile 7 are clocked up to 60 ps after the tile registers that drive their inputs, which
+       need 50 ps of hold, and the edge port registers sit after the ports' reference: 2,695 and
+       1,455 of the top's 5,021 hold buffers.
+     - medium
+     - Each tile's SRAM group gate and each edge port gate climbs the tree to an arrival target,
+       30 ps ahead of the tile's registers and 25 ps ahead of the mean (plan, section 5).
+     - Hold report on the release layout (2,240 hold buffers, 437 and 948 in those groups);
+       own clocks report (top clk registers spread over 80.7 ps against 85.6); sign-off slack at
+       both levels and own flat timing.

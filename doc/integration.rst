@@ -36,7 +36,7 @@ Item                        Value
 =========================== ======================================================================
 Die                         322.056 x 241.920 um (77,911.8 um2), origin at the lower left corner
 Core                        319.896 x 239.760 um, 1.08 um inside the die edge
-Tiles                       8 of 65.178 x 64.800 um in two rows of four, the south row R0 and the
+Tiles                       8 of 65.016 x 64.800 um in two rows of four, the south row R0 and the
                             north row MX, with 12 um channels
 SRAMs                       24, in a band south of the south row and a band north of the north row
 South edge pins             1,056 on M5 for the eight stream lanes, lane t in front of tile
@@ -147,14 +147,16 @@ the domains passes a two-stage synchronizer, and the data beside each toggle is 
 
 The clock arrival at the register clock pins, late at SS from the engine's clock pins, is listed
 below (own clocks report of the release run). The tiles' registers were timed flat, with each
-instance's extracted wires.
+instance's extracted wires. Each tile's SRAMs are clocked about 30 ps ahead of the tile's
+registers and the edge port stages about 25 ps ahead of the top's mean, from early taps of the
+tree (plan, section 5).
 
 =============================== ========= ========== =========== ==========
 Registers                       Count     Min (ps)   Mean (ps)   Max (ps)
 =============================== ========= ========== =========== ==========
-Top, clk                        15,267    334.9      383.3       420.6
-Tiles in the engine, clk        22,808    361.3      374.2       386.4
-Top, pclk                       257       101.4      102.3       103.7
+Top, clk                        15,267    363.7      421.6       444.4
+Tiles in the engine, clk        22,808    375.2      387.4       402.3
+Top, pclk                       257       97.1       98.8        102.5
 =============================== ========= ========== =========== ==========
 
 4.2 Resets
@@ -393,11 +395,11 @@ tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate, 
 Condition        Bench run and window (ns)    Tile 0 Tiles  Top    Engine Ratio  Limit Verdict
                                               (mW)   (mW)   (mW)   (mW)
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
-Full load        ``workload``,                3.187  25.763 16.595 42.358 1.000
+Full load        ``workload``,                3.155  25.520 15.849 41.369 1.000
                  697.300 to 4,797.492
-Idle             ``idle``,                    0.126  1.008  1.534  2.542  0.060  0.15  pass
+Idle             ``idle``,                    0.122  0.977  1.344  2.321  0.056  0.15  pass
                  677.300 to 20,737.300
-Two scattering   ``two_scatter``,             2.091  8.469  6.080  14.549 0.343  0.35  pass
+Two scattering   ``two_scatter``,             2.034  7.967  5.392  13.359 0.323  0.35  pass
                  697.300 to 4,308.276
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
 
@@ -407,11 +409,12 @@ ratio is the engine's power over its full load. The runs clocked ``clk`` at 1.17
 glitches are not counted. Tile power uses the tile's extracted wires, and the top's uses the
 engine's. In each run 99% of the pins of the top and of each tile were annotated from the dump
 (the check's logs under ``build/checks/power/``), against the check's floor of 95%. The 24 SRAMs
-and the tiles' timing models are not standard cells. The SRAMs took 38.3 mW at full load, 3.1 mW
+and the tiles' timing models are not standard cells. The SRAMs took 38.4 mW at full load, 3.1 mW
 idle and 13.1 mW with two tiles scattering, from their typical-only views, which is an estimate.
 
-The free clock tree of the top draws 1.27 mW in every window and is half of the idle figure. The
-top's power by kind of cell is given in the power record, section 6.
+The free clock tree of the top draws 1.11 mW in every window and is most of the idle figure. The
+check also breaks each window down by unit and place (``build/checks/power.txt``), and the
+power recovery record, section 5, gives the top's power by kind of cell against release 1.1.
 
 9. Keep-outs for the Thermal Sensor and Process Monitor
 =======================================================

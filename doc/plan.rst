@@ -173,10 +173,15 @@ Registers                       Gate opens                               Level
 =============================== ======================================== ==========================
 Accumulate stage data           the stage before holds a valid entry     tile, one gate a stage
 Bank read data                  a bank read in the cycle before          tile, one gate a bank
-Adder stages                    a valid entry in stages 2 to 4           tile
+Operand selects                 a valid entry in stage 1                 tile
+Adder stages                    a valid entry in stage 2 or 3            tile
 Scatter multiplier              a head edge in the multiplier            tile, below scatter
-Output queue pointers, picker   a FIFO holds or receives an update       top, one gate a queue
+Output queue picker, output     a FIFO holds or receives an update       top, one gate a queue
+Queue FIFO pointers, entries    the FIFO holds or receives an update     top, one gate a FIFO,
+                                                                         below the queue gate
 Input stage credits             an update waits or a credit returns      top, one gate a source
+Edge port stage                 its lane is open or it holds a word      top, one gate a port
+SRAM clock gates                the tile enables a bank, or BIST runs    top, one gate a tile
 Band configuration copies       command issue                            top
 Band residual copies            an apply command runs                    top
 BIST addresses, data, counters  BIST runs                                top
@@ -185,6 +190,14 @@ Residual reduction              the reduction runs                       top
 Handshake data                  its event or clear                       top, each domain
 =============================== ======================================== ==========================
 
+The SRAM group gates and the edge port gates stand on early taps of the tree. Each tile's SRAMs
+are clocked 30 ps ahead of the tile's registers, whose arrival is the tile's pin arrival and the
+insertion delay of its timing model, which covers most of the macros' 50 ps input hold. Each edge
+port stage is clocked 25 ps ahead of the mean arrival that the port budgets count from, inside
+the ports' skew window of 58.8 ps. Hold at those inputs is then met by the tree rather than by
+buffers on every bit, and the long clock wire from each early tap runs only while its gate is
+open (section 6.2).
+
 6. Power
 ========
 
@@ -192,6 +205,60 @@ Bumps for VDD and VSS stand at a 50 um pitch over the engine, on M8 and M9 meshe
 straps down to the tiles' M6 supply pins and M5 straps over the macros' M4 pins. The limit of 3%
 at 1.25 times full load is 2.4% at the workload's power, shared as 0.4% inside the tile and 2.0%
 from the bumps to the tile pins. Each sum macro counts 2.0 mW and each rank macro 2.5 mW.
+
+6.1 Standard-Cell Power by Place
+--------------------------------
+
+Release 1.2 targets a two-scatter window of at most 13.98 mW and 33.0% of full load, with idle
+no higher than release 1.1's 2.542 mW and 6.0%. The power check breaks each window down by unit
+(``make check-power``). The units of release 1.1 and of release 1.2's layout are listed below
+(mW, TT). The tiles' figures are all eight instances.
+
+==================== =========== =========== =========== ===========
+Unit                 1.1 two     1.1 idle    1.2 two     1.2 idle
+==================== =========== =========== =========== ===========
+Output queues        2.282       0.053       1.834       0.050
+Clock trunk          0.986       0.986       0.753       0.753
+Input stages         0.677       0.060       0.694       0.085
+SRAM wrappers        0.645       0.048       0.528       0.016
+Stream registers     0.602       0.074       0.624       0.120
+West control         0.463       0.301       0.496       0.294
+Band hops            0.424       0.011       0.437       0.021
+Other top cells      0.000       0.000       0.026       0.004
+Top                  6.080       1.534       5.392       1.344
+Tiles                8.469       1.008       7.967       0.977
+Engine               14.549      2.542       13.359      2.321
+==================== =========== =========== =========== ===========
+
+6.2 Power Changes
+-----------------
+
+Each change of release 1.2 is listed below with its saving as estimated from the breakdown of
+release 1.1 and as measured on the layouts of the power recovery record (section 4), mW with two
+tiles scattering.
+
+=============================== ============================================= ========= ========
+Change                          Design                                        Estimate  Measured
+=============================== ============================================= ========= ========
+Arrival targets for SRAMs and   each tile's SRAMs clocked 30 ps ahead of its  -0.17     -0.170
+edge ports                      registers, each edge port stage 25 ps ahead
+                                of the mean; hold buffers 5,021 to 1,605
+Queue FIFO gates                each FIFO's pointers, flag and entry gates    -0.40     -0.306
+                                behind a gate of its own, enabled by its
+                                write or its nonempty flag
+Tile adder and select clocks    adder clock in A2 and A3 only, selects load   -0.26     -0.502
+                                only for an entry leaving A1
+Group gates on early taps       one gate a tile's SRAMs (a bank enabled or    idle      idle
+                                BIST), one a port (lane open or a word held), -0.20     -0.293
+                                hung where the arrival buffers stood
+=============================== ============================================= ========= ========
+
+The FIFO gates stand below the queue gate, since on the free clock their 64 clock pins grew the
+free tree and idle by 0.3 mW, and each stands at its queue gate. The arrival targets first moved
+the gates themselves up the tree, whose wire and pins on the upper nets made the registers below
+them later, and then buffers, which ran their long wire in every window. The group gates run that
+wire only while a bank or a lane is busy. The tiles' own clocks are not gated at the top, since
+the power check takes a tile's clock activity from its constraints and cannot credit such a gate.
 
 7. Port Budgets
 ===============
@@ -287,19 +354,19 @@ the same state set directly.
 
 The first synthesis at full size set the tile's size, the die and ``XBAR_DEPTH``. The figures below
 come from the runs recorded in runs/. The first column is that of the first synthesis, the second
-that of the final RTL and layout (sign-off record, section 11, layout of commit 771669d). Cells are
+that of the RTL and layout of release 1.2 (release record). Cells are
 placed standard cells without taps and fillers, counted in each level's final netlist.
 
 ================================ ================ ================ ==================================
 Figure                           First            Final            Note
 ================================ ================ ================ ==================================
-Tile, synthesized                15,781 cells     15,798 cells     2,851 flip-flops, 16 clock gates
-Tile, routed                     18,017 cells     17,978 cells     planned 20,000
-Tile outline (um)                65.232 x 64.800  65.178 x 64.800  58% starting utilization
-Top, synthesized, depth 3        38,769 cells     40,556 cells     15,524 flip-flops, 402 clock gates
-Top, routed                      .                51,254 cells     planned 16,000, 3,056 of them
+Tile, synthesized                15,781 cells     15,745 cells     2,851 flip-flops, 16 clock gates
+Tile, routed                     18,017 cells     18,016 cells     planned 20,000
+Tile outline (um)                65.232 x 64.800  65.016 x 64.800  58% starting utilization
+Top, synthesized, depth 3        38,769 cells     40,696 cells     15,524 flip-flops, 482 clock gates
+Top, routed                      .                51,237 cells     planned 16,000, 2,240 of them
                                                                    hold buffers
-Engine, eight tiles and the top  about 201,000    195,078 cells    planned 176,000
+Engine, eight tiles and the top  about 201,000    195,365 cells    planned 176,000
 ================================ ================ ================ ==================================
 
 The sign-off command's figure of cells at all levels (166,242 on the same layout) counts 15,712 a
@@ -320,9 +387,9 @@ The die follows from the tile and the band height, as listed below for the final
 Dimension                        Value (um)       Derivation
 ================================ ================ ==============================================
 Tile slot pitch                  76.896           tile width and 12 um, rounded down to tracks
-Channel between columns          11.718           slot pitch less tile width
+Channel between columns          11.880           slot pitch less tile width
 Channel between rows             12.000           keeps the mirrored row's M6 pins on track
-South and north bands            48.648, 49.512   band cells at 45% of the free band area, and at
+South and north bands            48.840, 49.320   band cells at 45% of the free band area, and at
                                                   least the rank macro's 42.0 um and a 6.48 um gap
 West end                         12.312           one channel wide
 Die                              322.06 x 241.92  core of 319.896 x 239.760 and a 1.08 um margin

@@ -274,6 +274,46 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; flat +34.1 / +7.1; 52,876 top cells, 5,021 hold buffers; 34.3%
+   * - Arrival targets, gates on upper taps (power_recovery.rst A, 675c43d)
+     - GDS, power check
+     - +105.0
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 49,446 top cells, 1,605 hold buffers; two 14.379 mW (34.5%), idle 2.555 mW
+   * - Queue FIFO gates on the free clock (power_recovery.rst B, 6910ef0)
+     - GDS, power check
+     - +95.6
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 50,573 top cells, 1,757 hold buffers; two 14.073 mW (33.9%), idle 2.856 mW
+   * - Arrival buffers, FIFO gates below the queue gate, tile adder (power_recovery.rst C, b407548)
+     - GDS, power check
+     - +107.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 51,800 top cells, 2,420 hold buffers; two 13.613 mW (32.7%), idle 2.614 mW
+   * - FIFO gates stacked on the free clock, tile clock gates (power_recovery.rst D, 04babdd)
+     - GDS, power check
+     - +8.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 50,535 top cells, 1,446 hold buffers; two 13.507 mW (32.9%), idle 2.866 mW; spread 100.9 ps
+   * - Group gates on early taps (power_recovery.rst, 5dc0087)
+     - GDS, power check
+     - +44.2
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 51,237 top cells, 2,240 hold buffers; two 13.359 mW (32.3%), idle 2.321 mW; spread 80.7 ps
 
 2. Records
 ==========
@@ -297,6 +337,8 @@ engine_power.rst    Two-scatter power ratio: SRAM clock gates, gated control reg
 engine_hold.rst     Engine scan chains ordered by clock leaf, hold margins from extraction
 engine_scan.rst     Engine scan segments behind the tile chains, free scan enable, hold
                     buffers and power against release 1.0
-release.rst         Releases 1.0 and 1.1: the whole run at each release commit, both verdicts,
+power_recovery.rst  Power by place, hold buffers by cause, the layouts of release 1.2's power
+                    and hold changes, estimates against measured savings
+release.rst         Releases 1.0 to 1.2: the whole run at each release commit, both verdicts,
                     own checks, hand-off
 =================== ========================================================================

@@ -186,6 +186,10 @@ gave PASS, so the verdict follows the limits both ways.
 4. Not Run and Weaknesses
 =========================
 
+This section describes the placed engine of the first runs. It is superseded by section 5 for the
+routed engine, by section 7 for capture and the scan enable's timing, and by the release record
+for every later figure.
+
 - The engine is placed only. Its scan, reset, power and BIST figures must be repeated on the
   routed netlist, which the fragment takes from ``build/engine/final`` once it exists, with its
   extracted wires for power.
@@ -205,6 +209,10 @@ gave PASS, so the verdict follows the limits both ways.
 
 5. Runs on the Routed Engine
 ============================
+
+This section records the landing layout of commit 4ecf598, whose power check failed. The power
+record, section 6, and the release record supersede its figures: every own check, the power
+ratios among them, passed in the release runs of 1.0, 1.1 and 1.2.
 
 The checks ran with ``make -k own-checks`` on the routed engine of the landing layout (commit
 4ecf598, ``build/engine/final/gas_engine.v``, sha256 1cce2d9f0d4b, RTL of commit 44ee9d6) with

@@ -6,19 +6,19 @@ engine,bench_scatter_end_ns,4797.49
 engine,bench_scatter_start_ns,697.3
 engine,bench_two_scatter_end_ns,4308.28
 engine,bench_two_scatter_start_ns,697.3
-engine,cell_area_um2,9602.07
+engine,cell_area_um2,9423.24
 engine,core_area_um2,76698.3
 engine,die_area_um2,77911.8
-engine,excepted_endpoints,32792
+engine,excepted_endpoints,32952
 engine,exceptions,19
-engine,hold_slack_ns,0.005552
+engine,hold_slack_ns,0.00384
 engine,max_delays_ns,11.176
 engine,period_ns,1.176
-engine,power_mw,131.323
-engine,setup_slack_ns,0.129686
-engine,synth_cells,40534
-engine,timed_endpoints,92080
-engine,wire_length_um,930642
+engine,power_mw,130.317
+engine,setup_slack_ns,0.057692
+engine,synth_cells,40664
+engine,timed_endpoints,92320
+engine,wire_length_um,966815
 tile,bench_edges_per_cycle,6.883
 tile,bench_idle_end_ns,20737.3
 tile,bench_idle_start_ns,677.3
@@ -26,15 +26,15 @@ tile,bench_scatter_end_ns,4797.49
 tile,bench_scatter_start_ns,697.3
 tile,bench_two_scatter_end_ns,4308.28
 tile,bench_two_scatter_start_ns,697.3
-tile,cell_area_um2,2610.16
-tile,core_area_um2,3947.45
-tile,die_area_um2,4223.53
+tile,cell_area_um2,2616.09
+tile,core_area_um2,3937.3
+tile,die_area_um2,4213.04
 tile,excepted_endpoints,0
 tile,exceptions,1
-tile,hold_slack_ns,0.013203
+tile,hold_slack_ns,0.011283
 tile,period_ns,1.176
-tile,power_mw,3.1571
-tile,setup_slack_ns,0.043079
-tile,synth_cells,15798
+tile,power_mw,3.12382
+tile,setup_slack_ns,0.030278
+tile,synth_cells,15745
 tile,timed_endpoints,15077
-tile,wire_length_um,78391.5
+tile,wire_length_um,78468.3
