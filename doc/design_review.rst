@@ -217,7 +217,7 @@ The findings are listed below in the order they were raised.
      - Each queue FIFO has a gate of its own below the queue gate, and the tile's adder clock runs
        in A2 and A3 only and its selects load only for an entry leaving A1 (plan, sections 5 and
        6.2). The early clock wires of P-2 run behind group gates.
-     - Own power check of the release run: 13.359 mW with two scattering (32.3%) and 2.321 mW
+     - Own power check of the release run: 13.354 mW with two scattering (32.3%) and 2.323 mW
        idle (5.6%); engine and tile benches, coverage and mutants in the sign-off command.
    * - P-2
      - The SRAM clock gates tap the tree a set number of levels above their leaf, so the macros
@@ -227,6 +227,6 @@ The findings are listed below in the order they were raised.
      - medium
      - Each tile's SRAM group gate and each edge port gate climbs the tree to an arrival target,
        30 ps ahead of the tile's registers and 25 ps ahead of the mean (plan, section 5).
-     - Hold report on the release layout (2,240 hold buffers, 437 and 948 in those groups);
-       own clocks report (top clk registers spread over 80.7 ps against 85.6); sign-off slack at
-       both levels and own flat timing.
+     - Hold report on the release layout (2,182 hold buffers, 437 and 912 in those groups);
+       own clocks report of the release run (top clk registers spread over 80.0 ps against
+       85.6); sign-off slack at both levels and own flat timing.

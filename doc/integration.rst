@@ -154,9 +154,9 @@ tree (plan, section 5).
 =============================== ========= ========== =========== ==========
 Registers                       Count     Min (ps)   Mean (ps)   Max (ps)
 =============================== ========= ========== =========== ==========
-Top, clk                        15,267    363.7      421.6       444.4
-Tiles in the engine, clk        22,808    375.2      387.4       402.3
-Top, pclk                       257       97.1       98.8        102.5
+Top, clk                        15,267    363.9      421.0       443.8
+Tiles in the engine, clk        22,808    374.3      386.8       401.8
+Top, pclk                       257       97.1       98.8        102.4
 =============================== ========= ========== =========== ==========
 
 4.2 Resets
@@ -395,11 +395,11 @@ tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate, 
 Condition        Bench run and window (ns)    Tile 0 Tiles  Top    Engine Ratio  Limit Verdict
                                               (mW)   (mW)   (mW)   (mW)
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
-Full load        ``workload``,                3.155  25.520 15.849 41.369 1.000
+Full load        ``workload``,                3.155  25.520 15.820 41.340 1.000
                  697.300 to 4,797.492
-Idle             ``idle``,                    0.122  0.977  1.344  2.321  0.056  0.15  pass
+Idle             ``idle``,                    0.122  0.977  1.346  2.323  0.056  0.15  pass
                  677.300 to 20,737.300
-Two scattering   ``two_scatter``,             2.034  7.967  5.392  13.359 0.323  0.35  pass
+Two scattering   ``two_scatter``,             2.034  7.967  5.387  13.354 0.323  0.35  pass
                  697.300 to 4,308.276
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
 

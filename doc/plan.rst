@@ -212,22 +212,22 @@ from the bumps to the tile pins. Each sum macro counts 2.0 mW and each rank macr
 Release 1.2 targets a two-scatter window of at most 13.98 mW and 33.0% of full load, with idle
 no higher than release 1.1's 2.542 mW and 6.0%. The power check breaks each window down by unit
 (``make check-power``). The units of release 1.1 and of release 1.2's layout are listed below
-(mW, TT). The tiles' figures are all eight instances.
+(mW, TT, the release runs of both). The tiles' figures are all eight instances.
 
 ==================== =========== =========== =========== ===========
 Unit                 1.1 two     1.1 idle    1.2 two     1.2 idle
 ==================== =========== =========== =========== ===========
-Output queues        2.282       0.053       1.834       0.050
-Clock trunk          0.986       0.986       0.753       0.753
+Output queues        2.282       0.053       1.833       0.050
+Clock trunk          0.986       0.986       0.750       0.750
 Input stages         0.677       0.060       0.694       0.085
-SRAM wrappers        0.645       0.048       0.528       0.016
-Stream registers     0.602       0.074       0.624       0.120
-West control         0.463       0.301       0.496       0.294
-Band hops            0.424       0.011       0.437       0.021
+SRAM wrappers        0.645       0.048       0.526       0.016
+Stream registers     0.602       0.074       0.620       0.120
+West control         0.463       0.301       0.501       0.300
+Band hops            0.424       0.011       0.438       0.021
 Other top cells      0.000       0.000       0.026       0.004
-Top                  6.080       1.534       5.392       1.344
+Top                  6.080       1.534       5.387       1.346
 Tiles                8.469       1.008       7.967       0.977
-Engine               14.549      2.542       13.359      2.321
+Engine               14.549      2.542       13.354      2.323
 ==================== =========== =========== =========== ===========
 
 6.2 Power Changes
@@ -364,9 +364,9 @@ Tile, synthesized                15,781 cells     15,745 cells     2,851 flip-fl
 Tile, routed                     18,017 cells     18,016 cells     planned 20,000
 Tile outline (um)                65.232 x 64.800  65.016 x 64.800  58% starting utilization
 Top, synthesized, depth 3        38,769 cells     40,696 cells     15,524 flip-flops, 482 clock gates
-Top, routed                      .                51,237 cells     planned 16,000, 2,240 of them
+Top, routed                      .                51,182 cells     planned 16,000, 2,182 of them
                                                                    hold buffers
-Engine, eight tiles and the top  about 201,000    195,365 cells    planned 176,000
+Engine, eight tiles and the top  about 201,000    195,310 cells    planned 176,000
 ================================ ================ ================ ==================================
 
 The sign-off command's figure of cells at all levels (166,242 on the same layout) counts 15,712 a

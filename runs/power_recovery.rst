@@ -55,23 +55,23 @@ second one, only to load cleared values.
 3. Hold Buffers by Cause
 ========================
 
-The top's hold buffers of release 1.1 and of the final layout are listed below by launch and
+The top's hold buffers of release 1.1 and of the release layout are listed below by launch and
 capture (two-scatter power in mW; clock arrivals are late arrivals at FF, in ps).
 
 ======================================= ====== ====== ======== ====== ====== ========
-Group                                   1.1    1.1    1.1      Final  Final  Final
+Group                                   1.1    1.1    1.1      1.2    1.2    1.2
                                         count  power  capture  count  power  capture
                                                       less                   less
                                                       launch                 launch
 ======================================= ====== ====== ======== ====== ====== ========
-SRAM inputs from a tile                 2,695  0.140  +25.6    437    0.021  -47.3
-Stream input port to register           1,455  0.091  +3.8     948    0.056  -5.7
-SRAM inputs from the top                374    0.014  +13.9    62     0.001  -67.9
-Crossbar queue to queue                 167    0.002  +6.3     135    0.001  +2.3
-Scan segment and scan input to SI       183    0.001           263    0.001
-Tile output to crossbar                 96     0.000  +12.3    282    0.009  +27.4
-Others                                  51     0.000           113    0.000
-Total                                   5,021  0.248           2,240  0.089
+SRAM inputs from a tile                 2,695  0.140  +25.6    437    0.021  -50.4
+Stream input port to register           1,455  0.091  +3.8     912    0.052  -5.7
+SRAM inputs from the top                374    0.014  +13.9    62     0.001  -72.5
+Crossbar queue to queue                 167    0.002  +6.3     147    0.001  +4.4
+Scan segment and scan input to SI       183    0.001           251    0.001
+Tile output to crossbar                 96     0.000  +12.3    285    0.009  +26.4
+Others                                  51     0.000           88     0.000
+Total                                   5,021  0.248           2,182  0.085
 ======================================= ====== ====== ======== ====== ====== ========
 
 The SRAM clock gates tapped the register tree two levels above their nearest leaf, which clocked
@@ -98,7 +98,8 @@ C: arrival buffers, FIFO gates below the queue      13.613   2.614    41.571   3
    gate, tile adder and selects (b407548)
 D: C with FIFO gates on the free clock and tile     13.507   2.866    41.017   32.9%  1,446
    clock gates (04babdd)
-Final: group gates on early taps (5dc0087)          13.359   2.321    41.369   32.3%  2,240
+E: group gates on early taps (5dc0087)              13.359   2.321    41.369   32.3%  2,240
+Release layout, clean build of E's flow             13.354   2.323    41.340   32.3%  2,182
 =================================================== ======== ======== ======== ====== ========
 
 A. Each SRAM gate and each edge port data gate climbs the tree until its sinks reach a target: a
@@ -125,48 +126,54 @@ a tile's clock activity from its own constraints, so each idle tile still read 0
 free tree grew to 1.41 mW without the arrival buffers. Idle missed by more; the tile gates were
 taken out again.
 
-Final. A gate of the group replaces each arrival buffer: a tile's three macro gates take their
+E. A gate of the group replaces each arrival buffer: a tile's three macro gates take their
 clock from one gate open while the tile enables a bank or BIST runs, and each edge port stage
 from one open while its lane is open or it holds a word. The FIFO gates stay below the queue gate
 and stand at it. Estimated from layout C less the arrival buffers' 0.20 mW: idle about 2.42 mW.
 Measured 2.321 mW (5.6%).
 
+Layout E was built in a build folder whose clock-tree stage had run before on the same
+placement. That stage orders the scan chains by clock leaf and writes the ordered chain files over
+the placement's, so its second run started from the first run's order, and the layouts after the
+tree differ from a clean build's from that point. The release layout is the clean build of the
+same RTL and flow (release record); its figures lie within 0.5% of E's in every window.
+
 A bound on the tree's skew was probed on two layouts (the tree builder's own option, 30 and 60
 ps). It spread the registers over 86.4 and 80.3 ps but clocked them 40 ps later on average, and
 was not taken.
 
-5. Final Layout
-===============
+5. Release Layout
+=================
 
-The top's power of the final layout by kind of cell is listed below against release 1.1 (mW).
+The top's power of the release layout by kind of cell is listed below against release 1.1 (mW).
 
 =========================== =============== =============== ===============
 Kind                        Full            Idle            Two scattering
 =========================== =============== =============== ===============
-Flip-flops, gated clock     5.434 / 5.192   0.005 / 0.005   1.615 / 1.434
-Logic                       2.948 / 2.928   0.007 / 0.007   0.853 / 0.828
-Repair buffers              2.309 / 2.447   0.001 / 0.002   0.523 / 0.575
-Clock buffers, gated        2.397 / 2.081   0.005 / 0.005   0.959 / 0.684
-Clock buffers, free         1.273 / 1.109   1.273 / 1.109   1.273 / 1.109
-Clock gates                 0.665 / 1.062   0.072 / 0.062   0.283 / 0.356
-Hold buffers                0.868 / 0.323   0.001 / 0.000   0.248 / 0.089
-Port buffers                0.286 / 0.292   0.001 / 0.001   0.077 / 0.077
+Flip-flops, gated clock     5.434 / 5.183   0.005 / 0.005   1.615 / 1.434
+Logic                       2.948 / 2.922   0.007 / 0.008   0.853 / 0.826
+Repair buffers              2.309 / 2.444   0.001 / 0.002   0.523 / 0.573
+Clock buffers, gated        2.397 / 2.081   0.005 / 0.005   0.959 / 0.685
+Clock buffers, free         1.273 / 1.112   1.273 / 1.112   1.273 / 1.112
+Clock gates                 0.665 / 1.061   0.072 / 0.062   0.283 / 0.355
+Hold buffers                0.868 / 0.315   0.001 / 0.000   0.248 / 0.085
+Port buffers                0.286 / 0.289   0.001 / 0.001   0.077 / 0.077
 SRAM clock gates            0.209 / 0.213   0.018 / 0.000   0.074 / 0.067
-Flip-flops, free clock      0.204 / 0.203   0.151 / 0.152   0.175 / 0.173
-Top                         16.595 / 15.849 1.534 / 1.344   6.080 / 5.392
+Flip-flops, free clock      0.204 / 0.202   0.151 / 0.152   0.175 / 0.173
+Top                         16.595 / 15.820 1.534 / 1.346   6.080 / 5.387
 Tiles                       25.763 / 25.520 1.008 / 0.977   8.469 / 7.967
 =========================== =============== =============== ===============
 
-The clock-arrival figures of the final layout against release 1.1 are listed below (own clocks
+The clock-arrival figures of the release layout against release 1.1 are listed below (own clocks
 report and flat timing, SS unless marked).
 
 =============================================== ====================== ======================
 Figure                                          Release 1.1            Final layout
 =============================================== ====================== ======================
-Top clk registers, min, mean, max (ps)          334.9, 383.3, 420.6    363.7, 421.6, 444.4
-Spread of the top clk registers                 85.6 ps                80.7 ps
-Tiles' registers in the engine, spread          25.0 ps                27.2 ps
-Worst hold, engine stage and flat (FF)          +5.6, +7.1 ps          +6.8, +6.9 ps
+Top clk registers, min, mean, max (ps)          334.9, 383.3, 420.6    363.9, 421.0, 443.8
+Spread of the top clk registers                 85.6 ps                80.0 ps
+Tiles' registers in the engine, spread          25.0 ps                27.5 ps
+Worst hold, engine sign-off and flat (FF)       +5.6, +7.1 ps          +4.2, +6.5 ps
 =============================================== ====================== ======================
 
 The accumulate loop's worst setup slacks at SS in flat timing are listed below (ps).
@@ -176,10 +183,14 @@ Layout                          Address    Read       Add
 =============================== ========== ========== ==========
 Release 1.1                     245.3      433.9      34.1
 A (release 1.1 tile)            301.1      541.0      34.1
-Final (adder and select gates)  203.6      427.2      23.7
+C (adder and select gates)      307.5      480.0      23.7
+E                               203.6      427.2      23.7
+Release layout                  211.7      447.9      23.7
 =============================== ========== ========== ==========
 
-The address lost 42 ps by design, since each SRAM is now clocked ahead of its tile's registers,
+Flat timing was not run on layouts B and D, which kept release 1.1's tile and C's tile.
+
+The address lost 34 ps by design, since each SRAM is now clocked ahead of its tile's registers,
 and the read gained from the same move once the hold buffers at the macro inputs were gone. The
 add lost 10.4 ps. The gates are off the loop's data path, and their enables changed only; the
 tile's new synthesis and placement map the adder's second stage differently (a 35-load inverter
@@ -191,7 +202,14 @@ with 23.7 ps. A tile layout that recovers the add's slack was not tried.
 
 - The tiles' clock gates at the top (layout D) were not kept, although they stop an idle tile's
   tree in silicon: the power check cannot credit them without a change of its method.
-- The stream input ports keep 948 hold buffers. A lead of more than 25 ps would remove most of
+- The stream input ports keep 912 hold buffers. A lead of more than 25 ps would remove most of
   them but comes near the ports' skew window of 58.8 ps, and was not tried.
-- The port-level figures of a layout between A and the final were not signed off; only the final
-  layout was (release record).
+- The SRAM enables were already held low while a bank is idle, since each comes from the tile's
+  update, scatter, apply or init logic or from BIST, so no change was made there.
+- Layout E was signed off with the command's record option before the release. The release
+  layout was then judged by the command from its clean build, the engine with the record option
+  (setup +105.2 ps, hold +4.2 ps), and its power figure taken again once the tile's own run stood
+  beside it, since without that run the engine's power leaves out the tiles (105.3 against
+  130.3 mW). No other layout of this record was signed off.
+- A second run of the clock-tree stage on one placement reads the chain order that its first run
+  wrote (section 4). The flow was not changed for it in this release; a clean build is exact.

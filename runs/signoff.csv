@@ -6,19 +6,19 @@ engine,bench_scatter_end_ns,4797.49
 engine,bench_scatter_start_ns,697.3
 engine,bench_two_scatter_end_ns,4308.28
 engine,bench_two_scatter_start_ns,697.3
-engine,cell_area_um2,9423.24
+engine,cell_area_um2,9405.06
 engine,core_area_um2,76698.3
 engine,die_area_um2,77911.8
 engine,excepted_endpoints,32952
 engine,exceptions,19
-engine,hold_slack_ns,0.00384
+engine,hold_slack_ns,0.004209
 engine,max_delays_ns,11.176
 engine,period_ns,1.176
-engine,power_mw,130.317
-engine,setup_slack_ns,0.057692
+engine,power_mw,130.285
+engine,setup_slack_ns,0.105217
 engine,synth_cells,40664
 engine,timed_endpoints,92320
-engine,wire_length_um,966815
+engine,wire_length_um,965772
 tile,bench_edges_per_cycle,6.883
 tile,bench_idle_end_ns,20737.3
 tile,bench_idle_start_ns,677.3
