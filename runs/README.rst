@@ -314,6 +314,14 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 51,237 top cells, 2,240 hold buffers; two 13.359 mW (32.3%), idle 2.321 mW; spread 80.7 ps
+   * - Release 1.2, whole run at one commit (release.rst, f8543f8)
+     - SIGNOFF PASS at both levels
+     - +105.2 (tile +30.3)
+     - 0
+     - +4.2 (tile +11.3)
+     - 0
+     - 0 judged markers
+     - every own check PASS; flat +23.3 / +6.5; 51,182 top cells, 2,182 hold buffers; two 13.354 mW (32.3%), idle 2.323 mW (5.6%); spread 80.0 ps
 
 2. Records
 ==========

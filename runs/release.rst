@@ -9,10 +9,112 @@ Release Runs
 Each release is built from a clean checkout of its commit with an empty build folder, and the
 record of each run is kept below, newest first.
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Run
+-------
+
+Release 1.2 is commit f8543f8. It was built from a clean checkout of that commit (no uncommitted
+path) with an empty build folder, in three make calls one after the other, at 4 layout threads.
+The continuous-integration script (``.ci/run``, empty home folder) ran on a clean checkout of
+commit 07d3930, which differs from f8543f8 only in documents, a picture and ``runs/signoff.csv``,
+from 06:46 to 07:11, and passed. It ran again on the commit that states this record.
+
+==================================== ============== ======== ==========================================
+Call                                 Time (UTC)     Exit     Result
+==================================== ============== ======== ==========================================
+``make signoff RELEASE=1``           08:18 to 09:23 0        both levels rebuilt to GDS, bump feed
+                                                             points equal to the grid, engine floorplan
+                                                             check PASS, SIGNOFF PASS at both levels in
+                                                             release mode, every own check PASS
+``make handoff``                     09:23 to 09:29 0        every read-back PASS, model against flat
+                                                             timing within 1.21 ps (tolerance 3 ps),
+                                                             manifest of 25 files with both chain
+                                                             descriptions, commit f8543f8, clean
+                                                             checkout
+``make handoff-faults``              09:29 to 09:30 0        all eight checks failed on their spoiled
+                                                             views, as they must
+==================================== ============== ======== ==========================================
+
+A first release run, of commit 07d3930, was stopped after its layouts, since its ``runs/signoff.csv``
+came from a build whose clock-tree stage had run twice on one placement and gave another layout
+(power recovery record, section 4). The engine's figures of f8543f8 were recorded from that clean
+build, whose layouts the release run repeated cell for cell, and the layout pictures that the run
+wrote equal the committed ones.
+
+1.2 Sign-off Command
+--------------------
+
+Each level was judged once, with ``signoff run signoff/LEVEL.toml --release``. The verdicts are
+given below, as the command printed them.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures that the two runs gave are listed below, with release 1.1's in brackets.
+
+=============================== ==================================== ====================================
+Figure                          Tile                                 Engine
+=============================== ==================================== ====================================
+Setup slack, worst (SS)         +30.3 ps (+43.1)                     +105.2 ps (+129.7)
+Hold slack, worst (FF)          +11.3 ps (+13.2)                     +4.2 ps (+5.6)
+Port register skew, worst       9.7 ps (4.0)                         52.0 ps on ``clk`` (42.1; at most
+                                                                     58.8)
+Clock slew, worst (TT)          28.7 ps (29.9)                       34.9 ps (27.9)
+Static IR drop                  0.203% (0.177%)                      1.010% (1.006%)
+Power at full load (TT)         3.124 mW (3.157)                     130.3 mW (131.3)
+Cells synthesized               15,745 (15,798)                      40,664 (top; 40,534)
+Wire length                     78,468 um (78,392)                   965,772 um (930,642)
+Mutants, all and control        27 of 30, 16 of 20 (same)            26 of 30, 17 of 20 (28, 17)
+Coverage, lines and branches    99.20%, 97.41% (99.20%, 98.06%)      99.45%, 97.49% (99.45%, 97.85%)
+=============================== ==================================== ====================================
+
+The engine's mutants stand at the bar of 26: survivors 8 and 17 are new in this draw
+(tests/README.rst, section 7.1).
+
+1.3 Own Checks
+--------------
+
+``make -k own-checks`` ran after the command in the same call. Every check passed.
+
+=============================== ================================================================
+Check                           Result
+=============================== ================================================================
+Scan shift                      PASS, 4 tile chains and 40 engine chains (38,328 flip-flops) of
+                                the chain descriptions; longest clk chain 978 against a mean of
+                                976.2 (bound 5%)
+Scan capture                    PASS, tile 11,404 and engine 153,312 positions over four rounds
+Unknown outputs after reset     PASS on the engine RTL (5 outputs), the tile netlist (12) and the
+                                engine netlist (5)
+SLVT share                      PASS, 0% at both levels
+BIST on the netlist             PASS, ``BIST_RESULT`` 0x8000_0000, 24 of 24 macros
+Power ratios (TT)               PASS, idle 5.6% (2.323 of 41.340 mW), two scattering 32.3%
+                                (13.354 of 41.340 mW)
+Flat timing, func               PASS, setup +23.3 ps at SS, hold +6.5 ps at FF
+Flat timing, shift              PASS, setup +2,707.8 ps at SS, hold +6.5 ps at FF; ``scan_en``
+                                hold +21.4 ps at FF, 1,879 tree cells
+Clocks and utilization          measured; top clk registers 363.9 to 443.8 ps at SS (spread 80.0)
+=============================== ================================================================
+
+The accumulate loop's worst setup slacks at SS in flat timing are 211.7 ps on the sum banks'
+read address and enable, 447.9 ps through their read data and 23.7 ps into the accumulate unit's
+registers. ``make report-hold-groups`` on the same layout counts 2,182 hold buffers at the top.
+
+1.4 Not Run
+-----------
+
+- The command's own DRC and LVS judged the GDS; no other deck ran.
+- The release was not repeated at another thread count.
+- The hold report is not part of ``make signoff``; it ran on the layouts of the first release run,
+  which equal these.
+
+2. Release 1.1
+==============
+
+2.1 Run
 -------
 
 Release 1.1 is commit 63844b3. It was built from a clean checkout of that commit (no uncommitted
@@ -41,7 +143,7 @@ Call                                 Time (UTC)     Exit     Result
 The layouts equal those of the run that recorded ``runs/signoff.csv`` at 4c6261b, cell for cell,
 and the layout pictures that the run wrote equal the committed ones.
 
-1.2 Sign-off Command
+2.2 Sign-off Command
 --------------------
 
 Each level was judged once, with ``signoff run signoff/LEVEL.toml --release``. The verdicts are
@@ -75,7 +177,7 @@ As in release 1.0, release mode counts only the design's own bench for mutants, 
 figures leave out the two mutants that only its port-level bench catches (28 of 30 and 17 of 20
 outside release mode).
 
-1.3 Own Checks
+2.3 Own Checks
 --------------
 
 ``make -k own-checks`` ran after the command in the same call. Every check passed.
@@ -108,7 +210,7 @@ registers. The top holds 5,021 hold buffers (3,056 in release 1.0), which take 0
 two-scattering window (0.126 mW); the engine scan record, section 2, gives the cause as far as it
 was read.
 
-1.4 Not Run
+2.4 Not Run
 -----------
 
 - The command's own DRC and LVS judged the GDS; no other deck ran.
@@ -116,10 +218,10 @@ was read.
 - No test pattern set was generated from the chain descriptions; the capture check uses drawn
   patterns.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Run
+3.1 Run
 -------
 
 Release 1.0 is commit e8541be. It was built from a clean checkout of that commit (``git clean
@@ -145,7 +247,7 @@ Call                                 Time (UTC)     Exit     Result
 The layout pictures that the run wrote equal the committed ones (no path changed in the checkout
 after the run).
 
-2.2 Sign-off Command
+3.2 Sign-off Command
 --------------------
 
 Each level was judged once, with ``signoff run signoff/LEVEL.toml --release``. The verdicts are
@@ -182,7 +284,7 @@ which only that bench catches, count as survivors at release: 27 of 30 and 16 of
 bars of 26 and 14. Outside release mode the same draw gives 28 and 17 (tests/README.rst, section
 7.1).
 
-2.3 Own Checks
+3.3 Own Checks
 --------------
 
 ``make -k own-checks`` ran after the command in the same call. Every check passed.
@@ -222,13 +324,13 @@ Two scattering  5.948    8.464    14.412   0.342     13.120
 The top's power by kind of cell equals the table of the power record, section 6, to the last
 digit, and the clock arrivals equal those of doc/integration.rst, section 4.1.
 
-2.4 Hand-off
+3.4 Hand-off
 ------------
 
 The hand-off record, section 5, gives the read-backs and the model's comparison with flat timing
 on the release layout.
 
-2.5 Not Run
+3.5 Not Run
 -----------
 
 - The command's own DRC and LVS judged the GDS; no other deck ran.
