@@ -133,10 +133,12 @@ ENGINE_STAGE    = ENGINE_OUT=$(ENGINE_DIR) ENGINE_SDC=$(ENGINE_SDC) TILE_VIEW_DI
 .PHONY: engine-cts engine-route engine-final
 
 $(ENGINE_DIR)/cts.stamp: engine-force $(ENGINE_DIR)/place.odb
-	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/place.odb $(ENGINE_ROUTING) flow/engine/cts.tcl flow/engine/scan_order.tcl \
+	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/scan_chains_clk.txt $(ENGINE_DIR)/scan_chains_pclk.txt \
+	  $(ENGINE_DIR)/scan_segments.txt $(ENGINE_ROUTING) flow/engine/cts.tcl flow/engine/scan_order.tcl \
 	  --text threads=$(ENGINE_THREADS)
 
-# The stage also orders the chains by clock leaf and rewrites their files.
+# The stage also orders the chains by clock leaf. It reads the placement's
+# chain files and writes its own (cts_*), never the placement's.
 $(ENGINE_DIR)/cts.odb: $(ENGINE_DIR)/cts.stamp
 	$(ENGINE_STAGE) -log $(ENGINE_LOGS)/cts.log flow/engine/cts.tcl > /dev/null
 	@grep -h "CTS-0901\|^cts: \|^cts_built: \|^scan_order: " $(ENGINE_LOGS)/cts.log
@@ -213,3 +215,31 @@ engine-final: $(ENGINE_FINAL)/gas_engine.gds runs/engine_routed.png
 
 $(ENGINE_DIR)/cts.odb $(ENGINE_DIR)/global_route.odb $(ENGINE_DIR)/route.odb $(ENGINE_DIR)/eco.odb $(ENGINE_DIR)/eco_hold.odb \
 $(ENGINE_FINAL)/gas_engine.odb: THREADS := $(ENGINE_THREADS)
+
+# ----------------------------------------------------------------------------
+# Clock tree stage, run twice
+# ----------------------------------------------------------------------------
+# The stage runs twice in one scratch folder on a copy of the placement and
+# its chain files, and the two databases must be equal cell for cell and
+# wire for wire, so that the stage reads only its inputs.
+ENGINE_REPEAT := $(ENGINE_DIR)/cts_repeat
+
+.PHONY: engine-cts-repeat
+engine-cts-repeat: $(ENGINE_DIR)/place.odb
+	rm -rf $(ENGINE_REPEAT)
+	mkdir -p $(ENGINE_REPEAT)/logs
+	cp $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/scan_chains_clk.txt $(ENGINE_DIR)/scan_chains_pclk.txt \
+	  $(ENGINE_DIR)/scan_segments.txt $(ENGINE_REPEAT)/
+	for run in first second; do \
+	  ENGINE_OUT=$(ENGINE_REPEAT) ENGINE_SDC=$(ENGINE_SDC) TILE_VIEW_DIR=$(TILE_VIEW_DIR) \
+	    $(PNR) -log $(ENGINE_REPEAT)/logs/cts_$$run.log flow/engine/cts.tcl > /dev/null; \
+	  cp $(ENGINE_REPEAT)/cts.def $(ENGINE_REPEAT)/cts_$$run.def; \
+	  for file in cts_scan_chains_clk cts_scan_chains_pclk cts_scan_segments; do \
+	    cp $(ENGINE_REPEAT)/$$file.txt $(ENGINE_REPEAT)/$${file}_$$run.txt; done; \
+	done
+	cmp $(ENGINE_REPEAT)/cts_first.def $(ENGINE_REPEAT)/cts_second.def
+	for file in cts_scan_chains_clk cts_scan_chains_pclk cts_scan_segments; do \
+	  cmp $(ENGINE_REPEAT)/$${file}_first.txt $(ENGINE_REPEAT)/$${file}_second.txt; done
+	@grep -c "^ *- " $(ENGINE_REPEAT)/cts_first.def | xargs -I{} echo "engine-cts-repeat: both runs wrote equal databases ({} DEF records) and equal chain files"
+
+engine-cts-repeat: THREADS := $(ENGINE_THREADS)

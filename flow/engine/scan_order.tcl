@@ -4,7 +4,9 @@
 # Sourced by cts.tcl once the tree stands. The chain files of the placement
 # give each clock domain's flip-flops and chain numbers, and the segment
 # file the top's flip-flops behind each tile chain. The ports, lengths,
-# domains and segment members stay; only the order changes.
+# domains and segment members stay; only the order changes. The new order
+# goes to files of this stage's own (cts_*), so that a second run on the
+# same placement starts from the placement's order, not from its own.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -536,12 +538,12 @@ while {[llength $emptied]} {
 # New order and chain files
 set chain_streams [dict create]
 foreach clock {clk pclk} {
-  set stream [open $out_dir/scan_chains_$clock.txt w]
+  set stream [open $out_dir/cts_scan_chains_$clock.txt w]
   puts $stream "# chain position instance, as named in the netlist"
   puts $stream "# SI of each flip-flop takes QN of the one before, so a bit is inverted at every flip-flop it passes"
   dict set chain_streams $clock $stream
 }
-set stream [open $segment_file w]
+set stream [open $out_dir/cts_scan_segments.txt w]
 puts $stream "# segment position instance, as named in the netlist"
 puts $stream "# SI of each flip-flop takes QN of the one before; the tile's scan output feeds the first"
 dict set chain_streams segment $stream
