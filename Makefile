@@ -46,7 +46,8 @@ ci-early: tile-ci engine-synth
 # points must match the grid just built, and the engine's floorplan check
 # must pass before the command starts. Both levels are judged and every own
 # check runs to its end whatever the verdicts, so that every miss is
-# reported, and the target then fails on any of them.
+# reported, and the target then fails on any of them. The top's hold
+# buffers are then counted by launch and capture on the same layouts.
 # The engine is made in a make of its own once the tile's views stand,
 # because the engine's rules pick the tile's views or a stand-in when make
 # reads them.
@@ -60,6 +61,7 @@ signoff:
 	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_JUDGE) || status=1; \
 	$(SIGNOFF) run signoff/engine.toml $(SIGNOFF_JUDGE) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) report-hold-groups || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
