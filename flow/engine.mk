@@ -32,7 +32,7 @@ TILE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 $(STANDIN_DIR)/synth.stamp: engine-force
 	@$(ENGINE_STAMP) $@ designs/tile.json $(TILE_RTL) flow/sdc/tile_func.sdc tools/synth.tcl \
-	  flow/tile/floorplan.tcl flow/tile/pins.py flow/tile/pdn.tcl flow/tile/settings.tcl \
+	  flow/tile/floorplan.tcl flow/tile/pins.py flow/tile/pdn.tcl flow/tile/settings.tcl flow/common/spares.tcl \
 	  flow/engine/standin_abstract.tcl flow/engine/standin_timing.tcl flow/common/platform.tcl \
 	  --text threads=$(ENGINE_THREADS)
 
@@ -75,6 +75,7 @@ engine-synth: $(ENGINE_DIR)/synth/gas_engine.v
 $(ENGINE_DIR)/floorplan.stamp: engine-force $(ENGINE_DIR)/synth/gas_engine.v
 	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/synth/gas_engine.v $(ENGINE_SETTINGS) $(TILE_LEF) $(TILE_LIB_SS) \
 	  flow/engine/floorplan.tcl tools/layout_setup.tcl flow/engine/die_size.py flow/engine/regions.tcl flow/engine/pdn.tcl \
+	  flow/common/spares.tcl \
 	  $(ENGINE_SCAN_SWAP) \
 	  --text threads=$(ENGINE_THREADS)
 
@@ -135,6 +136,7 @@ ENGINE_STAGE    = ENGINE_OUT=$(ENGINE_DIR) ENGINE_SDC=$(ENGINE_SDC) TILE_VIEW_DI
 $(ENGINE_DIR)/cts.stamp: engine-force $(ENGINE_DIR)/place.odb
 	@$(ENGINE_STAMP) $@ $(ENGINE_DIR)/place.odb $(ENGINE_DIR)/scan_chains_clk.txt $(ENGINE_DIR)/scan_chains_pclk.txt \
 	  $(ENGINE_DIR)/scan_segments.txt $(ENGINE_ROUTING) flow/engine/cts.tcl flow/engine/scan_order.tcl \
+	  flow/common/spare_clocks.tcl \
 	  --text threads=$(ENGINE_THREADS)
 
 # The stage also orders the chains by clock leaf. It reads the placement's

@@ -50,7 +50,7 @@ $(TILE_DIR)/synth/gas_tile.v $(TILE_DIR)/floorplan.odb $(TILE_DIR)/place.odb $(T
 # ----------------------------------------------------------------------------
 $(TILE_DIR)/floorplan.stamp: tile-force $(TILE_DIR)/synth/gas_tile.v
 	@$(TILE_STAMP) $@ $(TILE_DIR)/synth/gas_tile.v $(TILE_SETTINGS) \
-	  flow/tile/floorplan.tcl flow/tile/pins.py flow/tile/pdn.tcl --text threads=$(TILE_THREADS)
+	  flow/tile/floorplan.tcl flow/tile/pins.py flow/tile/pdn.tcl flow/common/spares.tcl --text threads=$(TILE_THREADS)
 
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.stamp
 	@mkdir -p $(TILE_LOGS)
@@ -85,7 +85,8 @@ tile-place: $(TILE_DIR)/place.odb runs/tile_placed.png
 # Each stage prints its figures at SS and FF, and writes them with its paths
 # to $(TILE_DIR)/reports.
 $(TILE_DIR)/cts.stamp: tile-force $(TILE_DIR)/place.odb
-	@$(TILE_STAMP) $@ $(TILE_DIR)/place.odb $(TILE_ROUTING) flow/tile/cts.tcl --text threads=$(TILE_THREADS)
+	@$(TILE_STAMP) $@ $(TILE_DIR)/place.odb $(TILE_ROUTING) flow/tile/cts.tcl flow/common/spare_clocks.tcl \
+	  --text threads=$(TILE_THREADS)
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
 	TILE_OUT=$(TILE_DIR) TILE_SDC=$(TILE_SDC) \

@@ -165,7 +165,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
-  if {[dict exists $kinds $name]} {
+  if {[string match spare_* $name]} {
+    set kind "spare cells"
+  } elseif {[dict exists $kinds $name]} {
     set kind [dict get $kinds $name]
   } elseif {[string match hold* $name]} {
     set kind "hold buffers"

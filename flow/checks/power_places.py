@@ -27,6 +27,7 @@ KINDS = [
     ("repair buffers",          "repair"),
     ("hold buffers",            "hold"),
     ("port buffers",            "port"),
+    ("spare cells",             "spare"),
 ]
 TOP_FAMILIES = ["input stage", "output queue", "band hops", "stream registers", "memories", "west control",
                 "clock trunk", "other"]

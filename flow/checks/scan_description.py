@@ -303,6 +303,8 @@ class Level:
                     break
             if role is None and OTHER_SCAN.match(cell):
                 fail(f"{module.path}: scan cell {cell} ({display(name)}) is of no kind the checks shift")
+            if role == "flop" and is_spare(display(name)):
+                role = "spare"
             if cell in blocks:
                 role = "block"
                 model = {pin: (direction, *(span or (None, None)))
@@ -623,9 +625,14 @@ def instances_under(netlist, top, blocks, wanted):
     return collect(top, "")
 
 
+def is_spare(name):
+    """Spare cells (spare_GROUP_KIND_N) stay off the chains, used by an ECO or not."""
+    return name.split("/")[-1].startswith("spare_")
+
+
 def netlist_flops(netlist, top, blocks):
-    """Every scan flip-flop under top, from the instance lines alone."""
-    return [name for _, name in instances_under(netlist, top, blocks, OTHER_SCAN.match)]
+    """Every scan flip-flop under top but the spares, from the instance lines alone."""
+    return [name for _, name in instances_under(netlist, top, blocks, OTHER_SCAN.match) if not is_spare(name)]
 
 
 def match_netlists(description, netlists, tool):

@@ -48,11 +48,17 @@ class Failures:
 # Reading
 # ----------------------------------------------------------------------------
 def read_settings(path):
+    # A list in braces may run over several lines.
     settings = {}
+    pending = ""
     for number, line in enumerate(open(path), 1):
-        line = line.strip()
+        line = (pending + " " + line.strip()).strip() if pending else line.strip()
         if not line or line.startswith("#"):
             continue
+        if line.count("{") > line.count("}"):
+            pending = line
+            continue
+        pending = ""
         match = re.match(r"^set\s+(\w+)\s+(.+)$", line)
         if not match:
             sys.exit(f"check_floorplan.py: {path}:{number} is not a plain setting: {line}")
@@ -60,6 +66,8 @@ def read_settings(path):
         if value.startswith("{") and value.endswith("}"):
             value = value[1:-1].split()
         settings[match.group(1)] = value
+    if pending:
+        sys.exit(f"check_floorplan.py: {path} ends inside a list: {pending}")
     return settings
 
 
@@ -329,7 +337,9 @@ def check_scan(placed, chains_file, settings, failures):
     failures.check(len(chains) == SCAN_CHAINS and setting == SCAN_CHAINS,
                    f"{len(chains)} scan chains in the chain file, {setting} in the settings, target {SCAN_CHAINS}")
 
-    flops = {name for name, c in placed["components"].items() if c["master"].startswith("SDFH")}
+    # Spare flip-flops (spare_GROUP_KIND_N) stay tied and off the chains.
+    flops = {name for name, c in placed["components"].items()
+             if c["master"].startswith("SDFH") and not name.startswith("spare_")}
     plain = [name for name, c in placed["components"].items() if c["master"].startswith(("DFF", "SDFL"))]
     failures.check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} plain)")
     listed = [name for order in chains.values() for name in order]

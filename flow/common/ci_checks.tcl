@@ -29,13 +29,39 @@ estimate_parasitics -placement
 
 # check_setup covers unconstrained endpoints, missing port delays, unclocked
 # registers, loops and clock-gating checks.
+# Spare flip-flops keep their clock pins tied until the clock tree stage
+# hangs them on leaf nets, so a warning of unclocked pins that lists spare
+# clock pins alone is noted, and any other warning fails.
 tee -variable setup_text -quiet {check_setup -verbose}
 puts $report "\ncheck_setup:\n$setup_text"
-foreach line [split $setup_text "\n"] {
-  if {[regexp -nocase {^\[?warning\]?:? ?(.*)$} $line -> what]} {
+proc setup_warning {what pins} {
+  global failures report
+  if {$what eq ""} {
+    return
+  }
+  set spares [lsearch -all -inline -glob $pins {spare_*/CLK}]
+  if {[string match -nocase "*unclocked register*" $what] && [llength $pins] > 0 && [llength $spares] == [llength $pins]} {
+    puts $report "noted: [llength $pins] spare flip-flop clock pins tied until the clock tree stage"
+  } else {
     lappend failures "check_setup: $what"
   }
 }
+set what ""
+set pins {}
+foreach line [split $setup_text "\n"] {
+  if {[regexp -nocase {^\[?warning\]?:? ?(.*)$} $line -> found]} {
+    setup_warning $what $pins
+    set what $found
+    set pins {}
+  } elseif {$what ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+    lappend pins $pin
+  } else {
+    setup_warning $what $pins
+    set what ""
+    set pins {}
+  }
+}
+setup_warning $what $pins
 
 
 # ----------------------------------------------------------------------------

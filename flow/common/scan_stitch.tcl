@@ -20,8 +20,12 @@ if {[info exists scan_flops]} {
   set candidates [$block getInsts]
 }
 
+# Spare flip-flops stay tied and off the chains.
 set flops {}
 foreach inst $candidates {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
       error "scan_stitch.tcl: [$inst getName] is stitched already"

@@ -264,6 +264,10 @@ puts $stream [join $early_lines "\n"]
 close $stream
 puts "cts: [llength $early_lines] registers clocked $engine_early_clock_levels levels above their leaf"
 
+set spare_mix    $engine_spare_mix
+set spare_clocks $engine_spare_clocks
+source $flow_dir/common/spare_clocks.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -169,6 +169,49 @@ tapcell -distance $engine_tap_distance \
   -endcap_master  TAPCELL_ASAP7_75t_R \
   -halo_width_x $engine_macro_halo_x \
   -halo_width_y $engine_macro_halo_y
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# westN up the west control region; slotTw and slotTe west of the SRAMs and
+# east of the sum banks in slot T, at the band's mid-height; chanC in the
+# channel between the rows at the middle of column C; gapN between the
+# tiles of a row, the south row first.
+set spare_groups {}
+lassign $west_box west_x1 west_y1 west_x2 west_y2
+for {set index 0} {$index < $engine_spare_west_groups} {incr index} {
+  lappend spare_groups west$index [expr {($west_x1 + $west_x2) / 2}] \
+    [expr {$west_y1 + ($west_y2 - $west_y1) * ($index + 0.5) / $engine_spare_west_groups}]
+}
+for {set tile 0} {$tile < 8} {incr tile} {
+  lassign $slot_box($tile) slot_x1 slot_x2
+  lassign [expr {$tile < 4 ? $south_band : $north_band}] band_x1 band_y1 band_x2 band_y2
+  set band_y [expr {($band_y1 + $band_y2) / 2}]
+  set rank_x [lindex $macro_place($tile,u_rank) 0]
+  set sum_x2 [expr {[lindex $macro_place($tile,u_sum1) 0] + [microns [$sum_master getWidth]]}]
+  lappend spare_groups slot${tile}w [expr {($slot_x1 + $rank_x) / 2}] $band_y
+  lappend spare_groups slot${tile}e [expr {($sum_x2 + $slot_x2) / 2}] $band_y
+}
+lassign $row_channel channel_x1 channel_y1 channel_x2 channel_y2
+for {set column 0} {$column < 4} {incr column} {
+  lappend spare_groups chan$column [expr {[lindex $tile_place($column) 0] + $tile_width / 2}] \
+    [expr {($channel_y1 + $channel_y2) / 2}]
+}
+set gap 0
+foreach row {0 4} {
+  for {set column 0} {$column < 3} {incr column} {
+    lassign $tile_place([expr {$row + $column}]) tile_x tile_y
+    set next_x [lindex $tile_place([expr {$row + $column + 1}]) 0]
+    lappend spare_groups gap$gap [expr {($tile_x + $tile_width + $next_x) / 2}] [expr {$tile_y + $tile_height / 2}]
+    incr gap
+  }
+}
+set spare_mix          $engine_spare_mix
+set spare_row_width    $engine_spare_row_width
+set spare_block_margin $engine_spare_margin
+set spare_list         $out_dir/spares.txt
+source $flow_dir/common/spares.tcl
+
 source $flow_dir/engine/pdn.tcl
 
 # ----------------------------------------------------------------------------

@@ -39,9 +39,10 @@ proc load_count {net} {
 # ----------------------------------------------------------------------------
 # Flip-flops of each domain
 # ----------------------------------------------------------------------------
+# Spare flip-flops stay tied and off the chains.
 set scan_insts [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_insts [member_name $inst] $inst
   }
 }

@@ -52,6 +52,36 @@ set engine_scan_lane_height    2.0
 set engine_scan_exclude        {*reset_sync*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups in the west control region, in each band slot west and east of its
+# SRAMs, in the channel between the rows and in the gaps between tiles, each
+# with the mix below (kind, master, count) in a stretch of at most this
+# width.
+set engine_spare_west_groups  4
+set engine_spare_row_width    5.0
+set engine_spare_margin       0.54
+# The west control region holds the APB registers: there both scan
+# flip-flops take pclk and the asynchronous reset one clk, in the order of
+# the mix. Elsewhere every spare flip-flop takes clk.
+set engine_spare_clocks       {west* {pclk pclk clk} * clk}
+set engine_spare_mix {
+  sdfh   SDFHx1_ASAP7_75t_R       2
+  dffasr DFFASRHQNx1_ASAP7_75t_R  1
+  nand2  NAND2x1_ASAP7_75t_R      4
+  nor2   NOR2x1_ASAP7_75t_R       4
+  inv    INVx1_ASAP7_75t_R        4
+  buf    BUFx2_ASAP7_75t_R        2
+  ao21   AO21x1_ASAP7_75t_R       2
+  oa21   OA21x2_ASAP7_75t_R       2
+  ao22   AO22x1_ASAP7_75t_R       2
+  oa22   OA22x2_ASAP7_75t_R       2
+  xor2   XOR2x1_ASAP7_75t_R       2
+  tielo  TIELOx1_ASAP7_75t_R      1
+  tiehi  TIEHIx1_ASAP7_75t_R      1
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set engine_place_density       0.55

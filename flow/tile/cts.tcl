@@ -43,6 +43,10 @@ foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
 }
 
+set spare_mix    $tile_spare_mix
+set spare_clocks $tile_spare_clocks
+source $flow_dir/common/spare_clocks.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

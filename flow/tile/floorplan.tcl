@@ -139,6 +139,26 @@ source $pins_file
 tapcell -distance $tile_tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master  TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Group rRcC stands at the centre of grid cell R (rows from the south) and C
+# (columns from the west). The outline was sized without them.
+set spare_groups {}
+for {set row 0} {$row < $tile_spare_grid} {incr row} {
+  for {set column 0} {$column < $tile_spare_grid} {incr column} {
+    lappend spare_groups r${row}c${column} \
+      [expr {$margin_x + $core_width * ($column + 0.5) / $tile_spare_grid}] \
+      [expr {$margin_y + $core_height * ($row + 0.5) / $tile_spare_grid}]
+  }
+}
+set spare_mix          $tile_spare_mix
+set spare_row_width    $tile_spare_row_width
+set spare_block_margin $tile_spare_margin
+set spare_list         $out_dir/spares.txt
+source $flow_dir/common/spares.tcl
+
 source $flow_dir/tile/pdn.tcl
 
 # ----------------------------------------------------------------------------

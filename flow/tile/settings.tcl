@@ -41,6 +41,30 @@ set tile_scan_lane_height 2.0
 set tile_scan_exclude     {*reset_sync*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups on a grid of this many columns and rows over the core, each with
+# the mix below (kind, master, count) in a stretch of at most this width.
+set tile_spare_grid       3
+set tile_spare_row_width  5.0
+set tile_spare_margin     0.54
+set tile_spare_clocks     {* clk}
+set tile_spare_mix {
+  sdfh   SDFHx1_ASAP7_75t_R   2
+  nand2  NAND2x1_ASAP7_75t_R  4
+  nor2   NOR2x1_ASAP7_75t_R   4
+  inv    INVx1_ASAP7_75t_R    4
+  buf    BUFx2_ASAP7_75t_R    2
+  ao21   AO21x1_ASAP7_75t_R   2
+  oa21   OA21x2_ASAP7_75t_R   2
+  ao22   AO22x1_ASAP7_75t_R   2
+  oa22   OA22x2_ASAP7_75t_R   2
+  xor2   XOR2x1_ASAP7_75t_R   2
+  tielo  TIELOx1_ASAP7_75t_R  1
+  tiehi  TIEHIx1_ASAP7_75t_R  1
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set tile_place_density    0.70
