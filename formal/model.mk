@@ -100,14 +100,48 @@ model:
 # ----------------------------------------------------------------------------
 # Equivalence proofs of surviving mutants
 # ----------------------------------------------------------------------------
-# Each job holds its proof and a task that must find a counterexample once
-# an assumption is taken away. The proofs use no 64-bit sum, and run on
-# abc pdr in any case.
-EQUAL_DIR := build/equal
+# Each job holds its proof and tasks that must find a counterexample, on a
+# spoiled copy of the RTL or with a rule of the proof taken away. None of the
+# proofs covers a 64-bit sum, but the new ones write their traces with z3 all
+# the same. A task that is undecided at its job's timeout fails.
+EQUAL_DIR     := build/equal
+EQUAL_MUTANTS := $(EQUAL_DIR)/mutants
+
+# Each edit is a sed script for one RTL file and must change it.
+EQUAL_M8          := s/(sum0_ren || sum0_wen || sum1_ren/(1\x27b1 || sum0_wen || sum1_ren/
+EQUAL_READ_LOST   := s/(sum0_ren || sum0_wen || sum1_ren/(sum0_wen || sum1_ren/
+EQUAL_M17         := s/band_bist_mode_q\[b\]  <= 1.b0;/if (b == 0) band_bist_mode_q[b]  <= 1\x27b0;/
+EQUAL_MODE_STUCK  := s/band_bist_mode_q\[b\]  <= bist_mode;/band_bist_mode_q[b]  <= 1\x27b1;/
+EQUAL_READ_RESET  := s/      a0_read0 <= 1.b0;/      a0_read0 <= 1\x27b1;/
+
+# One copy: name, source, edit
+define equal_mutant
+	@sed -e '$(3)' $(2) > $(EQUAL_MUTANTS)/$(1)
+	@if cmp -s $(2) $(EQUAL_MUTANTS)/$(1); then \
+	  echo "equal $(1): FAIL, edit did not apply"; exit 1; fi
+endef
+
+# One job: name, parallel tasks
+define equal_run
+	@start=$$(date +%s); status=0; \
+	( cd formal/equal && sby -f -j $(2) --prefix ../../$(EQUAL_DIR)/$(1) $(1).sby ) \
+	  > $(EQUAL_DIR)/$(1).log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '\] DONE' $(EQUAL_DIR)/$(1).log | sed 's/^SBY [0-9:]* \[[./]*//'; \
+	if [ $$status -eq 0 ]; then echo "equal $(1): pass, $$seconds s"; \
+	else echo "equal $(1): FAIL (status $$status), see $(EQUAL_DIR)/$(1).log"; exit 1; fi
+endef
 
 .PHONY: equal
 equal:
 	@command -v sby > /dev/null || { echo "equal: FAIL, sby not found"; exit 1; }
-	@rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_DIR)
-	cd formal/equal && sby -f --prefix ../../$(EQUAL_DIR)/update_ready update_ready.sby > ../../$(EQUAL_DIR)/update_ready.log
-	@grep -E 'DONE' $(EQUAL_DIR)/update_ready.log
+	@rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_MUTANTS)
+	$(call equal_mutant,memories_m8.sv,rtl/top/gas_tile_memories.sv,$(EQUAL_M8))
+	$(call equal_mutant,memories_read_lost.sv,rtl/top/gas_tile_memories.sv,$(EQUAL_READ_LOST))
+	$(call equal_mutant,engine_m17.sv,rtl/top/gas_engine.sv,$(EQUAL_M17))
+	$(call equal_mutant,engine_mode_stuck.sv,rtl/top/gas_engine.sv,$(EQUAL_MODE_STUCK))
+	$(call equal_mutant,accumulate_read_reset.sv,rtl/tile/gas_accumulate.sv,$(EQUAL_READ_RESET))
+	$(call equal_run,update_ready,1)
+	$(call equal_run,sram_gate,1)
+	$(call equal_run,tile_reset,1)
+	$(call equal_run,bist_mode,3)

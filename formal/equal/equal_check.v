@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// equal_check.v : clocks and output compare around a miter
+// ----------------------------------------------------------------------------
+// Every miter input but the clocks is left open here, so the script makes it
+// a free value at every step. The clocks are built here rather than assumed,
+// so that the proof carries no constraint.
+module equal_check;
+
+  wire trigger;
+
+  // clk toggles at every step and pclk at any step. Both start low, so that
+  // every clock gate starts open to its enable and not from a free value.
+  reg  clk   = 1'b0;
+  reg  first = 1'b1;
+  (* anyseq *) reg pclk_free;
+  wire pclk  = pclk_free & !first;
+
+  always @($global_clock) begin
+    clk   <= !clk;
+    first <= 1'b0;
+  end
+
+  miter u_miter (
+    .in_clk  (clk),
+`ifdef WITH_PCLK
+    .in_pclk (pclk),
+`endif
+    .trigger (trigger)
+  );
+
+  always @*
+    assert (!trigger);
+
+endmodule
