@@ -1,29 +1,35 @@
 # ----------------------------------------------------------------------------
-# spare_clocks.tcl : spare flip-flops onto the nearest free clock leaf
+# spare_clocks.tcl : spare flip-flops onto the nearest gated clock leaf
 # ----------------------------------------------------------------------------
 # Sourced by a clock tree stage once the tree stands, with spare_clocks
 # (group pattern and the clock ports that its flip-flops take in turn, in
 # the order of spare_mix). The tree is built without the spares, so it is
 # the same tree as without them. The sign-off timing fails a register that
 # is clocked in no mode, so each spare flip-flop then leaves its tie for the
-# nearest leaf net that buffers alone connect to its clock port. Its data,
-# scan and reset inputs stay tied, so it holds its value and starts no path.
+# nearest leaf net of its clock port behind a clock gate, or behind buffers
+# alone where the port has no gate. On a free leaf every spare clock pin
+# toggled in the idle window and took 0.49 mW, a fifth of it. The data,
+# scan and reset inputs stay tied, so the flip-flop holds its value and
+# starts no path. An ECO that uses one moves its clock pin to the leaf of
+# the register that it joins.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Ungated leaves of a clock port: nets reached from the port through
-# buffers alone that feed a flip-flop's clock pin, with their driver's place.
+# Leaves of a clock port: nets reached from the port through buffers and
+# clock gates that feed a flip-flop's clock pin, with their driver's place,
+# gated ones first where the port has any.
 proc spare_leaves {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "spare_clocks.tcl: no clock port $port"
   }
-  set queue [list [$bterm getNet]]
+  set queue [list [list [$bterm getNet] 0]]
   set seen  [dict create]
-  set leaves {}
+  set free  {}
+  set gated {}
   while {[llength $queue] > 0} {
-    set net   [lindex $queue 0]
+    lassign [lindex $queue 0] net behind_gate
     set queue [lrange $queue 1 end]
     if {[dict exists $seen [$net getName]]} {
       continue
@@ -39,26 +45,39 @@ proc spare_leaves {port} {
       if {[string match spare_* [$inst getName]]} {
         continue
       }
+      set through -1
       if {[string match BUF* [$master getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
+        set through $behind_gate
+      } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set through 1
       } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
         incr sinks
+      }
+      if {$through >= 0} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $through]
+          }
+        }
       }
     }
     set driver [$net getFirstOutput]
     if {$sinks > 0 && $driver ne "NULL"} {
       set box [[$driver getInst] getBBox]
-      lappend leaves [list $net [$box xCenter] [$box yCenter]]
+      if {$behind_gate} {
+        lappend gated [list $net [$box xCenter] [$box yCenter]]
+      } else {
+        lappend free [list $net [$box xCenter] [$box yCenter]]
+      }
     }
   }
-  if {[llength $leaves] == 0} {
-    error "spare_clocks.tcl: clock port $port has no ungated leaf"
+  if {[llength $gated] > 0} {
+    return $gated
   }
-  return $leaves
+  if {[llength $free] == 0} {
+    error "spare_clocks.tcl: clock port $port has no leaf"
+  }
+  return $free
 }
 
 # ----------------------------------------------------------------------------
@@ -125,4 +144,4 @@ foreach group $groups {
     }
   }
 }
-puts [format "spare_clocks: %d spare flip-flops on free leaves, farthest %.1f um from its leaf driver" $moved $longest]
+puts [format "spare_clocks: %d spare flip-flops on clock leaves, farthest %.1f um from its leaf driver" $moved $longest]
