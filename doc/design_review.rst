@@ -13,7 +13,8 @@ The plan was reviewed against the requirements by working concrete cases through
 hazards, reset and clock-domain behaviour, area against the floorplan, and the power and timing
 budgets. A second reading added five cases (R2-1 to R2-5), and a reading of the test structure
 after release 1.0 added three (T-1 to T-3), and a reading of release 1.1's power and hold
-figures added two (P-1 and P-2). Each row gives the failing case, its
+figures added two (P-1 and P-2). A reading of release 1.2 for late changes and for repeatable
+builds added five (L-1 to L-5). Each row gives the failing case, its
 severity, the fix taken or the reason for none, and the test or run that covers it. Run names
 refer to the engine bench (tests/README.rst), the tile bench and the protocol models (formal/).
 
@@ -230,3 +231,40 @@ The findings are listed below in the order they were raised.
      - Hold report on the release layout (2,182 hold buffers, 437 and 912 in those groups);
        own clocks report of the release run (top clk registers spread over 80.0 ps against
        85.6); sign-off slack at both levels and own flat timing.
+   * - L-1
+     - A late functional change at either level, such as a new status bit, finds no cell in the
+       base layers to build it from, so every mask must be made again.
+     - medium
+     - Groups of spare cells in both floorplans, fixed and tied, with flip-flops of the design's
+       kinds and the gates that small changes map onto, named by place (plan, section 10).
+     - Release 1.3's run with SIGNOFF PASS at both levels and every own check; the ECO of release
+       1.3.1, which the sign-off command's frozen check judges against release 1.3.
+   * - L-2
+     - A spare flip-flop with a tied clock pin is a register clocked in no mode, which the sign-off
+       timing fails (early run of the first placed tile with spares).
+     - medium
+     - The clock tree stage moves each spare flip-flop's clock pin to the nearest free leaf once
+       the tree stands, so the tree is built as without spares (plan, section 10.1).
+     - Sign-off constrained, clocks and slack checks at both levels in release 1.3's run; the
+       placed tile's tied spares stand as early-only open rows.
+   * - L-3
+     - The engine's clock tree stage, run a second time on one placement, started from the chain
+       order that its first run had written over the placement's files, so its result depended on
+       its own earlier output and an ECO's start database could not be rebuilt with certainty.
+     - medium
+     - The stage reads the placement's chain files and writes its own (cts_*).
+     - ``make engine-cts-repeat``: two runs of the stage on one placement wrote byte-equal
+       databases and chain files (runs/spares.rst, section 5).
+   * - L-4
+     - One figure of release 1.2's table, the top's hold-buffer count, came from the layouts of an
+       earlier run, not from the release run.
+     - low
+     - The hold report runs inside ``make signoff`` on the layouts that it signs off.
+     - Release 1.3's run (runs/release.rst).
+   * - L-5
+     - Engine mutants 8 (a power-only change of an SRAM group gate's enable) and 17 (band 1's BIST
+       mode held through a core reset) rested on reading alone.
+     - low
+     - Both are proved to change no output by ``make equal`` on cuts of the design, each proof seen
+       failing on a bad input (tests/README.rst, section 7).
+     - ``make equal``: jobs ``sram_gate``, ``tile_reset`` and ``bist_mode`` pass.

@@ -512,3 +512,36 @@ The tile holds no SRAM, so its power and IR figures rest on the kit's cell libra
 timing rests on the SRAMs only through the budgets of its bank ports (Implementation Plan,
 sections 3.2 and 7). The standard-cell power ratios of section 8 exclude the SRAMs and do not
 rest on their views.
+
+12. Late Changes
+================
+
+From release 1.3 both levels carry spare cells in their base layers, so that a late functional
+change can be made in the metal and via layers alone (Implementation Plan, section 10). Spares are
+named ``spare_GROUP_KIND_N`` and stand in groups named by their place, listed below. Each group
+lies within a stretch of 5 um of up to three rows around its centre, and the floorplan stage
+writes the groups' boxes to ``spares.txt`` in each level's build folder.
+
+=================== ====================================================================== =======
+Level and place     Groups                                                                 Cells
+=================== ====================================================================== =======
+Tile                ``r0c0`` to ``r2c2``, a 3 x 3 grid over the core (row from the south,    252
+                    column from the west), about 21 um apart
+Engine, west        ``west0`` to ``west3`` at 30, 90, 150 and 210 um up the west control     116
+                    region; ``west1`` stands beside the APB registers
+Engine, bands       ``slotTw`` and ``slotTe`` west and east of tile T's SRAMs, at the band's 464
+                    mid-height
+Engine, channels    ``chan0`` to ``chan3`` between the tile rows, ``gap0`` to ``gap5``      290
+                    between the tiles of each row
+=================== ====================================================================== =======
+
+Each group holds two scan flip-flops (SDFHx1), at the engine one flip-flop with asynchronous set
+and reset (DFFASRHQNx1), four each of NAND2x1, NOR2x1 and INVx1, two each of BUFx2, AO21x1,
+OA21x2, AO22x1, OA22x2 and XOR2x1, and one TIELOx1 and one TIEHIx1. These build a register with
+set, clear and enable terms, a few gates of address decode, a two-input multiplexer (AO22 and an
+inverter), compares and parity, and a delay for hold. Every input is tied, the set and reset
+pins high and the rest low, and outputs are open. Each spare flip-flop's clock pin stands on the
+nearest gated leaf of its clock (``pclk`` for both scan flip-flops of the west groups, ``clk``
+elsewhere), which the sign-off timing needs, so an ECO that uses one moves its clock pin to the
+leaf of the register that it joins. Spare flip-flops are outside the scan chains, and a spare
+used as a register is not scanned.

@@ -395,3 +395,85 @@ West end                         12.312           one channel wide
 Die                              322.06 x 241.92  core of 319.896 x 239.760 and a 1.08 um margin
 ================================ ================ ==============================================
 
+
+10. Spare Cells and Late Changes
+================================
+
+Both levels carry spare cells in their base layers, so that a late functional change can be
+made in the metal and via layers alone. A change at either level most often adds a state bit or
+two, a few gates of decode and a term at a register's input, so each group of spares holds
+flip-flops of the kinds that the design's registers use and the small gates from which such
+logic is mapped. The kit has no multiplexer cell, and an AO22 with an inverter stands in for it.
+
+10.1 Mix
+--------
+
+Every group holds the cells listed below. Drives are the smallest that synthesis and repair use,
+so that a spare gate has the speed of the logic around it.
+
+============== =========================== ======== ======== ==========================================
+Kind           Cell                        Tile     Engine   Use
+============== =========================== ======== ======== ==========================================
+sdfh           SDFHx1_ASAP7_75t_R          2        2        register, as every design register
+dffasr         DFFASRHQNx1_ASAP7_75t_R     .        1        asynchronous set or reset, as the reset
+                                                             synchronizers of ``pclk`` and ``clk``
+nand2, nor2    NAND2x1, NOR2x1             4 each   4 each   decode and enables
+inv            INVx1                       4        4        polarity, multiplexer select
+buf            BUFx2                       2        2        a longer wire, a hold delay
+ao21, oa21     AO21x1, OA21x2              2 each   2 each   set and clear terms of a register
+ao22, oa22     AO22x1, OA22x2              2 each   2 each   two-input multiplexer with an inverter
+xor2           XOR2x1                      2        2        compare and parity
+tielo, tiehi   TIELOx1, TIEHIx1            1 each   1 each   ties of the group's inputs
+Cells a group                              28       29
+============== =========================== ======== ======== ==========================================
+
+Every input of a spare is tied to its group's low tie, and the asynchronous set and reset pins to
+its high tie. Outputs are open. The tie nets are kept from repair. A spare flip-flop's clock pin
+cannot stay tied, because the sign-off timing fails a register that is clocked in no mode (seen on
+the first placed tile with spares). The clock tree is therefore built without the spares, and the
+clock tree stage then moves each spare flip-flop's clock pin to the nearest leaf net of its clock
+that lies behind a clock gate. The tree's structure and balance are those of the design without
+spares, a leaf gains a clock pin or two, and the spare flip-flop holds 0 and starts no path. On
+free leaves the spare clock pins toggled through the idle window and raised it from 2.32 to
+2.81 mW, over its limit of 2.542 mW, so gated leaves are taken, which stop with their units. An
+ECO that uses a spare flip-flop moves its clock pin to the leaf of the register beside which it
+stands in. Spare flip-flops are not stitched into the scan chains. A spare that an ECO uses as a
+register is then not scanned, and the scan checks list the spares apart from the chains.
+
+10.2 Spread
+-----------
+
+Groups are named by their place, so that an ECO script can find the nearest, and are placed
+fixed and legal at the floorplan stage, before the logic, each in a stretch of at most 5 um of
+up to three rows, from the free sites nearest its centre.
+
+================================ ======== ==================================================================
+Place                            Groups   Centres
+================================ ======== ==================================================================
+Tile, ``rRcC``                   9        centres of a 3 x 3 grid over the core, about 21 um apart, so every
+                                          point of the core is within about 15 um of a group; the keep-out
+                                          holds none
+Engine, west control region      4        ``west0`` to ``west3`` at a quarter of its height each (30, 90,
+                                          150 and 210 um); ``west1`` stands beside the APB registers
+Engine, band slots               16       ``slotTw`` west of tile T's rank macro and ``slotTe`` east of its
+                                          second sum macro, at the band's mid-height
+Engine, channel between rows     4        ``chanC`` at the middle of column C
+Engine, gaps between tiles       6        ``gap0`` to ``gap2`` in the south row, ``gap3`` to ``gap5`` in the
+                                          north row, at the tile's mid-height
+================================ ======== ==================================================================
+
+The west control region is 12.3 um wide. Eight groups there (one every 30 um) took 5 um of its
+width in eight places and pushed the residual adder's logic apart. The adder then missed setup on
+the global routes, and the repair that could not close it ran hold rounds that added 1,807 hold
+buffers at the stream inputs, 3,156 in the final layout against at most 3,056. With four groups
+the global routes met setup and no such repair ran (spare cells record). In the west groups both
+scan flip-flops take ``pclk``, for the APB registers, and the asynchronous reset flip-flop
+``clk``. Every other spare flip-flop takes ``clk``.
+
+The east group of each band slot stands among the output queue's logic. The queue's read pointer
+to update register paths, which had over 105 ps of setup slack in release 1.2, bind the engine at
++59 ps with the spares in place.
+
+The tile's outline and the engine's die are sized without the spares and do not change. The
+groups add 252 cells (28.1 um2, 0.7% of the tile's core) to each tile and 870 cells (105.0 um2) to
+the top.

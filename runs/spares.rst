@@ -1,0 +1,110 @@
+.. ----------------------------------------------------------------------------
+.. spares.rst : spare cell groups in both floorplans
+.. ----------------------------------------------------------------------------
+
+==========================
+Spare Cells in Base Layers
+==========================
+
+Release 1.3 adds groups of spare cells to both floorplans (plan, section 10) and changes no
+function. The layouts below were built one after the other on the same synthesized netlists as
+release 1.2, at 4 threads. Figures are those that each stage printed at its end (the flow's own
+extraction, SS setup and FF hold) unless the sign-off command is named.
+
+1. Tied Clock Pins
+==================
+
+The first layout tied every spare input, the flip-flops' clock pins among them. Both levels
+routed clean, but an early sign-off run of the placed tile failed the constrained check on every
+spare flip-flop:
+
+.. code-block:: text
+
+   FAIL  constrained  16 of 19 items passed, 88 s
+           fail registers: 18 registers are clocked in no mode: spare_r0c0_sdfh_0/CLK, ...
+
+A register with a tied clock pin cannot pass the sign-off command, so the spare flip-flops must
+reach a clock.
+
+2. Clock Pins on the Port Net
+=============================
+
+The second tile layout hung each spare flip-flop's clock pin on the clock port's net at the
+floorplan, for the tree builder to reach like any register. The tree's skew rose from 10.3 to
+23.8 ps, since 18 sinks now stood apart from the clusters, and the tile's setup fell by about
+10 ps. This way was dropped.
+
+================================ ============ ============ ============
+Tile figure (stage)              Tied         On port net  On leaf
+================================ ============ ============ ============
+Tree skew (ps)                   10.3         23.8         10.3
+Setup, final (ps)                +22.6        +13.3        +25.3
+Hold at FF, final (ps)           +10.2        +11.2        +11.9
+Cells, final                     18,289       18,325       18,439
+================================ ============ ============ ============
+
+3. Clock Pins on a Leaf
+=======================
+
+The clock tree is now built without the spares, and the stage then moves each spare flip-flop's
+clock pin from its tie to a leaf of the built tree. The tree is the one built without spares. The
+tile gained its setup back (last column above).
+
+The first choice was the nearest free leaf (buffers alone to the port). Those layouts signed off
+at both levels, but the own power check then read the idle window at 2.810 mW (6.7% of full load)
+and two scattering at 13.753 mW (33.03%), against release 1.2's 2.323 and 13.354 mW and the
+targets of at most 2.542 mW and 6.0%, and 13.98 mW and 33.0%. Each tile's idle power rose from
+0.122 to 0.157 mW and the top's from 1.346 to 1.551 mW, since every spare clock pin toggled in the
+idle window, some on stubs of up to 100 um. The stage now takes the nearest leaf behind a clock
+gate, which stops while its unit is idle (section 6).
+
+4. Groups in the West Control Region
+====================================
+
+The first engine layout with leaf clocks had eight groups in the west control region, one every
+30 um at its middle. The residual adder there missed setup by 12.3 ps on the global routes, and
+the setup repair, which could not close the last 0.1 ps by sizing, ran hold rounds on the global
+route estimates that read the stream input registers up to 34 ps short and added 1,807 hold
+buffers there. The final layout then held 3,156 hold buffers at the top, against at most 3,056.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1194 endpoints with hold violations.
+       final |      38 |    1807 |            0 |    +0.3% |  -2.994 |  -3.787 | u_edge_port5.main_data\[60\]$_SDFF_PP0_/D
+   hold_groups: 3156 hold buffers in 17 groups, 338 in others, worst hold at FF 7.0 ps
+
+Two layouts with four west groups ran side by side, one at the region's middle and one against
+its west edge.
+
+================================ ============ ============ ============
+Engine figure (stage)            8 groups     4, middle    4, west edge
+================================ ============ ============ ============
+Setup, global route (ps)         +44.4        +19.2        +10.1
+Cells after global route         53,367       51,165       51,222
+Setup, final (ps)                +47.9        +47.3        +29.4
+Hold at FF, final (ps)           +6.6         +7.1         +6.6
+Cells, final (spares included)   53,402       51,486       51,558
+================================ ============ ============ ============
+
+Four groups at the middle were taken. Their global routes met setup with no repair, and the
+final layout holds 870 spares at the top. Its worst setup path is in the output queue of
+destination 6, not in the west.
+
+5. Clock Tree Stage Run Twice
+=============================
+
+Before release 1.3 the engine's clock tree stage wrote its chain order over the placement's chain
+files, and a second run on the same placement started from that order (power recovery record,
+section 4). The stage now writes files of its own. ``make engine-cts-repeat`` copied the placement
+of the layout taken above (four west groups, scripts of commit fba8e5c) and its chain files into
+one scratch folder and ran the stage twice there, at 4 threads. Both databases and all chain files
+were equal byte for byte, and equal to those of the flow's own run of the stage. The same result
+came from the placement with eight west groups.
+
+.. code-block:: text
+
+   cmp build/engine/cts_repeat/cts_first.def build/engine/cts_repeat/cts_second.def
+   engine-cts-repeat: both runs wrote equal databases (119641 DEF records) and equal chain files
+
+The same comparison was not run on the old stage, whose second run was seen to differ in
+release 1.2's record.
