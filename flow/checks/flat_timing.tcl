@@ -176,9 +176,11 @@ read_step parasitics {
 # ----------------------------------------------------------------------------
 # Parasitic annotation by level
 # ----------------------------------------------------------------------------
-# Drivers are the leaf output pins and the engine's input ports. Those that
-# the report names as wholly or partly unannotated are counted against the
-# level that holds them.
+# Drivers are the leaf output pins on a net and the engine's input ports.
+# Those that the report names as wholly or partly unannotated are counted
+# against the level that holds them. An output pin on no net, such as a
+# spare cell's or an unused carry output, drives no wire and counts in
+# neither figure.
 proc level_of {name} {
   set first [lindex [split $name /] 0]
   if {$first in $::tiles && [string first / $name] > 0} {
@@ -188,10 +190,16 @@ proc level_of {name} {
 }
 
 set drivers [dict create top 0 tile 0]
+set open_outputs [dict create]
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
-  if {![get_property $pin is_hierarchical]} {
-    dict incr drivers [level_of [get_full_name $pin]]
+  if {[get_property $pin is_hierarchical]} {
+    continue
   }
+  if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+    dict set open_outputs [get_full_name $pin] 1
+    continue
+  }
+  dict incr drivers [level_of [get_full_name $pin]]
 }
 dict incr drivers top [llength [all_inputs]]
 
@@ -209,7 +217,9 @@ while {[gets $stream line] >= 0} {
     set expected $count
     set listed   0
   } elseif {[regexp {^ +(\S+)$} $line -> name]} {
-    dict incr unannotated [level_of $name]
+    if {![dict exists $open_outputs $name]} {
+      dict incr unannotated [level_of $name]
+    }
     incr listed
   } elseif {$line ne ""} {
     lappend failures "unparsed line in the annotation report: $line"
@@ -225,6 +235,7 @@ if {$listed != $expected} {
 # below judges those nets.
 sta::find_delays
 
+lappend figures open_outputs [dict size $open_outputs]
 foreach level {top tile} {
   set total [dict get $drivers $level]
   set share [expr {$total ? 100.0 * ($total - [dict get $unannotated $level]) / $total : 0.0}]
