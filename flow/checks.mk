@@ -16,19 +16,24 @@ CHECKS_PYTHON := python3
 # ----------------------------------------------------------------------------
 # Netlists and views
 # ----------------------------------------------------------------------------
-# The engine is judged on its routed netlist once it exists, else on the
-# placed one. Every tile instance is simulated as the routed tile.
+# The engine is judged on its signed-off database once it exists, else on
+# the placed one: the ECO's where the release makes one, with the patched
+# RTL and bench of its design description. Every tile instance is simulated
+# as the routed tile.
+ENGINE_SIGNED_DIR    ?= build/engine/final
+ENGINE_SIGNED_DESIGN ?= design.json
+CHECK_DESIGN         := $(if $(wildcard $(ENGINE_SIGNED_DESIGN)),$(ENGINE_SIGNED_DESIGN),design.json)
 CHECK_TILE_NETLIST   := build/tile/final/gas_tile.v
 CHECK_TILE_DEF       := build/tile/final/gas_tile.def
 CHECK_TILE_SPEF      := build/tile/final/gas_tile.spef
 CHECK_TILE_LEF       := build/tile/views/gas_tile.lef
 CHECK_TILE_LIB_TT    := build/tile/views/gas_tile_TT.lib
-CHECK_ENGINE_NETLIST ?= $(firstword $(wildcard build/engine/final/gas_engine.v) build/engine/place.v)
-CHECK_ENGINE_DEF     ?= $(firstword $(wildcard build/engine/final/gas_engine.def) build/engine/place.def)
-CHECK_ENGINE_SPEF    ?= $(wildcard build/engine/final/gas_engine.spef)
+CHECK_ENGINE_NETLIST ?= $(firstword $(wildcard $(ENGINE_SIGNED_DIR)/gas_engine.v) build/engine/place.v)
+CHECK_ENGINE_DEF     ?= $(firstword $(wildcard $(ENGINE_SIGNED_DIR)/gas_engine.def) build/engine/place.def)
+CHECK_ENGINE_SPEF    ?= $(wildcard $(ENGINE_SIGNED_DIR)/gas_engine.spef)
 CHECK_MACRO_MODELS   := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
-CHECK_ENGINE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_BENCH          := tb/gas_tb_pkg.sv tb/gas_engine_tb.sv
+CHECK_ENGINE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
+CHECK_BENCH          := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 CHECK_CELLS          := $(CHECKS_DIR)/cells.v
 
 # Control outputs that must be known once the resets have acted
@@ -59,8 +64,8 @@ own-checks: check-scan check-capture check-xprop check-slvt check-bist check-pow
 # layout and passes only if it fails on each as expected.
 CHECK_ENGINE_PLACED_DEF     := build/engine/place.def
 CHECK_ENGINE_PLACED_NETLIST := build/engine/place.v
-CHECK_ENGINE_FINAL_DEF      := build/engine/final/gas_engine.def
-CHECK_ENGINE_FINAL_NETLIST  := build/engine/final/gas_engine.v
+CHECK_ENGINE_FINAL_DEF      := $(ENGINE_SIGNED_DIR)/gas_engine.def
+CHECK_ENGINE_FINAL_NETLIST  := $(ENGINE_SIGNED_DIR)/gas_engine.v
 CHECK_KIT_LEF               := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_ENGINE_FLOORPLAN       = --placed $(CHECK_ENGINE_PLACED_DEF) --placed-netlist $(CHECK_ENGINE_PLACED_NETLIST) \
                                --final $(CHECK_ENGINE_FINAL_DEF) --final-netlist $(CHECK_ENGINE_FINAL_NETLIST) \
@@ -199,8 +204,8 @@ check-bist: $(CHECK_CELLS) $(CHECK_TILE_NETLIST) $(CHECK_ENGINE_NETLIST)
 # and FLAT_SCRATCH_SPEF in the environment. Such a run always fails.
 FLAT_DIR               := $(CHECKS_DIR)/flat_timing
 FLAT_RUNS              := func_SS func_FF shift_SS shift_FF
-FLAT_ENGINE_NETLIST    := build/engine/final/gas_engine.v
-FLAT_ENGINE_SPEF       := build/engine/final/gas_engine.spef
+FLAT_ENGINE_NETLIST    := $(ENGINE_SIGNED_DIR)/gas_engine.v
+FLAT_ENGINE_SPEF       := $(ENGINE_SIGNED_DIR)/gas_engine.spef
 FLAT_MIN_ANNOTATED_PCT := 99.5
 
 # $(call FLAT_SESSION,MODE,CORNER,REPORT,LOG) times one mode at one corner.
@@ -244,13 +249,14 @@ HOLD_BUILD  ?= build
 HOLD_SDC    ?= flow/sdc/engine_func.sdc
 HOLD_DIR    ?= $(CHECKS_DIR)/hold_groups
 HOLD_REPORT := $(HOLD_DIR)/hold_groups.txt
+HOLD_ENGINE_DIR ?= $(HOLD_BUILD)/$(patsubst build/%,%,$(ENGINE_SIGNED_DIR))
 
 .PHONY: report-hold-groups
 
 report-hold-groups:
 	@mkdir -p $(HOLD_DIR)
 	HOLD_SDC=$(HOLD_SDC) HOLD_REPORT=$(HOLD_REPORT) \
-	  HOLD_ENGINE_NETLIST=$(HOLD_BUILD)/engine/final/gas_engine.v HOLD_ENGINE_SPEF=$(HOLD_BUILD)/engine/final/gas_engine.spef \
+	  HOLD_ENGINE_NETLIST=$(HOLD_ENGINE_DIR)/gas_engine.v HOLD_ENGINE_SPEF=$(HOLD_ENGINE_DIR)/gas_engine.spef \
 	  HOLD_TILE_NETLIST=$(HOLD_BUILD)/tile/final/gas_tile.v HOLD_TILE_SPEF=$(HOLD_BUILD)/tile/final/gas_tile.spef \
 	  HOLD_TILE_LIB_SS=$(HOLD_BUILD)/tile/views/gas_tile_SS.lib HOLD_TILE_LIB_FF=$(HOLD_BUILD)/tile/views/gas_tile_FF.lib \
 	  $(PNR) -log $(HOLD_DIR)/hold_groups.log flow/checks/hold_groups.tcl > /dev/null || \
@@ -270,7 +276,7 @@ CLOCKS_DIR         := $(CHECKS_DIR)/clocks
 CLOCKS_REPORT      := $(CHECKS_DIR)/clocks.txt
 CHECK_TILE_ODB     := build/tile/final/gas_tile.odb
 CHECK_TILE_LIB_SS  := build/tile/views/gas_tile_SS.lib
-CLOCK_ENGINE_ODB   := build/engine/final/gas_engine.odb
+CLOCK_ENGINE_ODB   := $(ENGINE_SIGNED_DIR)/gas_engine.odb
 
 check-clocks:
 	@mkdir -p $(CLOCKS_DIR)

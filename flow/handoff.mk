@@ -24,10 +24,12 @@ STA             ?= sta
 # ----------------------------------------------------------------------------
 # Final databases
 # ----------------------------------------------------------------------------
-# The last stage's outputs of both levels, and the tile views that the
-# engine was laid out with and that its sign-off configuration names.
+# The last stage's outputs of both levels (the engine's ECO where the release
+# makes one), and the tile views that the engine was laid out with and that
+# its sign-off configuration names.
+ENGINE_SIGNED_DIR ?= build/engine/final
 TILE_FINAL    := build/tile/final
-ENGINE_FINAL  := build/engine/final
+ENGINE_FINAL  := $(ENGINE_SIGNED_DIR)
 SIGNED_VIEWS  := build/tile/views
 FEED_POINTS   := signoff/engine_power.toml
 FINAL_FILES   := $(foreach kind,odb def v spef gds,$(TILE_FINAL)/gas_tile.$(kind) $(ENGINE_FINAL)/gas_engine.$(kind))
