@@ -309,15 +309,18 @@ Offset  Register      Use in BIST
 ======= ============= ====================================================================
 0x004   COMMAND       Op 3 starts BIST, and the tile mask is ignored
 0x008   STATUS        ``busy`` (bit 0) and ``core_reset`` (bit 1) must read 0 before the start
-0x00C   IRQ_STATUS    ``done`` (bit 0) is set at completion and cleared by writing 1
-0x010   IRQ_ENABLE    Bit 0 lets ``done`` raise ``irq``
+0x00C   IRQ_STATUS    ``done`` (bit 0) is set at completion and cleared by writing 1;
+                      from release 1.3.1 ``refused`` (bit 1) is set by a refused start
+0x010   IRQ_ENABLE    Bit 0 lets ``done`` raise ``irq``, from release 1.3.1 bit 1 ``refused``
 0x024   BIST_RESULT   Bit 31 set once a BIST has completed, bits 23:0 one fail flag a macro
 ======= ============= ====================================================================
 
 A run takes these steps:
 
 1. Read ``STATUS`` until ``busy`` and ``core_reset`` are 0.
-2. Write 0x0000_0003 to ``COMMAND``. A write while any command runs is refused with ``pslverr``.
+2. Write 0x0000_0003 to ``COMMAND``. A write while any command runs is refused with ``pslverr``,
+   and from release 1.3.1 it also sets ``IRQ_STATUS.refused``, which can raise ``irq`` where
+   ``IRQ_ENABLE`` bit 1 is set.
 3. Wait for ``irq`` (with ``IRQ_ENABLE`` bit 0 set), or read ``IRQ_STATUS`` until ``done`` is 1.
 4. Read ``BIST_RESULT``. The value 0x8000_0000 means that every macro passed. Bit 3t is sum bank 0
    of tile t, bit 3t+1 sum bank 1 and bit 3t+2 the rank bank (Interface Specification,
@@ -545,3 +548,14 @@ nearest gated leaf of its clock (``pclk`` for both scan flip-flops of the west g
 elsewhere), which the sign-off timing needs, so an ECO that uses one moves its clock pin to the
 leaf of the register that it joins. Spare flip-flops are outside the scan chains, and a spare
 used as a register is not scanned.
+
+A change is made as an ECO on the released engine by the project's ECO stages (Implementation
+Plan, section 10.3): the change to the RTL and bench stands as a patch in eco/, and ``make
+signoff`` rebuilds the released layout from the frozen sources, applies the patch to a copy,
+synthesizes it, maps the logic difference onto the nearest spares, proves the patched netlist
+equal to the new synthesis, connects the spares in metal and vias alone and signs off the result
+with ``signoff/engine_eco.toml``. The targets of such an ECO are those of the release it starts
+from, with no cell added, removed, moved or resized, and the frozen check passing against the
+start on ports, placement, base layers, pins, pin order and outline, and on every shape of the
+layers that the router does not use (V0, and V7 to M9). Release 1.3.1 used 21 of the top's 870
+spares, 18 of them in group ``west1`` (Release Runs, section 1).

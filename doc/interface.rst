@@ -127,7 +127,7 @@ pwdata               in    32     APB write data
 prdata               out   32     APB read data
 pready               out   1      APB ready
 pslverr              out   1      APB error
-irq                  out   1      Done interrupt, level, ``pclk`` domain
+irq                  out   1      Interrupt, level, ``pclk`` domain
 scan_en              in    1      Scan enable
 scan_in              in    40     Scan chain inputs
 scan_out             out   40     Scan chain outputs
@@ -179,8 +179,9 @@ setup phase, and ``prdata`` and ``pslverr`` come from registers loaded then, so 
 the register's value at the setup phase. ``prdata`` and ``pslverr`` are valid only in the access
 phase. Addresses are
 byte addresses of 32-bit registers, and ``paddr[1:0]`` is ignored. ``pslverr`` is 1 in the access
-phase of a refused access, and a refused write changes nothing. A read of an unmapped address
-returns 0 with ``pslverr``. A write to a read-only register or an unmapped address is refused.
+phase of a refused access. A refused write changes nothing, except that a refused write to
+``COMMAND`` sets ``IRQ_STATUS.refused`` (section 4.1). A read of an unmapped address returns 0
+with ``pslverr``. A write to a read-only register or an unmapped address is refused.
 
 The registers are listed below.
 
@@ -192,8 +193,11 @@ Offset  Name          Access Reset        Description
                                           [15:8] tile mask (bit t enables tile t)
 0x008   STATUS        RO     0x0000_0000  [0] busy, [1] core_reset, [3:2] op of the last
                                           accepted command
-0x00C   IRQ_STATUS    RW1C   0x0000_0000  [0] done: set when a command completes
-0x010   IRQ_ENABLE    RW     0x0000_0000  [0] done interrupt enable
+0x00C   IRQ_STATUS    RW1C   0x0000_0000  [0] done: set when a command completes;
+                                          [1] refused: set when a ``COMMAND`` write is
+                                          refused (from release 1.3.1)
+0x010   IRQ_ENABLE    RW     0x0000_0000  [0] done interrupt enable; [1] refused interrupt
+                                          enable (from release 1.3.1)
 0x014   INIT_RANK     RW     0x0000_0000  FP32 rank written to every vertex by init
 0x018   TELEPORT      RW     0x0000_0000  FP32 teleport term of apply
 0x01C   DAMPING       RW     0x0000_0000  FP32 damping factor of apply
@@ -204,7 +208,10 @@ Offset  Name          Access Reset        Description
                                           engine-wide, modulo 2^32
 ======= ============= ====== ============ =================================================
 
-``irq`` is ``IRQ_STATUS.done`` AND ``IRQ_ENABLE[0]``, from a register.
+``irq`` is (``IRQ_STATUS.done`` AND ``IRQ_ENABLE[0]``) OR (``IRQ_STATUS.refused`` AND
+``IRQ_ENABLE[1]``), from a register. ``IRQ_STATUS.refused`` and ``IRQ_ENABLE[1]`` exist from
+release 1.3.1. In earlier releases both bits read 0 and writes to them have no effect, and
+``irq`` follows ``done`` alone.
 
 4.1 Commands
 ------------
@@ -215,6 +222,11 @@ write sets ``STATUS.busy`` in the same ``pclk`` cycle, so a second command never
 first, whatever its op. BIST is refused while any command runs, and every command is refused
 while BIST runs. Writes to ``INIT_RANK``, ``TELEPORT`` and ``DAMPING`` are also refused while
 ``STATUS.busy`` is 1, so the core reads them as static.
+
+From release 1.3.1 every refused write to ``COMMAND``, for any of the reasons above, sets
+``IRQ_STATUS.refused`` in its access phase. An accepted write leaves it unchanged, and so does a
+refused write to any other register. A ``COMMAND`` write that is accepted and then discarded by
+a core reset (section 2.2) is not refused and does not set it.
 
 At completion the core reports done, which sets ``IRQ_STATUS.done`` and clears ``STATUS.busy`` in
 the same ``pclk`` cycle, and updates ``RESIDUAL`` (apply), ``BIST_RESULT`` (BIST) or ``UPDATES``

@@ -477,3 +477,48 @@ to update register paths, which had over 105 ps of setup slack in release 1.2, b
 The tile's outline and the engine's die are sized without the spares and do not change. The
 groups add 252 cells (28.1 um2, 0.7% of the tile's core) to each tile and 870 cells (105.0 um2) to
 the top.
+
+10.3 Changes by ECO
+-------------------
+
+A functional change after tape-out is made as an ECO on the released routed engine, in the
+metal and via layers alone. The frozen RTL, bench and scripts rebuild the released layout, which
+is the ECO's start, cell for cell. The change to the RTL, the model and the bench stands as a
+patch in eco/ that make applies to a copy of the sources, and the copy's design description is
+the reference for synthesis and for the equivalence checks. The ECO has a sign-off configuration
+of its own (``signoff/engine_eco.toml``) with the engine's locked limits and a frozen table
+against the start.
+
+The ECO runs in stages, each from its own inputs:
+
+================ ==================================================================================
+Stage            Work
+================ ==================================================================================
+eco-source       copy of the sources named by the design description, with the patch applied
+eco-synth        synthesis of the patched RTL with the engine's script, constraints and tile view
+eco-patch        the logic difference and its spare cells: every register input, tile or macro
+                 input and output whose function differs from the routed netlist's, and every new
+                 register; each is rebuilt from existing nets where a net of the routed netlist is
+                 proved equal to a node of the new logic, and the rest is mapped onto the spare
+                 kinds and given to the nearest free spares of the loads; the patched netlist is
+                 then proved equal to the new synthesized netlist before the layout is touched
+eco-apply        the patch's pin moves on the routed database; no cell is added, removed, moved or
+                 resized, and any other change stops the stage
+eco-route        incremental global and detailed routing of the touched nets only, with no repair
+eco-final        fill kept, extraction, GDS with the tile's own, and timing at SS, TT and FF in
+                 both modes, of the start and of the result
+================ ==================================================================================
+
+A new register takes a spare scan flip-flop whose clock pin moves to the leaf of the register
+that it joins. It is not stitched into a scan chain, since a chain's order and length are
+fixed by the base layers' wiring of the other flip-flops and the chain descriptions. Such a
+register is then not shifted: the scan checks find the same chains as before, and the
+registers outside the chains are listed apart (release 1.3.1 has two).
+
+Release 1.3.1 adds ``IRQ_STATUS.refused`` and ``IRQ_ENABLE[1]`` (interface specification,
+section 4) this way. The change lies in the APB register block on ``pclk`` at the west end. It adds
+two flip-flops, ``command_refused_q`` and ``refused_enable_q``, with their next-state gates, a
+second product term at the input of the ``irq`` register and bit 1 of the read multiplexer for
+``IRQ_STATUS`` and ``IRQ_ENABLE``. The flag is set by the registered refusal that drives
+``pslverr``, qualified by the write's access phase and the ``COMMAND`` decode, so every new path
+starts and ends at a ``pclk`` flip-flop and ``irq`` still leaves from its own register.

@@ -322,6 +322,54 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; flat +23.3 / +6.5; 51,182 top cells, 2,182 hold buffers; two 13.354 mW (32.3%), idle 2.323 mW (5.6%); spread 80.0 ps
+   * - Spares, tied clock pins (spares.rst section 1, before fba8e5c)
+     - GDS; early sign-off of the placed tile
+     - +59.0 (tile +22.6)
+     - 0
+     - +6.3 (tile +10.2)
+     - 0
+     - 0
+     - early constrained FAIL: 18 spare registers clocked in no mode
+   * - Tile spares on the clock port net (spares.rst section 2)
+     - GDS
+     - tile +13.3
+     - 0
+     - tile +11.2
+     - 0
+     - 0
+     - tree skew 23.8 ps against 10.3; dropped
+   * - Engine, eight west groups, spares on free leaves (spares.rst section 4)
+     - GDS
+     - +47.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 53,402 top cells, 3,156 hold buffers (at most 3,056)
+   * - Engine, four west groups at the middle or the west edge (spares.rst section 4)
+     - GDS
+     - +47.3 / +29.4
+     - 0
+     - +7.1 / +6.6
+     - 0
+     - 0
+     - 51,486 / 51,558 top cells; middle taken
+   * - Spares on free leaves, whole run (spares.rst section 3, fba8e5c)
+     - SIGNOFF PASS at both levels
+     - +59.3 (tile +32.9)
+     - 0
+     - +6.5 (tile +13.2)
+     - 0
+     - 0 judged markers
+     - own power check: idle 2.810 mW (6.7%), two 13.753 mW (33.03%), over release 1.2's targets
+   * - Spares on gated leaves, whole run with record (spares.rst section 6, 5d1a74f)
+     - SIGNOFF PASS at both levels
+     - +60.0 (tile +44.5)
+     - 0
+     - +5.1 (tile +8.4)
+     - 0
+     - 0 judged markers
+     - 51,424 top cells with 870 spares; idle 2.346 mW (5.7%), two 13.239 mW (32.2%)
 
 2. Records
 ==========
@@ -347,6 +395,8 @@ engine_scan.rst     Engine scan segments behind the tile chains, free scan enabl
                     buffers and power against release 1.0
 power_recovery.rst  Power by place, hold buffers by cause, the layouts of release 1.2's power
                     and hold changes, estimates against measured savings
-release.rst         Releases 1.0 to 1.2: the whole run at each release commit, both verdicts,
-                    own checks, hand-off
+spares.rst          Spare cell groups: tied and clocked spare flip-flops, the west groups,
+                    the clock tree stage run twice, power of the spare clocks
+release.rst         Releases 1.0 to 1.3.1: the whole run at each release commit, both
+                    verdicts, own checks, hand-off
 =================== ========================================================================

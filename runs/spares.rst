@@ -108,3 +108,25 @@ came from the placement with eight west groups.
 
 The same comparison was not run on the old stage, whose second run was seen to differ in
 release 1.2's record.
+
+6. Gated Leaves
+===============
+
+With each spare flip-flop on the nearest gated leaf of its clock, the whole run of commit
+5d1a74f gave SIGNOFF PASS at both levels (with the command's record option) and the own power
+check read the windows below, in mW at TT.
+
+=============================== ============ ============ ============
+Window                          Release 1.2  Free leaves  Gated leaves
+=============================== ============ ============ ============
+Full load (all scattering)      41.340       41.636       41.149
+Idle, APB alive                 2.323        2.810        2.346
+Two scattering                  13.354       13.753       13.239
+Idle share of full load         5.6%         6.7%         5.7%
+Two-scatter share               32.3%        33.0%        32.2%
+=============================== ============ ============ ============
+
+The farthest tile spare now stands 5.1 um from its leaf driver (34.1 um on free leaves). At the top
+the farthest stands 111.4 um away, a ``pclk`` spare of group ``west3``, whose clock has few gated
+leaves; ``pclk`` runs at 10 ns and the clock slew of the top stays within its limit (52.8 ps at
+TT against 60 ps).

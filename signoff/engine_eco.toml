@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # engine_eco.toml : sign-off configuration of the engine ECO
 # ----------------------------------------------------------------------------
-# A variant of the engine's name, so that the engine's pending rows cover the ECO
-name    = "engine-eco"
+# The engine level itself: the lock holds its limits, and its record and
+# pending rows apply to the engine after the ECO
+name    = "engine"
 include = ["signoff/engine.limits.toml", "signoff/engine_power.toml"]
 design  = "build/eco/src/design.json"
 patience = 4
