@@ -130,3 +130,24 @@ The farthest tile spare now stands 5.1 um from its leaf driver (34.1 um on free 
 the farthest stands 111.4 um away, a ``pclk`` spare of group ``west3``, whose clock has few gated
 leaves; ``pclk`` runs at 10 ns and the clock slew of the top stays within its limit (52.8 ps at
 TT against 60 ps).
+
+7. Engine Setup Slack
+=====================
+
+The engine's worst setup slack in sign-off fell from +105.2 ps (release 1.2, residual adder in the
+west) to +60.0 ps. The paths that now bind run from an output queue FIFO's read pointer to the
+queue's update register, in several destinations at once (+59.3 to +62.1 ps in the first whole
+run on free leaves), and were not among release 1.2's worst. Read from the layout, the path of
+destination 1 runs from the read pointer at (160.3, 37.8) um down through the arbiter and select
+logic to the update register at (149.3, 14.0) um, around group ``slot1e``, which stands at x 152.2
+to 157.1 um, y 25.1 to 25.9 um, among that logic. Each slot's east group stands at the same place
+in its own queue's logic. The queue's logic spreads around the group, and the select tree's
+last stages take the longer wires. The paths meet with 60 ps to spare, and a layout with the
+east groups moved out of the queues was not tried.
+
+.. code-block:: text
+
+   0.0593 Startpoint: u_xbar.g_destination[1].u_queue.g_fifo[2].u_fifo.read_ptr[0]$_SDFFE_PP0P_
+          Endpoint: u_xbar.g_destination[1].u_queue.update_q[11]$_DFF_P_
+   0.0617 Startpoint: u_xbar.g_destination[6].u_queue.g_fifo[5].u_fifo.read_ptr[1]$_SDFFE_PP0P_
+          Endpoint: u_xbar.g_destination[6].u_queue.update_q[29]$_DFF_P_
