@@ -323,8 +323,9 @@ if {[llength $loop_address] == 0 || [llength $loop_read] == 0 || [llength $loop_
 # In the shift mode scan_en switches at the test clock. The SE pin of every
 # scan flip-flop and clock gate, at the top and in each tile, must be reached
 # from the port through buffers and inverters alone and must end a timed
-# setup and a timed hold path from it. The func mode holds scan_en at 0, so
-# the tree is not measured there.
+# setup and a timed hold path from it. Spare flip-flops (spare_*) stay off
+# the chains with SE tied low, and are counted apart. The func mode holds
+# scan_en at 0, so the tree is not measured there.
 proc group_of {name} {
   if {[level_of $name] eq "tile"} {
     return [lindex [split $name /] 0]
@@ -344,7 +345,12 @@ if {!$enable_timed} {
     }
   }
   set enable_pins [dict create]
+  set spare_pins  0
   foreach pin [get_pins -hierarchical */SE] {
+    if {[string match spare_* [lindex [split [get_full_name $pin] /] end-1]]} {
+      incr spare_pins
+      continue
+    }
     set master [get_property [get_property $pin instance] ref_name]
     if {[string match SDFH* $master]} {
       set kind flops
@@ -360,6 +366,7 @@ if {!$enable_timed} {
   if {[dict size $enable_pins] == 0} {
     lappend failures "no SE pin of a scan flip-flop or clock gate found"
   }
+  lappend figures scan_en_spare_pins $spare_pins
 
   # Walk from the port
   # A tile's input pin is crossed by the net of the same name inside the
