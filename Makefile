@@ -57,6 +57,17 @@ ci-early: tile-ci engine-synth
 	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_EARLY_DB) --out build/signoff/early-engine
 
 # ----------------------------------------------------------------------------
+# Mutant review of the ECO
+# ----------------------------------------------------------------------------
+.PHONY: eco-mutant-review
+# The draw over all modules puts no mutant in the ECO's new lines, so this
+# draw is held to the register block and the top's own logic. It is a
+# review and gates nothing.
+eco-mutant-review:
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/engine_eco_review.toml --only mutants -j $(THREADS) --out build/signoff/engine-eco-review
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
@@ -106,6 +117,7 @@ help:
 	@echo "make ci       landing checks (benches, tile to global placement, early sign-off)"
 	@echo "make model    protocol models"
 	@echo "make equal    equivalence proofs of surviving mutants"
+	@echo "make eco-mutant-review  mutants of the ECO's register block and the top's own logic"
 	@echo "make eco-final  the ECO of the engine: patched sources, synthesis, patch on spares, metal-only layout"
 	@echo "make signoff  every level to GDS and through sign-off (RELEASE=1 for the release bars)"
 	@echo "make handoff  hand-off views from the final databases, read back and checked"
