@@ -14,7 +14,8 @@ hazards, reset and clock-domain behaviour, area against the floorplan, and the p
 budgets. A second reading added five cases (R2-1 to R2-5), and a reading of the test structure
 after release 1.0 added three (T-1 to T-3), and a reading of release 1.1's power and hold
 figures added two (P-1 and P-2). A reading of release 1.2 for late changes and for repeatable
-builds added five (L-1 to L-5). Each row gives the failing case, its
+builds added five (L-1 to L-5), and the release runs of releases 1.3 and 1.3.1 three more (L-6
+to L-8). Each row gives the failing case, its
 severity, the fix taken or the reason for none, and the test or run that covers it. Run names
 refer to the engine bench (tests/README.rst), the tile bench and the protocol models (formal/).
 
@@ -268,3 +269,30 @@ The findings are listed below in the order they were raised.
      - Both are proved to change no output by ``make equal`` on cuts of the design, each proof seen
        failing on a bad input (tests/README.rst, section 7).
      - ``make equal``: jobs ``sram_gate``, ``tile_reset`` and ``bist_mode`` pass.
+   * - L-6
+     - The own flat timing check of the shift mode wanted every SE pin reached from ``scan_en``,
+       so the spare flip-flops' SE pins, tied low off the chains, failed release 1.3's first run
+       (commit a45d282) although its timing met.
+     - low
+     - The check counts the spares' SE pins apart and reports them. Release 1.3 is commit
+       bd1354b, a45d282 with that check and no other change.
+     - Release 1.3's run of bd1354b (runs/release.rst, section 2).
+   * - L-7
+     - The sign-off command's draw over all modules puts no mutant in release 1.3.1's new lines,
+       and a hand mutant that loads ``irq`` from the flag registers, one ``pclk`` cycle late,
+       passed the patched testbench.
+     - medium
+     - The patched testbench checks ``irq`` in the first ``pclk`` cycle after each access that
+       changes it. ``make eco-mutant-review`` draws from the register block and the top's own
+       logic alone.
+     - Release 1.3.1's run: the mutant review caught the three mutants that it drew in the new
+       lines; the hand mutants, 39 of 39 caught (tests/README.rst, section 8).
+   * - L-8
+     - The engine testbench meets its mutant bar of 26 of 30 with the draw that the release runs
+       use, but a second draw (``--seed 1``) caught 23 of 30, and the mutant review's draw of
+       the top's own logic left 12 survivors there, most in the BIST data path to
+       ``collar_fail`` and in resets of the band registers.
+     - medium
+     - Open. Release 1.3.1's testbench may gain checks of the new function only, so better
+       tests of the existing logic are left to a later release (tests/README.rst, section 8.4).
+     - None yet.
