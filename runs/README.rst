@@ -370,7 +370,7 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - 51,424 top cells with 870 spares; idle 2.346 mW (5.7%), two 13.239 mW (32.2%)
-   * - Release 1.3, whole run at one commit (release.rst, a45d282)
+   * - Release 1.3, first run (release.rst section 4, a45d282)
      - SIGNOFF PASS at both levels
      - +60.0 (tile +44.5)
      - 0
@@ -378,7 +378,7 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - own checks PASS but flat timing in the shift mode (spare SE pins; check corrected in 78dc1c2); 1,087 hold buffers; flat +31.1 / +6.6
-   * - Release 1.3.1, ECO on release 1.3, whole run at one commit (release.rst, 78dc1c2)
+   * - Release 1.3.1, first run, ECO on release 1.3 (release.rst section 3, 78dc1c2)
      - SIGNOFF PASS at both levels
      - +60.0 (tile +44.5)
      - 0
@@ -386,6 +386,14 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; frozen: 0 cells added, removed, resized or moved, 48 nets rerouted; 21 spares used; idle 2.347 mW (5.7%), two 13.239 mW (32.2%); 1,087 hold buffers
+   * - Release 1.3, whole run at one commit (release.rst section 2, bd1354b)
+     - SIGNOFF PASS at both levels
+     - +60.0 (tile +44.5)
+     - 0
+     - +5.1 (tile +8.4)
+     - 0
+     - 0 judged markers
+     - every own check PASS; layout byte-equal to a45d282's run; idle 2.346 mW (5.7%), two 13.239 mW (32.2%); 1,087 hold buffers; flat +31.1 / +6.6
 
 2. Records
 ==========
