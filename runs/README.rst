@@ -394,6 +394,14 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; layout byte-equal to a45d282's run; idle 2.346 mW (5.7%), two 13.239 mW (32.2%); 1,087 hold buffers; flat +31.1 / +6.6
+   * - Release 1.3.1, ECO on release 1.3, whole run at one commit (release.rst section 1, 6b17c65)
+     - SIGNOFF PASS at both levels
+     - +60.0 (tile +44.5)
+     - 0
+     - +5.1 (tile +8.4)
+     - 0
+     - 0 judged markers
+     - every own check PASS; ECO DEF and GDS byte-equal to 78dc1c2's run; frozen: 0 cells added, removed, resized or moved, 48 nets rerouted; idle 2.347 mW (5.7%), two 13.239 mW (32.2%); 1,087 hold buffers; mutant review 23 of 30 and 13 of 20 (3 of 3 in the new lines)
 
 2. Records
 ==========
