@@ -8,12 +8,11 @@ SHELL       := /bin/bash
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-# Release 1.3.1 is an ECO on release 1.3's routed engine: the frozen sources
-# rebuild that layout, eco/ holds the change to the RTL and bench, and the
-# own checks and hand-off read the engine's database after the ECO.
-ENGINE_SIGNED_DIR    := build/eco/final
-ENGINE_SIGNED_DESIGN := build/eco/src/design.json
-ENGINE_SIGNOFF       := signoff/engine_eco.toml
+# Release 1.4 is a full-layer build of every level from the sources. The
+# ECO stages stay for the next late change and run only when called.
+ENGINE_SIGNED_DIR    := build/engine/final
+ENGINE_SIGNED_DESIGN := design.json
+ENGINE_SIGNOFF       := signoff/engine.toml
 export ENGINE_SIGNED_DIR ENGINE_SIGNED_DESIGN
 
 include tools/tools.mk
@@ -44,12 +43,8 @@ ci: ci-function tile-ci ci-early
 ci-function:
 	$(SIGNOFF) run signoff/tile.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci-tile
 	$(SIGNOFF) run signoff/engine.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci-engine
-	$(MAKE) eco-source
-	$(SIGNOFF) run $(ENGINE_SIGNOFF) --only $(CI_ECO_CHECKS) -j $(THREADS) --out build/signoff/ci-engine-eco
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-# The ECO's patched RTL and bench; its mutants run in make signoff.
-CI_ECO_CHECKS ?= lock,design,bench,coverage
 ENGINE_EARLY_DB ?= build/engine/synth/gas_engine.v
 
 ci-early: tile-ci engine-synth
@@ -57,24 +52,24 @@ ci-early: tile-ci engine-synth
 	$(SIGNOFF) run signoff/engine.toml --early $(ENGINE_EARLY_DB) --out build/signoff/early-engine
 
 # ----------------------------------------------------------------------------
-# Mutant review of the ECO
+# Mutant reviews
 # ----------------------------------------------------------------------------
-.PHONY: eco-mutant-review
-# The draw over all modules puts no mutant in the ECO's new lines, so this
-# draw is held to the register block and the top's own logic. It is a
-# review and gates nothing.
-eco-mutant-review:
-	$(MAKE) eco-source
-	$(SIGNOFF) run signoff/engine_eco_review.toml --only mutants -j $(THREADS) --out build/signoff/engine-eco-review
+.PHONY: mutant-review
+# Draws beside the release draw of each level: one held to the register
+# block and the top's own logic, and whole-engine draws at two more seeds.
+# They are reviews and gate nothing.
+mutant-review:
+	$(SIGNOFF) run signoff/engine_review.toml --only mutants -j $(THREADS) --out build/signoff/engine-review
+	$(SIGNOFF) run signoff/engine.toml --only mutants --seed 1 -j $(THREADS) --out build/signoff/engine-seed1
+	$(SIGNOFF) run signoff/engine.toml --only mutants --seed 2 -j $(THREADS) --out build/signoff/engine-seed2
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 # Every level is rebuilt from its sources first, the committed bump feed
-# points must match the grid just built, the ECO runs on the engine's
-# database, and the engine's floorplan check must pass on its result before
-# the command starts. Both levels are judged and every own
+# points must match the grid just built, and the engine's floorplan check
+# must pass on the final database before the command starts. Both levels are judged and every own
 # check runs to its end whatever the verdicts, so that every miss is
 # reported, and the target then fails on any of them. The top's hold
 # buffers are then counted by launch and capture on the same layouts.
@@ -86,9 +81,6 @@ signoff:
 	$(MAKE) engine-place engine-final
 	@diff <(grep '^sources' signoff/engine_power.toml) <(grep '^sources' build/engine/power_sources.toml) > /dev/null \
 	  || { echo "signoff/engine_power.toml differs from build/engine/power_sources.toml: copy the new feed points"; exit 1; }
-	$(MAKE) eco-source
-	$(MAKE) eco-synth eco-patch
-	$(MAKE) eco-final
 	$(MAKE) check-engine-floorplan
 	status=0; \
 	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_JUDGE) || status=1; \
@@ -117,8 +109,8 @@ help:
 	@echo "make ci       landing checks (benches, tile to global placement, early sign-off)"
 	@echo "make model    protocol models"
 	@echo "make equal    equivalence proofs of surviving mutants"
-	@echo "make eco-mutant-review  mutants of the ECO's register block and the top's own logic"
-	@echo "make eco-final  the ECO of the engine: patched sources, synthesis, patch on spares, metal-only layout"
+	@echo "make mutant-review  mutant draws beside the release draws (register block, seeds 1 and 2)"
+	@echo "make eco-final ECO_PATCH=eco/NAME.patch  a late change as a metal-only ECO on the routed engine"
 	@echo "make signoff  every level to GDS and through sign-off (RELEASE=1 for the release bars)"
 	@echo "make handoff  hand-off views from the final databases, read back and checked"
 	@echo "make handoff-faults  each hand-off check on a spoiled view, where it must fail"

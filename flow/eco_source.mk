@@ -2,7 +2,8 @@
 # eco_source.mk : patched copy of the sources for the ECO
 # ----------------------------------------------------------------------------
 ECO_DIR   ?= build/eco
-ECO_PATCH ?= eco/irq_refused.patch
+# A late change names its patch: make eco-final ECO_PATCH=eco/NAME.patch
+ECO_PATCH ?=
 ECO_SRC   := $(ECO_DIR)/src
 ECO_STAMP  = python3 flow/common/stamp.py
 
@@ -20,7 +21,7 @@ ECO_NAMED_FILES := $(shell python3 -c 'import json; d = json.load(open("design.j
 ECO_NAMED_DIRS  := $(shell python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
   print(" ".join(d["inc"] + b["inc"] + b["data"]))')
 ECO_MODEL       := $(shell python3 -c 'import json; print(json.load(open("design.json"))["model"])')
-ECO_TOUCHED     := $(shell sed -n 's|^+++ b/\([^\t]*\).*|\1|p' $(ECO_PATCH))
+ECO_TOUCHED     := $(if $(ECO_PATCH),$(shell sed -n 's|^+++ b/\([^\t]*\).*|\1|p' $(ECO_PATCH)))
 
 ECO_FILES := $(sort $(ECO_NAMED_FILES) $(wildcard $(dir $(ECO_MODEL))*.py) $(wildcard $(ECO_TOUCHED)) \
                $(foreach folder,$(ECO_NAMED_DIRS),$(shell find $(folder) -type f)))
@@ -68,6 +69,7 @@ export ECO_DESIGN_SCRIPT
 ECO_LOG := $(abspath $(ECO_DIR))/patch.log
 
 $(ECO_DIR)/src.stamp: eco-force
+	@test -n "$(ECO_PATCH)" || { echo "eco-source: name the late change's patch as ECO_PATCH"; exit 1; }
 	@$(ECO_STAMP) $@ flow/eco_source.mk design.json $(ECO_PATCH) $(ECO_FILES)
 
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp

@@ -295,6 +295,95 @@ class Engine:
 
 
 # ----------------------------------------------------------------------------
+# Interrupt registers
+# ----------------------------------------------------------------------------
+IRQ_DONE = 1 << 0
+IRQ_REFUSED = 1 << 1
+
+
+def command_accepted(op, mask, busy, core_reset):
+    """Whether a COMMAND write is accepted (interface specification, section 4.1)."""
+    return not busy and not core_reset and (op == OP_BIST or mask != 0)
+
+
+class Interrupts:
+    """IRQ_STATUS, IRQ_ENABLE and irq as the APB side holds them.
+
+    A core reset alone leaves them as they are, and an APB reset clears them.
+    Refused writes to other registers change nothing here.
+    """
+
+    def __init__(self):
+        self.apb_reset()
+
+    def apb_reset(self):
+        self.status = 0
+        self.enable = 0
+
+    def command(self, op, mask, busy, core_reset):
+        accepted = command_accepted(op, mask, busy, core_reset)
+        if not accepted:
+            self.status |= IRQ_REFUSED
+        return accepted
+
+    def completion(self):
+        self.status |= IRQ_DONE
+
+    def write_status(self, data):
+        self.status &= ~data
+
+    def write_enable(self, data):
+        self.enable = data & (IRQ_DONE | IRQ_REFUSED)
+
+    def irq(self):
+        return bool(self.status & self.enable)
+
+
+# Register sequences worked by hand from the interface specification, section
+# 4: each step gives the event and IRQ_STATUS and irq after it. A command is
+# (op, mask, busy, core_reset).
+INTERRUPT_HAND_CASES = [
+    ("enable", IRQ_DONE, 0, False),
+    ("command", (OP_INIT, 0x00, False, False), IRQ_REFUSED, False),
+    ("enable", IRQ_DONE | IRQ_REFUSED, IRQ_REFUSED, True),
+    ("status", 0, IRQ_REFUSED, True),
+    ("status", IRQ_DONE, IRQ_REFUSED, True),
+    ("status", IRQ_REFUSED, 0, False),
+    ("command", (OP_BIST, 0x00, False, False), 0, False),
+    ("completion", None, IRQ_DONE, True),
+    ("command", (OP_SCATTER, 0xFF, True, False), IRQ_DONE | IRQ_REFUSED, True),
+    ("enable", IRQ_REFUSED, IRQ_DONE | IRQ_REFUSED, True),
+    ("status", IRQ_REFUSED, IRQ_DONE, False),
+    ("command", (OP_BIST, 0xFF, True, False), IRQ_DONE | IRQ_REFUSED, True),
+    ("status", IRQ_DONE | IRQ_REFUSED, 0, False),
+    ("command", (OP_APPLY, 0x01, False, True), IRQ_REFUSED, True),
+    ("core_reset", None, IRQ_REFUSED, True),
+    ("apb_reset", None, 0, False),
+]
+
+
+def check_interrupts():
+    """Raise if the register model disagrees with any hand sequence."""
+    registers = Interrupts()
+    for step, (event, argument, status, irq) in enumerate(INTERRUPT_HAND_CASES):
+        if event == "enable":
+            registers.write_enable(argument)
+        elif event == "status":
+            registers.write_status(argument)
+        elif event == "command":
+            registers.command(*argument)
+        elif event == "completion":
+            registers.completion()
+        elif event == "apb_reset":
+            registers.apb_reset()
+        elif event != "core_reset":
+            raise ValueError("unknown event %s" % event)
+        if registers.status != status or registers.irq() != irq:
+            raise AssertionError("interrupt step %d (%s): IRQ_STATUS %d, irq %d, expected %d and %d" %
+                                 (step, event, registers.status, registers.irq(), status, irq))
+
+
+# ----------------------------------------------------------------------------
 # Arithmetic hand cases
 # ----------------------------------------------------------------------------
 # Operands and results worked by hand from the interface specification,

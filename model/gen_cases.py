@@ -364,6 +364,7 @@ RUNS = [workload, exact_one_tile, representable, backpressure, uneven, reset_cor
 
 def main():
     gm.check_fp32()
+    gm.check_interrupts()
     for number, run in enumerate(RUNS):
         case = Case(run.__name__, SEED + number)
         run(case)

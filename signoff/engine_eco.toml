@@ -26,7 +26,7 @@ gds   = "build/eco/final/gas_engine.gds"
 start  = "build/engine/final/gas_engine.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3.1 changes the APB register block by a metal-only ECO on release 1.3's routed engine"
+reason = "a late change to the function, made by a metal-only ECO on the routed engine of the last release"
 
 # ----------------------------------------------------------------------------
 # Modes

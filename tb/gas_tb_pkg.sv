@@ -20,6 +20,9 @@ package gas_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h47A5_0001;
 
+  localparam logic [31:0] IRQ_DONE    = 32'h0000_0001;
+  localparam logic [31:0] IRQ_REFUSED = 32'h0000_0002;
+
   localparam logic [1:0] OP_INIT    = 2'd0;
   localparam logic [1:0] OP_SCATTER = 2'd1;
   localparam logic [1:0] OP_APPLY   = 2'd2;

@@ -75,6 +75,10 @@ module gas_apb_regs
   logic        done_next;
   logic        irq_enable_q;
   logic        irq_enable_next;
+  logic        command_refused_q;
+  logic        command_refused_next;
+  logic        refused_enable_q;
+  logic        refused_enable_next;
   logic        irq_q;
   logic [31:0] init_rank_q;
   logic [31:0] teleport_q;
@@ -179,17 +183,31 @@ module gas_apb_regs
     irq_enable_next = irq_enable_q;
     if (write_accept && word == WORD_IRQ_ENABLE)
       irq_enable_next = pwdata[0];
+
+    command_refused_next = command_refused_q;
+    if (write_accept && word == WORD_IRQ_STATUS && pwdata[1])
+      command_refused_next = 1'b0;
+    if (write_access && refused_q && word == WORD_COMMAND)
+      command_refused_next = 1'b1;
+
+    refused_enable_next = refused_enable_q;
+    if (write_accept && word == WORD_IRQ_ENABLE)
+      refused_enable_next = pwdata[1];
   end
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      done_q       <= 1'b0;
-      irq_enable_q <= 1'b0;
-      irq_q        <= 1'b0;
+      done_q            <= 1'b0;
+      irq_enable_q      <= 1'b0;
+      command_refused_q <= 1'b0;
+      refused_enable_q  <= 1'b0;
+      irq_q             <= 1'b0;
     end else begin
-      done_q       <= done_next;
-      irq_enable_q <= irq_enable_next;
-      irq_q        <= done_next & irq_enable_next;
+      done_q            <= done_next;
+      irq_enable_q      <= irq_enable_next;
+      command_refused_q <= command_refused_next;
+      refused_enable_q  <= refused_enable_next;
+      irq_q             <= (done_next & irq_enable_next) | (command_refused_next & refused_enable_next);
     end
   end
 
@@ -242,8 +260,8 @@ module gas_apb_regs
     case (word)
       WORD_ID:          read_value = BLOCK_ID;
       WORD_STATUS:      read_value = {28'd0, last_op_q, core_reset, busy};
-      WORD_IRQ_STATUS:  read_value = {31'd0, done_q};
-      WORD_IRQ_ENABLE:  read_value = {31'd0, irq_enable_q};
+      WORD_IRQ_STATUS:  read_value = {30'd0, command_refused_q, done_q};
+      WORD_IRQ_ENABLE:  read_value = {30'd0, refused_enable_q, irq_enable_q};
       WORD_INIT_RANK:   read_value = init_rank_q;
       WORD_TELEPORT:    read_value = teleport_q;
       WORD_DAMPING:     read_value = damping_q;

@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# engine_eco_review.toml : mutant review of the ECO's register block
+# engine_review.toml : mutant draw over the register block and top
 # ----------------------------------------------------------------------------
-# The engine ECO's configuration with every submodule of the top but the APB
+# The engine's configuration with every submodule of the top but the APB
 # register block held free of mutants, so that the draw falls on the
 # register block and the top's own logic. Run for the mutants check alone,
-# as a review: the draw over all modules stays that of engine_eco.toml.
-include = "signoff/engine_eco.toml"
+# as a review: the release draw over all modules stays that of engine.toml.
+include = "signoff/engine.toml"
 
 [[mutants.keep]]
 module = "gas_tile"
