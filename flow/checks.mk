@@ -265,6 +265,26 @@ report-hold-groups:
 	@cat $(HOLD_REPORT)
 
 # ----------------------------------------------------------------------------
+# Worst setup paths beside the spares
+# ----------------------------------------------------------------------------
+# A report for the spare cells record, not a check: the ten worst setup
+# paths of each level at SS on the flow's own extraction, each with the
+# spare group nearest to any of its cells.
+SPARE_PATHS_DIR := $(CHECKS_DIR)/spare_paths
+
+.PHONY: report-spare-paths
+
+report-spare-paths:
+	@mkdir -p $(SPARE_PATHS_DIR)
+	SPARE_LEVEL=tile SPARE_DB=build/tile/final/gas_tile.odb SPARE_SPEF=$(CHECK_TILE_SPEF) \
+	  SPARE_SDC=flow/sdc/tile_func.sdc SPARE_GROUPS=build/tile/spares.txt SPARE_REPORT=$(SPARE_PATHS_DIR)/tile.txt \
+	  $(PNR) -log $(SPARE_PATHS_DIR)/tile.log flow/checks/spare_paths.tcl > /dev/null
+	SPARE_LEVEL=engine SPARE_DB=$(ENGINE_SIGNED_DIR)/gas_engine.odb SPARE_SPEF=$(ENGINE_SIGNED_DIR)/gas_engine.spef \
+	  SPARE_SDC=flow/sdc/engine_func.sdc SPARE_GROUPS=build/engine/spares.txt SPARE_REPORT=$(SPARE_PATHS_DIR)/engine.txt \
+	  TILE_LIB=$(CHECK_TILE_LIB_SS) $(PNR) -log $(SPARE_PATHS_DIR)/engine.log flow/checks/spare_paths.tcl > /dev/null
+	@cat $(SPARE_PATHS_DIR)/tile.txt $(SPARE_PATHS_DIR)/engine.txt
+
+# ----------------------------------------------------------------------------
 # Utilization, clock skew and insertion delay
 # ----------------------------------------------------------------------------
 # The tile from its own final layout, the engine with the tile's SS timing

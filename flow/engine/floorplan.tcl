@@ -173,26 +173,42 @@ tapcell -distance $engine_tap_distance \
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# westN up the west control region; slotTw and slotTe west of the SRAMs and
-# east of the sum banks in slot T, at the band's mid-height; chanC in the
-# channel between the rows at the middle of column C; gapN between the
-# tiles of a row, the south row first.
+# westN up the west control region; slotTw west of the SRAMs in slot T at
+# the band's mid-height, and slotTe in the pocket between the sum banks and
+# the die edge; chanC in the channel between the rows at the middle of
+# column C; gapN between the tiles of a row, the south row first.
 set spare_groups {}
 lassign $west_box west_x1 west_y1 west_x2 west_y2
+lassign $row_channel channel_x1 channel_y1 channel_x2 channel_y2
 for {set index 0} {$index < $engine_spare_west_groups} {incr index} {
-  lappend spare_groups west$index [expr {($west_x1 + $west_x2) / 2}] \
-    [expr {$west_y1 + ($west_y2 - $west_y1) * ($index + 0.5) / $engine_spare_west_groups}]
+  set west_y [expr {$west_y1 + ($west_y2 - $west_y1) * ($index + 0.5) / $engine_spare_west_groups}]
+  # The only gated pclk leaf is the command crossing's data gate, which the
+  # placer puts between the APB block and the channel's command registers.
+  # The group whose flip-flops take pclk stands there, so that their clock
+  # pins hang on short stubs of that leaf.
+  if {$index == $engine_spare_pclk_group} {
+    set west_y [expr {$channel_y1 - $engine_spare_pclk_gap}]
+  }
+  lappend spare_groups west$index [expr {($west_x1 + $west_x2) / 2}] $west_y
 }
+# The east group keeps out of the output queue's logic, which fills the slot
+# east of the sum banks and holds the engine's worst setup paths.
+set sum_height [microns [$sum_master getHeight]]
 for {set tile 0} {$tile < 8} {incr tile} {
   lassign $slot_box($tile) slot_x1 slot_x2
   lassign [expr {$tile < 4 ? $south_band : $north_band}] band_x1 band_y1 band_x2 band_y2
   set band_y [expr {($band_y1 + $band_y2) / 2}]
   set rank_x [lindex $macro_place($tile,u_rank) 0]
+  lassign $macro_place($tile,u_sum0) sum_x1 sum_y1
   set sum_x2 [expr {[lindex $macro_place($tile,u_sum1) 0] + [microns [$sum_master getWidth]]}]
+  if {$tile < 4} {
+    set pocket_y [expr {($band_y1 + $sum_y1) / 2}]
+  } else {
+    set pocket_y [expr {($sum_y1 + $sum_height + $band_y2) / 2}]
+  }
   lappend spare_groups slot${tile}w [expr {($slot_x1 + $rank_x) / 2}] $band_y
-  lappend spare_groups slot${tile}e [expr {($sum_x2 + $slot_x2) / 2}] $band_y
+  lappend spare_groups slot${tile}e [expr {($sum_x1 + $sum_x2) / 2}] $pocket_y
 }
-lassign $row_channel channel_x1 channel_y1 channel_x2 channel_y2
 for {set column 0} {$column < 4} {incr column} {
   lappend spare_groups chan$column [expr {[lindex $tile_place($column) 0] + $tile_width / 2}] \
     [expr {($channel_y1 + $channel_y2) / 2}]

@@ -61,10 +61,13 @@ set engine_scan_exclude        {*reset_sync*}
 set engine_spare_west_groups  4
 set engine_spare_row_width    5.0
 set engine_spare_margin       0.54
-# The west control region holds the APB registers: there both scan
-# flip-flops take pclk and the asynchronous reset one clk, in the order of
-# the mix. Elsewhere every spare flip-flop takes clk.
-set engine_spare_clocks       {west* {pclk pclk clk} * clk}
+# West group 1 stands this far below the channel, beside the gated pclk
+# leaf. Its scan flip-flops take pclk and its asynchronous reset one clk,
+# in the order of the mix. Elsewhere every spare flip-flop takes clk, on
+# the nearest gated clk leaf.
+set engine_spare_pclk_group   1
+set engine_spare_pclk_gap     10.0
+set engine_spare_clocks       {west1 {pclk pclk clk} * clk}
 set engine_spare_mix {
   sdfh   SDFHx1_ASAP7_75t_R       2
   dffasr DFFASRHQNx1_ASAP7_75t_R  1
@@ -86,3 +89,11 @@ set engine_spare_mix {
 # ----------------------------------------------------------------------------
 set engine_place_density       0.55
 set engine_place_seed          1
+
+# Setup is repaired to this margin (ps) at placement and on the global
+# routes. The output queues' read pointer to update register paths run
+# through some 25 cells, and the repair leaves a path that meets its target,
+# so their slack followed each synthesis: 47 ps lower in the netlist of
+# release 1.4 than in release 1.2's with the same clock arrivals (spare cells
+# record, section 8).
+set engine_setup_margin        60
