@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/eco_netlist.mk
 -include flow/eco_layout.mk
 -include flow/checks.mk
+-include flow/study.mk
 
 SIGNOFF ?= signoff
 

@@ -522,3 +522,186 @@ second product term at the input of the ``irq`` register and bit 1 of the read m
 ``IRQ_STATUS`` and ``IRQ_ENABLE``. The flag is set by the registered refusal that drives
 ``pslverr``, qualified by the write's access phase and the ``COMMAND`` decode, so every new path
 starts and ends at a ``pclk`` flip-flop and ``irq`` still leaves from its own register.
+
+11. 950 MHz Speed Grade
+=======================
+
+The 950 MHz speed grade runs ``clk`` at 1.052 ns. Every other target is unchanged: stream inputs
+530 ps and stream outputs 470 ps, setup uncertainty 35 ps and hold 8 ps, 5% OCV, setup at SS,
+at most 25% SLVT cells at each level and every update written within 7 cycles of entry. This
+section is a study on release 1.4's RTL, taken through placement. It gates nothing in this
+release and changes no target. Every figure below rests on placement, where wire delays are
+estimated from where the cells stand and the clock is ideal, and paths through the SRAMs rest on
+their typical-only view, so all of them are estimates.
+
+11.1 Study Flow
+---------------
+
+Both levels run the flow's own synthesis, floorplan, scan swap, chain stitching, placement and
+repair scripts on copies of the functional constraints (``make study-950``, which writes under
+its own build folder only). ``make study-850`` runs the same at 1.176 ns for comparison, and its
+tile placement is byte-equal to that of release 1.3.1's run, whose tile sources and scripts are
+those of release 1.4. The copies differ from the functional mode's constraints as listed below
+(ps).
+
+===================================================== ======== ======== ===========================
+Constraint                                            1.176 ns 1.052 ns Derivation
+===================================================== ======== ======== ===========================
+``clk`` period                                        1,176    1,052
+Reset and crossing bounds                             1,176    1,052    one ``clk`` period
+Tile band inputs and outputs, tile scan ports         470      420      40% of the period
+Tile bank row, enable and data outputs                530      474      45% of the period
+Tile bank read data inputs                            480      480      macro access and wire
+Engine ports, uncertainty, derates, ``pclk``          same     same     specification
+===================================================== ======== ======== ===========================
+
+The engine is placed against views of the placed tile: the abstract as the CI run draws it from
+the placed tile, and an SS timing model written from the placed tile on its wire estimates with
+an ideal clock. Like the flow's stand-in, which is written from the synthesized tile without
+wires, the model carries no insertion delay.
+
+Synthesis at 1.052 ns restructures the datapaths, and the level sizes change as listed below.
+
+================================ ========================== ==========================
+Figure                           1.176 ns                   1.052 ns
+================================ ========================== ==========================
+Tile, synthesized                15,745 cells, 2,199.8 um2  16,255 cells, 2,252.7 um2
+Tile outline (um)                65.016 x 64.800            65.934 x 65.340
+Tile, placed, without taps       17,269 cells               17,736 cells
+Top, synthesized                 40,706 cells               40,549 cells
+Top, placed, without taps        47,586 cells               47,978 cells
+Die (um)                         322.056 x 241.920          325.512 x 244.080
+SLVT share, placed               0% at both levels          0% at both levels
+Worst setup slack, tile          +38.9 ps                   -3.7 ps
+Worst setup slack, engine        +128.9 ps                  +119.8 ps
+Worst setup slack, flat          +65.4 ps                   +7.5 ps
+================================ ========================== ==========================
+
+At both periods the tile's worst path is the ``rst_n`` feed-through to ``upd_ready`` under the
+tile's port budgets (section 11.3).
+
+11.2 Reading the Paths
+----------------------
+
+Each level is timed on its own placement, the tile with its port budgets and the engine with the
+tile's timing model. The flat reading links every tile instance to the placed tile's netlist and
+reads both levels' wire estimates. At each level the worst 100 endpoints are read, and the worst
+20,000 are grouped by cause, so that a group without an endpoint among the first 100 still shows
+its worst path. In the flat reading the first 100 endpoints are 13 tile endpoints, each in up to
+eight instances.
+
+The logic depth is the number of cells after the launching register or port. The threshold
+voltage is that of the worst path's cells, launching register included. The wires' part is what
+the path loses when it is timed again through the same pins with every wire cleared, so it holds
+both the wires' own delay and the load that they put on each driver. On the tile's paths the
+wires' own delay is below 1% of the path, and their load accounts for the rest.
+
+The groups are formed from each path's start and end. The tile's adder stages are the FP32
+adders of accumulate (its second stage, A3) and of apply (teleport, change and residual). The
+bank read and forward select group holds the A1 read capture, the A1 compare into the A2 selects,
+the A2 select into the adder's first stage and the sum banks' pins. The tile's multipliers, of
+scatter and of apply, are listed as a group of their own, because they bind the tile at this
+period.
+
+11.3 Worst Paths by Cause
+-------------------------
+
+The worst setup slack of each group is listed below at each level and flat (ps, SS). A dot marks
+a group that the level does not hold, since the engine sees the tile only through its model.
+
+================================ ======== ======== ======== =================
+Group                            Tile     Engine   Flat     Flat at 1.176 ns
+================================ ======== ======== ======== =================
+Tile adder stages                +17.8    .        +17.8    +90.1
+Accumulate adder, A3 only        +24.8    .        +24.8    +91.4
+Bank read and forward select     +37.6    +276.5   +37.6    +65.4
+Crossbar queues and picker       .        +128.2   +128.2   +128.9
+Residual reduction               .        +119.8   +119.8   +142.4
+Ports                            -3.7     +163.8   +163.8   +185.1
+Tile multipliers                 +7.5     .        +7.5     +73.4
+Other                            +283.2   +160.4   +160.4   +220.2
+================================ ======== ======== ======== =================
+
+At the engine the bank group's worst path runs from a tile's write mask output through the BIST
+multiplexer to the sum macro. Across the tile edge the accumulate loop keeps wide margins. Flat,
+the worst path out through the tiles' row and enable pins has +483.6 ps and the worst read data
+path into a tile +697.7 ps (+586.5 and +821.1 ps at 1.176 ns), both estimates on the macros'
+typical view with an ideal clock.
+
+The worst path of each group is described below, with the fix that it needs. Figures are those of
+the flat reading, or of the level that holds the group.
+
+================================ ===== ================ ===== ===========================================
+Group and worst path             Depth Cells            Wires Fix
+================================ ===== ================ ===== ===========================================
+Tile adder stages, apply's       25    LVT 96%, RVT 4%  7%    SLVT swap, since the cells are LVT already
+teleport adder, second stage                                  and the wires add little
+Accumulate adder, A3             24    LVT 84%, RVT 16% 6%    LVT, then SLVT swap
+Bank read and forward select,    21    LVT 86%, RVT 14% 8%    LVT swap
+A1 read register to the align
+stage through the A2 select
+Crossbar queues and picker,      22    LVT 87%, RVT 13% 11%   none at placement
+FIFO read pointer to the
+queue's output register
+Residual reduction, second       24    LVT 100%         7%    none at placement, and SLVT if routing
+stage of the adder                                            takes the margin, since the cells are LVT
+                                                              already
+Ports, reset synchronizer to     11    LVT 100%         38%   none at placement, and placement if
+``edge_ready``                                                routing takes the margin, since the wires
+                                                              make over a third of the path from the
+                                                              synchronizer in the row channel to the
+                                                              south edge
+Tile ports, ``rst_n`` to         7     LVT 100%         36%   budgets, since the feed-through takes both
+``upd_ready``                                                 40% budgets in one cycle, and flat the worst
+                                                              path through it has +172.6 ps
+Tile multipliers, apply's        21    LVT 59%, RVT 41% 5%    LVT swap, then SLVT
+damping multiplier, first stage
+Other, reset synchronizer into   20    LVT 86%, RVT 14% 29%   none at placement
+a tile's scatter output register
+================================ ===== ================ ===== ===========================================
+
+No group needs an RTL change at this estimate. Should the accumulate adder still miss after the
+clock tree and routing, a third adder stage would write an update 6 cycles after entry, within
+the limit of 7, but the sum would then reach an update three behind at the earliest, so the
+crossbar's picker would have to hold updates to one index two cycles apart. Apply's adders and
+multiplier are not bound by the update latency and can take another stage at the cost of apply's
+pipeline latency alone.
+
+11.4 Threshold Trial
+--------------------
+
+A trial on the placed levels, which writes no layout, swaps every cell of each path below 65 ps
+to its LVT twin and then, for what is still below, to its SLVT twin, round by round within the
+25% share (``make study-950``, after the path reports). Paths from or to a port are left out,
+since their slack rests on the port budgets. The target of 65 ps is the worst internal slack of
+the tile placed at 1.176 ns, which is also the flat worst there (+65.4 ps), the margin from which
+release 1.3.1 signed off with +31.1 ps in the flat timing check (release record). The results
+are listed below (ps, SS, estimates).
+
+================================ ======== ======== ======== ========
+Group                            Before   After    To LVT   To SLVT
+================================ ======== ======== ======== ========
+Tile adder stages                +17.8    +65.8    378      145
+Bank read and forward select     +37.6    +66.6    35       0
+Tile multipliers                 +7.5     +65.1    156      98
+Crossbar queues and picker       +128.2   +128.2   0        0
+Flat, worst endpoint             +7.5     +65.1    .        .
+================================ ======== ======== ======== ========
+
+Each tile then holds 243 SLVT cells of 17,736 (1.4%) and 27.4% LVT cells. The top has no path
+below the target and takes no swap. The share stays far below its limit, so a swap in the flow's
+placement repair, with SLVT allowed and its share checked, is the fix to carry forward.
+
+11.5 Not Done
+-------------
+
+The study stops at placement. The clock tree, routing, extraction, hold at FF, the shift mode
+and the sign-off checks were not run at 1.052 ns. The tile's model holds no insertion delay, so
+skew between the top's tree and each tile's is not seen. At 1.176 ns the flat worst slack fell
+from +65.4 ps at placement to +31.1 ps in release 1.3.1's flat timing check at sign-off, whose
+worst endpoint, in apply's residual adder, has +111.1 ps at placement (``make study-850``). The
+figures of section 11.3 without the swaps are therefore not expected to meet at sign-off
+(estimate). The leakage and power ratios with the swapped cells, the IR drop and the engine
+testbench at 1.052 ns were not run. The nets without estimates in these readings are the
+``scan_en`` tree, held at 0 in the functional mode, the ideal clock nets, the spare cells,
+unused outputs and unread inputs, none of which ends a functional path.
