@@ -51,6 +51,85 @@ foreach inst [$block getInsts] {
 repair_design
 
 # ----------------------------------------------------------------------------
+# Spare flip-flops far from their leaf
+# ----------------------------------------------------------------------------
+# The clock tree stage hangs each spare flip-flop on the nearest gated leaf
+# of its clock. Group chan3 stands 75 um from every gated clk leaf, and its
+# stubs set the engine's worst clock slew. A spare flip-flop farther than
+# the reach from its leaf's driver moves to the leaf of the nearest register
+# of its clock, gated or not. A few clock pins on a short stub cost little
+# in idle.
+proc box_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock port at the root of a clock net, through buffers and clock gates
+proc clock_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq "NULL" || ![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  lappend registers [list $inst {*}[box_centre $inst]]
+}
+
+set rehung 0
+set reach [expr {$engine_spare_clock_reach * [$block getDefUnits]}]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  lassign [box_centre $inst] x y
+  lassign [box_centre [[$leaf getFirstOutput] getInst]] leaf_x leaf_y
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} {
+    continue
+  }
+  set clock [clock_root $leaf]
+  set nearest {}
+  foreach entry $registers {
+    lassign $entry register register_x register_y
+    lappend nearest [list [expr {abs($x - $register_x) + abs($y - $register_y)}] $register]
+  }
+  foreach entry [lsort -integer -index 0 $nearest] {
+    set register [lindex $entry 1]
+    if {[clock_root [[$register findITerm CLK] getNet]] eq $clock} {
+      $clock_pin disconnect
+      $clock_pin connect [[$register findITerm CLK] getNet]
+      puts [format "eco: %s to the leaf of %s, %.1f um away" [$inst getName] [$register getName] \
+              [expr {double([lindex $entry 0]) / [$block getDefUnits]}]]
+      incr rehung
+      break
+    }
+  }
+}
+puts "eco: $rehung spare flip-flops moved to a nearer leaf"
+
+# ----------------------------------------------------------------------------
 # Clock leaves with slow edges
 # ----------------------------------------------------------------------------
 # Repair leaves clock nets alone. A leaf whose routed wire came out long and
@@ -111,6 +190,17 @@ foreach name [dict keys $slow_leaves] {
 }
 puts "eco: $copies clock leaves split"
 global_connect
+
+# ----------------------------------------------------------------------------
+# Setup margin on extracted wires
+# ----------------------------------------------------------------------------
+# The output queues' read pointer to update register paths run through some
+# 25 cells and meet their target with a margin that follows each synthesis.
+# Repair to a margin before the tree stood moved the placement and grew the
+# ungated part of the tree, which idle power pays for, so the margin is
+# repaired here, where the tree is fixed (spare cells record, section 8).
+repair_timing -setup -setup_margin $engine_eco_setup_margin
+report_engine_stage eco_setup
 
 # ----------------------------------------------------------------------------
 # Hold on extracted wires

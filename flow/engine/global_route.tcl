@@ -47,7 +47,7 @@ report_engine_stage global_route_built
 # about 15 ps worse than the extracted wires, and a repair to the tree's
 # margin took 4,400 to 5,400 buffers that the routed layout did not need.
 repair_design
-repair_timing -setup -setup_margin $engine_setup_margin
+repair_timing -setup
 
 global_route -start_incremental
 detailed_placement

@@ -54,6 +54,15 @@ set engine_scan_not_last          {*first_stage*}
 # no hold margin, and the ECO repairs what misses on the extracted wires.
 set engine_hold_margin            5
 
+# A spare flip-flop farther than this (um) from its leaf's driver moves to
+# the leaf of the nearest register of its clock on the routed database.
+set engine_spare_clock_reach      30
+
+# Setup is repaired on the routed database to this margin (ps) over the
+# constraints, on the flow's extraction, which reads the engine's worst
+# paths about 13 ps below the sign-off timing.
+set engine_eco_setup_margin       80
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -109,7 +109,7 @@ report_tns > $report_dir/repair_design_tns.txt
 # of the top from one synchronizer, as chains of slew buffers up to 1 ns
 # long, and how long varies from one placement to the next. One pass of
 # setup repair rebuilds them. Logic and pins are kept.
-repair_timing -setup -skip_pin_swap -setup_margin $engine_setup_margin
+repair_timing -setup -skip_pin_swap
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -89,11 +89,3 @@ set engine_spare_mix {
 # ----------------------------------------------------------------------------
 set engine_place_density       0.55
 set engine_place_seed          1
-
-# Setup is repaired to this margin (ps) at placement and on the global
-# routes. The output queues' read pointer to update register paths run
-# through some 25 cells, and the repair leaves a path that meets its target,
-# so their slack followed each synthesis: 47 ps lower in the netlist of
-# release 1.4 than in release 1.2's with the same clock arrivals (spare cells
-# record, section 8).
-set engine_setup_margin        60
