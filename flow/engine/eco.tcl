@@ -189,6 +189,53 @@ foreach name [dict keys $slow_leaves] {
   incr copies
 }
 puts "eco: $copies clock leaves split"
+
+# ----------------------------------------------------------------------------
+# Early clock of the reset synchronizer
+# ----------------------------------------------------------------------------
+# The clock tree stage hangs both synchronizer stages on the tree net above
+# their leaf, whose driver can stand far from them: their clock edges were
+# the engine's slowest (53.4 ps at TT). They move to a copy of that net's
+# driver, fed from its input and placed beside them, so they keep its level
+# and take a short wire.
+set early_nets [dict create]
+foreach pattern $engine_early_clock_registers {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict lappend early_nets [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+}
+if {[dict size $early_nets] == 0} {
+  error "eco.tcl: no register matches $engine_early_clock_registers"
+}
+dict for {name pins} $early_nets {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    error "eco.tcl: the early clock net $name is driven by [[$driver getMaster] getName], not a buffer"
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_early]
+  set net  [odb::dbNet_create $block ${name}_early]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+    lassign [box_centre [$pin getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $copy setPlacementStatus PLACED
+  puts "eco: [llength $pins] registers of $name moved to a copy of its driver beside them"
+}
 global_connect
 
 # ----------------------------------------------------------------------------
