@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/eco_layout.mk
 -include flow/checks.mk
 -include flow/study.mk
+-include tests/bench.mk
 
 SIGNOFF ?= signoff
 

@@ -24,8 +24,23 @@ KIND_PROBE = 3
 FLAG_EXACT = 1
 
 INIT_RANK = to_bits(1.0 / 4096)
+INIT_RANK_FULL = to_bits(1.7 / 4096)
 TELEPORT = to_bits(0.15 / 4096)
 DAMPING = to_bits(0.85)
+
+FIVE_LANE_EDGES = 50
+
+STALL_EDGES = 60
+
+# Local indices 0 to 76 of every tile take the cancelling contributions.
+CANCEL_VERTICES = 77
+CANCEL_RANK = to_bits(-512.0)
+CANCEL_TELEPORT = to_bits(-3.0)
+CANCEL_DAMPING = to_bits(2.0)
+
+
+def complement_fraction(bits):
+    return bits ^ 0x7FFFFF
 
 
 # ----------------------------------------------------------------------------
@@ -168,6 +183,59 @@ def probe(case):
     case.scatter(0x01, streams, KIND_PROBE)
 
 
+def cancellation_streams(rng, lanes):
+    """Edges that make subtractions cancel to every depth in every tile.
+
+    Each rank is CANCEL_RANK, a power of two, and each edge is a head, so
+    every contribution is exactly the one wanted. Vertices of the first kind
+    take one contribution, whose product with CANCEL_DAMPING lies 2^j units in
+    the last place above or below -CANCEL_TELEPORT, so the teleport addition
+    of apply cancels down to bit j. Vertices of the second kind take 1.5 and
+    then -(1.5 +- 2^j units), so the accumulate addition cancels the same way.
+    Lane lanes[k] serves the destination tiles 4k to 4k+3, so each vertex has
+    one source tile and every sum is exact.
+    """
+    rank_scale = ((CANCEL_RANK >> 23) & 0xFF) - 127
+    damping_scale = ((CANCEL_DAMPING >> 23) & 0xFF) - 127
+
+    def inverse_degree(contribution):
+        return (contribution ^ (CANCEL_RANK & 0x80000000)) - (rank_scale << 23)
+
+    targets = {}
+    for tile in range(gm.NUM_TILES):
+        # 46 vertices for the teleport addition, 8 at random and 23 for accumulate
+        index = 0
+        for j in range(23):
+            for sign in (1, -1):
+                product = (CANCEL_TELEPORT ^ 0x80000000) + sign * (1 << j)
+                targets[gm.vertex_of(tile, index)] = [inverse_degree(product - (damping_scale << 23))]
+                index += 1
+        for _ in range(8):
+            product = (rng.randint(127, 129) << 23) | rng.getrandbits(23)
+            targets[gm.vertex_of(tile, index)] = [inverse_degree(product - (damping_scale << 23))]
+            index += 1
+        for j in range(23):
+            sign = 1 if j % 2 else -1
+            first = to_bits(1.5)
+            second = 0x80000000 | (first + sign * (1 << j))
+            targets[gm.vertex_of(tile, index)] = [inverse_degree(first), inverse_degree(second)]
+            index += 1
+        assert index == CANCEL_VERTICES
+
+    streams = [None] * gm.NUM_TILES
+    for k, lane in enumerate(lanes):
+        words = []
+        position = 0
+        for vertex, inverse_degrees in sorted(targets.items()):
+            if gm.owner(vertex) // 4 != k:
+                continue
+            for inverse_degree in inverse_degrees:
+                words.append(gm.edge_word(gm.vertex_of(lane, position), vertex, inverse_degree, True))
+                position += 1
+        streams[lane] = words + [gm.END_WORD]
+    return streams
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -180,8 +248,10 @@ def workload(case):
 def exact_one_tile(case):
     # Tile 5 scatters alone. In the first iteration every one of its vertices
     # receives an update, so its ranks are full-mantissa values in the second.
+    # Across the run every bit of INIT_RANK, TELEPORT and DAMPING is both 0
+    # and 1 in an init or apply of every tile.
     tile = 5
-    case.init()
+    case.init(init_rank=INIT_RANK_FULL)
     own = [gm.vertex_of(tile, i) for i in range(gm.TILE_VERTICES)]
     destinations = own + uniform(case.rng, 1000)
     case.rng.shuffle(destinations)
@@ -194,7 +264,7 @@ def exact_one_tile(case):
     destinations = with_hot_runs(case.rng, uniform(case.rng, 1500), hot, 12, 5)
     streams[tile] = make_stream(case.rng, tile, destinations, "random", lead_without_head=1)
     case.scatter(1 << tile, streams)
-    case.apply(require_exact=True)
+    case.apply(teleport=complement_fraction(TELEPORT), damping=complement_fraction(DAMPING), require_exact=True)
 
     # Tile 2 scatters from its new ranks; an init of tiles 0 to 3 alone then
     # clears their sums and ranks while tiles 4 to 7 keep theirs.
@@ -202,15 +272,36 @@ def exact_one_tile(case):
     streams[2] = make_stream(case.rng, 2, uniform(case.rng, 1200), "random")
     case.scatter(1 << 2, streams)
     case.init(0x0F, to_bits(2.0 ** -11))
-    case.apply(require_exact=True)
+    # A teleport term near 1.4 and a negative damping set the sign and
+    # exponent bits that the other applies leave at one value.
+    case.apply(teleport=to_bits(2.0 ** 0.5), damping=to_bits(-0.4), require_exact=True)
 
     # Ranks near 2^-126 with no teleport term, so products and new ranks
-    # below 2^-126 are flushed to zero.
-    case.init(init_rank=to_bits(2.0 ** -122))
+    # below 2^-126 are flushed to zero. The rank's fraction is the complement
+    # of the first init's.
+    case.init(init_rank=to_bits(2.0 ** -122) | complement_fraction(INIT_RANK_FULL) & 0x7FFFFF)
     streams = [None] * gm.NUM_TILES
     streams[tile] = make_stream(case.rng, tile, uniform(case.rng, 1000), "random")
     case.scatter(1 << tile, streams)
     case.apply(teleport=0, require_exact=True)
+
+    # Subtractions in every tile's adders that cancel to each depth
+    case.init(init_rank=CANCEL_RANK)
+    case.scatter((1 << 2) | (1 << tile), cancellation_streams(case.rng, (2, tile)))
+    case.apply(teleport=CANCEL_TELEPORT, damping=CANCEL_DAMPING, require_exact=True)
+
+    # Every lane sends heads of sources with different ranks, all to one
+    # vertex of the next tile. The index rule halves the delivery rate, so
+    # every scatter unit stalls with heads of two sources in its stages. Each
+    # vertex has one source tile, so every sum is exact.
+    streams = []
+    for lane in range(gm.NUM_TILES):
+        sources = sorted(case.rng.sample(range(CANCEL_VERTICES), STALL_EDGES))
+        target = gm.vertex_of((lane + 1) % gm.NUM_TILES, gm.TILE_VERTICES - 1)
+        streams.append([gm.edge_word(gm.vertex_of(lane, index), target, full_mantissa(case.rng), True)
+                        for index in sources] + [gm.END_WORD])
+    case.scatter(gm.ALL_TILES, streams)
+    case.apply(require_exact=True)
 
 
 def representable(case):
@@ -252,6 +343,20 @@ def backpressure(case):
         streams[lane] = make_stream(case.rng, lane, [gm.vertex_of(0, index)] * 600, "power")
     case.scatter(0x07, streams)
 
+    # Lanes 3 and 7 send to local index 0 of one tile and lanes 4 to 6 to
+    # indices 1 to 3, stepping through the tiles together. Without its
+    # reservation a queue then passes lane 3's FIFO over for as long as the
+    # other four last. With C1's three lanes a FIFO is passed over only while
+    # both others stay nonempty, and a queue whose reservation never cleared
+    # was not seen there in simulation. The step draws from a generator of its
+    # own, so the steps after it keep the streams that they had without it.
+    rng = random.Random(case.seed + 1000)
+    streams = [None] * gm.NUM_TILES
+    for lane, index in ((3, 0), (4, 1), (5, 2), (6, 3), (7, 0)):
+        destinations = [gm.vertex_of(tile, index) for tile in range(gm.NUM_TILES) for _ in range(FIVE_LANE_EDGES)]
+        streams[lane] = make_stream(rng, lane, destinations, "power")
+    case.scatter(0xF8, streams)
+
     # Lanes 1 and 2 of the south row start together with runs to one vertex
     # of tile 3, so its queue holds two heads of one index (counterexample C2).
     streams = [None] * gm.NUM_TILES
@@ -287,8 +392,9 @@ def uneven(case):
     lengths = [100, 0, 300, 50, 0, 200, 80, 10]
     streams = [make_stream(case.rng, t, uniform(case.rng, n), "degree") for t, n in enumerate(lengths)]
     case.scatter(gm.ALL_TILES, streams)
-    case.apply(0x01)
-    case.apply(0xFE)
+    # Each tile applies alone, so that its own done ends the command.
+    for tile in range(gm.NUM_TILES):
+        case.apply(1 << tile)
 
 
 def reset_core(case):
@@ -342,9 +448,11 @@ def commands(case):
 
 
 def bist(case):
+    # Full-mantissa ranks and inverse out-degrees, so that about four products
+    # in five carry into the exponent in every tile's multiplier.
     case.reset()
-    case.init()
-    full_scatter(case, 300)
+    case.init(init_rank=INIT_RANK_FULL)
+    full_scatter(case, 300, "random")
     case.apply()
 
 

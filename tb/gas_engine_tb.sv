@@ -9,13 +9,20 @@ module gas_engine_tb;
   // ---------------------------------------------------------------------------
   // Timing
   // ---------------------------------------------------------------------------
-  localparam real PCLK_PERIOD  = 10.0;
-  localparam real APB_RESET_NS = 4.0 * PCLK_PERIOD;
-  localparam real WATCHDOG_NS  = 100000.0;
-  localparam real IDLE_NS      = 20000.0;
-  localparam int  MAX_ERRORS   = 40;
+  localparam real PCLK_PERIOD     = 10.0;
+  localparam real APB_RESET_NS    = 4.0 * PCLK_PERIOD;
+  localparam real WATCHDOG_NS     = 100000.0;
+  localparam int  WATCHDOG_CYCLES = 85000;
+  localparam real IDLE_NS         = 20000.0;
+  localparam int  MAX_ERRORS      = 40;
+
+  // Command time-outs in clk cycles
+  localparam int  SHORT_CYCLES    = 17000;
+  localparam int  BIST_CYCLES     = 25500;
+  localparam int  LONG_CYCLES     = 42500;
 
   real clk_period    = 1.176;
+  real clk_half      = 0.588;
   real core_reset_ns = 75.264;
 
   // ---------------------------------------------------------------------------
@@ -75,12 +82,21 @@ module gas_engine_tb;
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
+  // The half period is rounded to the 1 ps time step here, so that the
+  // reset lengths and cycle times below are those of the clock that runs.
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.176;
+    clk_half = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    clk_period = 2.0 * clk_half;
     core_reset_ns = (64.0 * clk_period > APB_RESET_NS) ? 64.0 * clk_period : APB_RESET_NS;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever #(clk_half) clk = ~clk;
   end
+
+  int clk_cycles = 0;
+
+  always @(posedge clk)
+    clk_cycles <= clk_cycles + 1;
 
   // pclk is offset so that its edges do not line up with clk at the start
   initial begin
@@ -117,8 +133,12 @@ module gas_engine_tb;
     finish_run();
   endfunction
 
+  // The watchdog waits for both its time and its cycles, so that neither
+  // the APB side nor the core side of a run is cut short at another period.
   initial begin
     #(WATCHDOG_NS);
+    while (clk_cycles < WATCHDOG_CYCLES)
+      @(posedge clk);
     abort("watchdog: the run did not end");
   end
 
@@ -127,7 +147,7 @@ module gas_engine_tb;
   // ---------------------------------------------------------------------------
   logic [63:0] step_mem [0:255];
   logic [63:0] edge_mem [0:131071];
-  logic [63:0] rank_mem [0:32767];
+  logic [63:0] rank_mem [0:65535];
 
   function automatic int step_word(input int step, input int kind);
     int base = step * STEP_WORDS;
@@ -173,6 +193,7 @@ module gas_engine_tb;
   logic        lane_end_moved [8];
   logic        lane_ready_seen [8];
   realtime     lane_end_time [8];
+  int          lane_end_cycle [8];
   logic        lane_valid [8];
   logic [63:0] lane_data [8];
 
@@ -188,6 +209,7 @@ module gas_engine_tb;
       lane_end_moved[t] = 1'b0;
       lane_ready_seen[t] = 1'b0;
       lane_end_time[t] = 0.0;
+      lane_end_cycle[t] = 0;
       lane_valid[t] = 1'b0;
       lane_data[t] = 64'd0;
       rank_known[t] = 1'b0;
@@ -234,6 +256,7 @@ module gas_engine_tb;
           if (lane_data[t][63]) begin
             lane_end_moved[t] <= 1'b1;
             lane_end_time[t] <= $realtime;
+            lane_end_cycle[t] <= clk_cycles;
           end else begin
             lane_edges_moved[t] <= lane_edges_moved[t] + 1;
           end
@@ -568,16 +591,15 @@ module gas_engine_tb;
 
   // irq marks the end of a command: it follows IRQ_STATUS.done through one
   // register, so the count runs one pclk cycle past the done.
-  task automatic do_wait_irq(input real timeout_ns, input string what);
-    realtime start = $realtime;
+  task automatic do_wait_irq(input int timeout_cycles, input string what);
     irq_cycles = 0;
     forever begin
       @(posedge clk);
       irq_cycles++;
       if (irq === 1'b1)
         break;
-      if ($realtime - start > timeout_ns)
-        abort($sformatf("%s did not complete within %0.0f ns", what, timeout_ns));
+      if (irq_cycles > timeout_cycles)
+        abort($sformatf("%s did not complete within %0d clk cycles", what, timeout_cycles));
     end
     irq_time = $realtime;
   endtask
@@ -602,7 +624,7 @@ module gas_engine_tb;
 
   task automatic do_finish_init(input int step);
     int base = step_word(step, KIND_INIT);
-    do_wait_irq(20000.0, "init");
+    do_wait_irq(SHORT_CYCLES, "init");
     do_retire("init");
     for (int t = 0; t < 8; t++) begin
       if (step_mask(step)[t]) begin
@@ -615,7 +637,7 @@ module gas_engine_tb;
 
   task automatic do_finish_scatter(input int step, input string what);
     int base = step_word(step, KIND_SCATTER);
-    do_wait_irq(50000.0, what);
+    do_wait_irq(LONG_CYCLES, what);
     for (int t = 0; t < 8; t++)
       if (step_mask(step)[t] && !lane_end_moved[t])
         error($sformatf("%s completed before lane %0d passed its end word", what, t));
@@ -646,7 +668,7 @@ module gas_engine_tb;
     logic [31:0] total = 32'd0;
     logic [31:0] residual;
 
-    do_wait_irq(50000.0, what);
+    do_wait_irq(LONG_CYCLES, what);
     for (int t = 0; t < 8; t++)
       if (mask[t] && result_count[t] != 256)
         error($sformatf("%s completed after %0d of 256 result words on lane %0d", what, result_count[t], t));
@@ -732,7 +754,7 @@ module gas_engine_tb;
         SERVE_CHECK:          do_check(serve_address, serve_data, serve_mask, serve_what);
         SERVE_WRITE:          do_write(serve_address, serve_data, serve_flag, serve_what);
         SERVE_ISSUE:          do_issue(serve_data[1:0], serve_mask[7:0], serve_flag);
-        SERVE_WAIT_IRQ:       do_wait_irq(serve_time, serve_what);
+        SERVE_WAIT_IRQ:       do_wait_irq(serve_number, serve_what);
         SERVE_RETIRE:         do_retire(serve_what);
         SERVE_START_INIT:     do_start_init(serve_step);
         SERVE_FINISH_INIT:    do_finish_init(serve_step);
@@ -796,8 +818,8 @@ module gas_engine_tb;
       abort($sformatf("command op %0d mask %02h refused while the engine is idle", op, mask));
   endtask
 
-  task automatic wait_irq(input real timeout_ns, input string what);
-    serve_time = timeout_ns;
+  task automatic wait_irq(input int timeout_cycles, input string what);
+    serve_number = timeout_cycles;
     serve_what = what;
     serve(SERVE_WAIT_IRQ);
   endtask
@@ -915,12 +937,29 @@ module gas_engine_tb;
     join_none
   endtask
 
+  // The sweeps over a command transfer were laid out for a 1.176 ns clock.
+  // Their points in the 8 ns after the access edge that flips the toggle,
+  // where the core synchronizes it and takes the command, lie a little over
+  // one clk cycle apart, and are scaled with the period so that each cycle
+  // there keeps its point.
+  localparam real SWEEP_PERIOD = 1.176;
+  localparam real SWEEP_CORE_NS = 8.0;
+
+  function automatic real core_side(input real offset);
+    if (offset > 0.0 && offset < SWEEP_CORE_NS)
+      return offset * clk_period / SWEEP_PERIOD;
+    return offset;
+  endfunction
+
   realtime last_core_fall = 0.0;
   realtime last_core_rise = 0.0;
 
-  // rst_n alone, at its minimum length, from now. STATUS is read through the
-  // reset and a COMMAND write is tried while core_reset reads 1. Returns at
-  // the first pclk edge after rst_n rises.
+  // rst_n alone, at its minimum length, from now. STATUS is read back to back
+  // through the reset, and a COMMAND write follows the first read of
+  // core_reset 1 at once. The second read is decoded more than 3 pclk periods
+  // after the fall, so the write's setup phase comes at most 60 ns after it,
+  // inside the shortest minimum reset (64 ns at a 1 ns clock). Returns at the
+  // first pclk edge after rst_n rises.
   task automatic core_reset_now(input string what, input int offer_step);
     realtime     fall = $realtime;
     realtime     rise = $realtime + core_reset_ns;
@@ -935,7 +974,7 @@ module gas_engine_tb;
     while (apb_last_done + 2.0 * PCLK_PERIOD < rise) begin
       read_reg(REG_STATUS, status);
       check_core_reset_status(status, apb_done_time, fall, rise);
-      if (!tried && status[1] && apb_done_time + 2.5 * PCLK_PERIOD < rise) begin
+      if (!tried && status[1] && apb_done_time + PCLK_PERIOD < rise) begin
         apb(1'b1, REG_COMMAND, {16'd0, 8'hFF, 6'd0, OP_INIT}, unused, refused);
         if (!refused)
           error($sformatf("%s: COMMAND accepted while STATUS.core_reset is 1", what));
@@ -1092,6 +1131,11 @@ module gas_engine_tb;
     run_init(8);
     run_scatter(9, 0, "scatter of ranks near 2^-126");
     run_apply(10, 100, "apply with flushed products and ranks");
+    run_init(11);
+    run_scatter(12, 0, "scatter of cancelling contributions");
+    run_apply(13, 100, "apply with cancellation at every depth");
+    run_scatter(14, 0, "scatter of every lane to one vertex, stalled by the index rule");
+    run_apply(15, 100, "apply after the stalled scatter");
   endtask
 
   task automatic test_representable();
@@ -1112,13 +1156,14 @@ module gas_engine_tb;
     run_apply(2, 45, "apply with random ready");
     run_init(3);
     run_scatter(4, 0, "lanes 0 and 2 to one index of tile 0 and lane 1 to another");
-    run_scatter(5, 0, "lanes 1 and 2 to one vertex at once");
-    run_scatter(6, 0, "every lane into tile 0");
-    run_apply(7, 100, "apply after the queue patterns");
+    run_scatter(5, 0, "lanes 3 and 7 to one index and lanes 4 to 6 to three others, in every tile");
+    run_scatter(6, 0, "lanes 1 and 2 to one vertex at once");
+    run_scatter(7, 0, "every lane into tile 0");
+    run_apply(8, 100, "apply after the queue patterns");
   endtask
 
   task automatic test_uneven();
-    realtime others = 0.0;
+    int others = 0;
     power_on();
     run_init(0);
     pause_lane = 6;
@@ -1127,15 +1172,15 @@ module gas_engine_tb;
     run_scatter(1, 0, "uneven scatter with a late last edge");
     pause_lane = -1;
     for (int t = 0; t < 8; t++)
-      if (t != 6 && lane_end_time[t] > others)
-        others = lane_end_time[t];
-    if (lane_end_time[6] - others < 100.0 * clk_period)
+      if (t != 6 && lane_end_cycle[t] > others)
+        others = lane_end_cycle[t];
+    if (lane_end_cycle[6] - others < 100)
       error("bench: lane 6 did not end 100 cycles after the other lanes");
     run_apply(2, 100, "apply of every tile");
     run_init(3);
     run_scatter(4, 10, "second uneven scatter");
-    run_apply(5, 100, "apply of tile 0 alone");
-    run_apply(6, 100, "apply of tiles 1 to 7");
+    for (int t = 0; t < 8; t++)
+      run_apply(5 + t, 100, $sformatf("apply of tile %0d alone", t));
   endtask
 
   task automatic test_reset_core();
@@ -1202,7 +1247,7 @@ module gas_engine_tb;
       realtime fall;
       @(posedge pclk);
       base = $realtime + 6.0 * PCLK_PERIOD;
-      fall = base + 3.0 * PCLK_PERIOD + command_offsets[n];
+      fall = base + 3.0 * PCLK_PERIOD + core_side(command_offsets[n]);
       schedule_core_reset(fall, -1);
       while ($realtime < base - 0.01)
         @(posedge pclk);
@@ -1228,7 +1273,7 @@ module gas_engine_tb;
     // rst_n over each cycle of a completion transfer
     offer_lanes(0, 8'hFF, 0);
     issue_ok(OP_SCATTER, 8'h01);
-    wait_irq(20000.0, "probe scatter");
+    wait_irq(SHORT_CYCLES, "probe scatter");
     delay = irq_time - lane_end_time[0];
     retire("probe scatter");
     check_reg(REG_UPDATES, step_argument(0), 32'hFFFF_FFFF, "probe scatter UPDATES");
@@ -1237,7 +1282,7 @@ module gas_engine_tb;
       realtime fall;
       offer_end_word(0);
       issue_ok(OP_SCATTER, 8'h01);
-      wait_irq(20000.0, "scatter of an end word");
+      wait_irq(SHORT_CYCLES, "scatter of an end word");
       retire("scatter of an end word");
       check_reg(REG_UPDATES, 32'd0, 32'hFFFF_FFFF, "UPDATES after a scatter of an end word");
       offer_lanes(0, 8'hFF, 0);
@@ -1343,7 +1388,7 @@ module gas_engine_tb;
       logic    must_run;
       @(posedge pclk);
       base = $realtime + 6.0 * PCLK_PERIOD;
-      fall = base + 3.0 * PCLK_PERIOD + command_offsets[n];
+      fall = base + 3.0 * PCLK_PERIOD + core_side(command_offsets[n]);
       schedule_apb_reset(fall);
       while ($realtime < base - 0.01)
         @(posedge pclk);
@@ -1358,7 +1403,7 @@ module gas_engine_tb;
         error("STATUS.busy after a refused command and an APB reset");
       if (must_run && !status[0])
         error($sformatf("command accepted %0.1f ns from presetn falling was lost (busy 0)", written - fall));
-      $display("presetn falls %0.2f ns from the planned COMMAND write: %s %s the reset, command %s", command_offsets[n],
+      $display("presetn falls %0.2f ns from the planned COMMAND write: %s %s the reset, command %s", fall - base - 3.0 * PCLK_PERIOD,
                accepted ? "accepted" : "refused", written > fall ? "after" : "before", status[0] ? "runs" : "lost");
       if (status[0]) begin
         int cycles = 0;
@@ -1369,7 +1414,7 @@ module gas_engine_tb;
             abort("STATUS.busy is 1 after the APB reset but the scatter never took its stream");
         end
         offer_lanes(0, 8'hFF, 0);
-        wait_irq(20000.0, "scatter across an APB reset");
+        wait_irq(SHORT_CYCLES, "scatter across an APB reset");
         retire("scatter across an APB reset");
         check_reg(REG_UPDATES, step_argument(0), 32'hFFFF_FFFF, "UPDATES of a scatter across an APB reset");
       end else begin
@@ -1385,7 +1430,7 @@ module gas_engine_tb;
     // presetn over each cycle of a completion transfer; nothing is reported
     offer_lanes(0, 8'hFF, 0);
     issue_ok(OP_SCATTER, 8'h01);
-    wait_irq(20000.0, "probe scatter");
+    wait_irq(SHORT_CYCLES, "probe scatter");
     delay = irq_time - lane_end_time[0];
     retire("probe scatter");
     scatter_open = 8'd0;
@@ -1547,7 +1592,7 @@ module gas_engine_tb;
       refusal_sets_flag(2'(op), 8'hFF, "during BIST");
     other_refusals_keep_flag("during BIST");
     check_reg(REG_STATUS, {28'd0, OP_BIST, 2'b01}, 32'h0000_000F, "STATUS after the refusals in BIST");
-    wait_irq(30000.0, "BIST");
+    wait_irq(BIST_CYCLES, "BIST");
     retire("BIST");
     check_reg(REG_BIST_RESULT, 32'h8000_0000, 32'h80FF_FFFF, "BIST_RESULT");
     check_config(32'hA5A5_5A5A, 32'h0F0F_F0F0, 32'h1234_5678, "config after refused writes in BIST");
@@ -1679,7 +1724,7 @@ module gas_engine_tb;
     check_reg(REG_BIST_RESULT, 32'd0, 32'hFFFF_FFFF, "BIST_RESULT before any BIST");
     issue_ok(OP_BIST, 8'hFF);
     check_reg(REG_STATUS, {28'd0, OP_BIST, 2'b01}, 32'h0000_000F, "STATUS during BIST");
-    wait_irq(30000.0, "BIST");
+    wait_irq(BIST_CYCLES, "BIST");
     retire("BIST");
     check_reg(REG_BIST_RESULT, 32'h8000_0000, 32'h80FF_FFFF, "BIST_RESULT: every macro passes");
     run_init(0);
