@@ -530,10 +530,12 @@ Level and place     Groups                                                      
 =================== ====================================================================== =======
 Tile                ``r0c0`` to ``r2c2``, a 3 x 3 grid over the core (row from the south,    252
                     column from the west), about 21 um apart
-Engine, west        ``west0`` to ``west3`` at 30, 90, 150 and 210 um up the west control     116
-                    region; ``west1`` stands beside the APB registers
-Engine, bands       ``slotTw`` and ``slotTe`` west and east of tile T's SRAMs, at the band's 464
-                    mid-height
+Engine, west        ``west0`` to ``west3`` at 31, 105, 151 and 211 um up the west control     116
+                    region; ``west1`` stands 10 um below the channel, beside the gated
+                    ``pclk`` leaf of the command crossing
+Engine, bands       ``slotTw`` west of tile T's SRAMs at the band's mid-height, and ``slotTe``  464
+                    in the pocket between tile T's sum banks and the die edge, outside the
+                    output queue's logic (from release 1.4)
 Engine, channels    ``chan0`` to ``chan3`` between the tile rows, ``gap0`` to ``gap5``      290
                     between the tiles of each row
 =================== ====================================================================== =======
@@ -544,18 +546,24 @@ OA21x2, AO22x1, OA22x2 and XOR2x1, and one TIELOx1 and one TIEHIx1. These build 
 set, clear and enable terms, a few gates of address decode, a two-input multiplexer (AO22 and an
 inverter), compares and parity, and a delay for hold. Every input is tied, the set and reset
 pins high and the rest low, and outputs are open. Each spare flip-flop's clock pin stands on the
-nearest gated leaf of its clock (``pclk`` for both scan flip-flops of the west groups, ``clk``
-elsewhere), which the sign-off timing needs, so an ECO that uses one moves its clock pin to the
-leaf of the register that it joins. Spare flip-flops are outside the scan chains, and a spare
-used as a register is not scanned.
+nearest gated leaf of its clock (``pclk`` for both scan flip-flops of ``west1``, ``clk``
+elsewhere), or, where that leaf's driver stands more than 30 um away (group ``chan3``), on the
+leaf of the nearest register of its clock. The sign-off timing needs a clock on each, so an ECO
+that uses one moves its clock pin to the leaf of the register that it joins. In release 1.3 every
+west group's scan flip-flops took ``pclk``, and the farthest stood 111 um from the one gated
+``pclk`` leaf. Spare flip-flops are outside the scan chains, and a spare used as a register is
+not scanned.
 
 A change is made as an ECO on the released engine by the project's ECO stages (Implementation
-Plan, section 10.3): the change to the RTL and bench stands as a patch in eco/, and ``make
-signoff`` rebuilds the released layout from the frozen sources, applies the patch to a copy,
+Plan, section 10.3): the change to the RTL and bench stands as a patch in eco/, named to the
+stages as ``ECO_PATCH``. The release's ``make signoff`` rebuilds the released layout from the frozen
+sources, and ``make eco-final ECO_PATCH=eco/NAME.patch`` applies the patch to a copy,
 synthesizes it, maps the logic difference onto the nearest spares, proves the patched netlist
 equal to the new synthesis, connects the spares in metal and vias alone and signs off the result
 with ``signoff/engine_eco.toml``. The targets of such an ECO are those of the release it starts
 from, with no cell added, removed, moved or resized, and the frozen check passing against the
 start on ports, placement, base layers, pins, pin order and outline, and on every shape of the
 layers that the router does not use (V0, and V7 to M9). Release 1.3.1 used 21 of the top's 870
-spares, 18 of them in group ``west1`` (Release Runs, section 1).
+spares, 18 of them in group ``west1``. Its change is part of the RTL from release 1.4, whose
+``make signoff`` builds every level from the sources and runs no ECO stage; the ECO stages last
+ran in release 1.3.1's run of commit 6b17c65.

@@ -435,7 +435,10 @@ clock tree stage then moves each spare flip-flop's clock pin to the nearest leaf
 that lies behind a clock gate. The tree's structure and balance are those of the design without
 spares, a leaf gains a clock pin or two, and the spare flip-flop holds 0 and starts no path. On
 free leaves the spare clock pins toggled through the idle window and raised it from 2.32 to
-2.81 mW, over its limit of 2.542 mW, so gated leaves are taken, which stop with their units. An
+2.81 mW, over its limit of 2.542 mW, so gated leaves are taken, which stop with their units. A
+spare flip-flop whose nearest gated leaf has its driver more than 30 um away takes instead, on
+the routed database, the leaf of the nearest register of its clock, because a long stub sets the
+level's worst clock slew (group ``chan3``, 75 um from every gated ``clk`` leaf). An
 ECO that uses a spare flip-flop moves its clock pin to the leaf of the register beside which it
 stands in. Spare flip-flops are not stitched into the scan chains. A spare that an ECO uses as a
 register is then not scanned, and the scan checks list the spares apart from the chains.
@@ -453,10 +456,12 @@ Place                            Groups   Centres
 Tile, ``rRcC``                   9        centres of a 3 x 3 grid over the core, about 21 um apart, so every
                                           point of the core is within about 15 um of a group; the keep-out
                                           holds none
-Engine, west control region      4        ``west0`` to ``west3`` at a quarter of its height each (30, 90,
-                                          150 and 210 um); ``west1`` stands beside the APB registers
-Engine, band slots               16       ``slotTw`` west of tile T's rank macro and ``slotTe`` east of its
-                                          second sum macro, at the band's mid-height
+Engine, west control region      4        ``west0``, ``west2`` and ``west3`` at the middles of quarters of its
+                                          height (30, 150 and 210 um); ``west1`` 10 um below the channel
+                                          (105 um), beside the gated ``pclk`` leaf
+Engine, band slots               16       ``slotTw`` west of tile T's rank macro at the band's mid-height,
+                                          and ``slotTe`` in the pocket between the sum macros and the die
+                                          edge
 Engine, channel between rows     4        ``chanC`` at the middle of column C
 Engine, gaps between tiles       6        ``gap0`` to ``gap2`` in the south row, ``gap3`` to ``gap5`` in the
                                           north row, at the tile's mid-height
@@ -466,13 +471,17 @@ The west control region is 12.3 um wide. Eight groups there (one every 30 um) to
 width in eight places and pushed the residual adder's logic apart. The adder then missed setup on
 the global routes, and the repair that could not close it ran hold rounds that added 1,807 hold
 buffers at the stream inputs, 3,156 in the final layout against at most 3,056. With four groups
-the global routes met setup and no such repair ran (spare cells record). In the west groups both
-scan flip-flops take ``pclk``, for the APB registers, and the asynchronous reset flip-flop
-``clk``. Every other spare flip-flop takes ``clk``.
+the global routes met setup and no such repair ran (spare cells record). The only gated ``pclk``
+leaf is the command crossing's data gate, which the placer puts between the APB block and the
+channel's command registers, so ``west1`` stands there and its two scan flip-flops take
+``pclk``. Every other spare flip-flop takes ``clk``. In release 1.3 all four west groups carried
+``pclk`` spares on that one leaf, up to 111 um from its driver.
 
-The east group of each band slot stands among the output queue's logic. The queue's read pointer
-to update register paths, which had over 105 ps of setup slack in release 1.2, bind the engine at
-+59 ps with the spares in place.
+In release 1.3 the east group of each band slot stood among the output queue's logic, whose read
+pointer to update register paths bound the engine at +60.0 ps. From release 1.4 it stands in the
+pocket beside the sum macros. The paths still bind, 12 to 23 um from the nearest group, because
+their 26 cells come out of synthesis about 47 ps slower than in release 1.2's netlist, and the
+routed database's repair gives them a margin (spare cells record, section 8).
 
 The tile's outline and the engine's die are sized without the spares and do not change. The
 groups add 252 cells (28.1 um2, 0.7% of the tile's core) to each tile and 870 cells (105.0 um2) to
@@ -484,7 +493,7 @@ the top.
 A functional change after tape-out is made as an ECO on the released routed engine, in the
 metal and via layers alone. The frozen RTL, bench and scripts rebuild the released layout, which
 is the ECO's start, cell for cell. The change to the RTL, the model and the bench stands as a
-patch in eco/ that make applies to a copy of the sources, and the copy's design description is
+patch in eco/, named to make as ``ECO_PATCH``, that make applies to a copy of the sources, and the copy's design description is
 the reference for synthesis and for the equivalence checks. The ECO has a sign-off configuration
 of its own (``signoff/engine_eco.toml``) with the engine's locked limits and a frozen table
 against the start.
@@ -513,7 +522,7 @@ A new register takes a spare scan flip-flop whose clock pin moves to the leaf of
 that it joins. It is not stitched into a scan chain, since a chain's order and length are
 fixed by the base layers' wiring of the other flip-flops and the chain descriptions. Such a
 register is then not shifted: the scan checks find the same chains as before, and the
-registers outside the chains are listed apart (release 1.3.1 has two).
+registers outside the chains are listed apart (release 1.3.1 had two).
 
 Release 1.3.1 adds ``IRQ_STATUS.refused`` and ``IRQ_ENABLE[1]`` (interface specification,
 section 4) this way. The change lies in the APB register block on ``pclk`` at the west end. It adds
@@ -522,6 +531,12 @@ second product term at the input of the ``irq`` register and bit 1 of the read m
 ``IRQ_STATUS`` and ``IRQ_ENABLE``. The flag is set by the registered refusal that drives
 ``pslverr``, qualified by the write's access phase and the ``COMMAND`` decode, so every new path
 starts and ends at a ``pclk`` flip-flop and ``irq`` still leaves from its own register.
+
+Release 1.4 takes this change into the RTL, the model and the bench, so the equivalence checks
+use it as their reference. Both flip-flops are ordinary registers of the APB chain (chain 39)
+and are shifted and captured by the scan checks. The ECO stages stay for the next late change,
+last run in release 1.3.1's run of commit 6b17c65, and release 1.4's ``make signoff`` runs none of
+them.
 
 11. 950 MHz Speed Grade
 =======================

@@ -151,3 +151,90 @@ east groups moved out of the queues was not tried.
           Endpoint: u_xbar.g_destination[1].u_queue.update_q[11]$_DFF_P_
    0.0617 Startpoint: u_xbar.g_destination[6].u_queue.g_fifo[5].u_fifo.read_ptr[1]$_SDFFE_PP0P_
           Endpoint: u_xbar.g_destination[6].u_queue.update_q[29]$_DFF_P_
+
+8. Release 1.4: Spares Clear of the Binding Logic
+=================================================
+
+Release 1.4 moves three kinds of engine spares and leaves the tile's groups where release 1.3
+put them. The engine layouts below were built one after the other on release 1.4's synthesized
+netlist (release 1.3.1's function in the RTL) and release 1.3's tile, at 4 threads. Setup and
+hold are the flow's own figures on its extraction unless the sign-off command is named.
+
+The changes are listed below.
+
+- The east group of each band slot (``slotTe``) moves from the middle of the output queue's
+  logic, east of the sum banks at the band's mid-height, to the pocket between the sum banks and
+  the die edge. In release 1.3's layout that pocket held 30 to 71 cells of a slot.
+- West group 1 moves from 90 to 105 um up the west region, 10 um below the channel, where the
+  placer puts the command crossing's data gate, the only gated ``pclk`` leaf. Its two scan
+  flip-flops take ``pclk``. The scan flip-flops of the other west groups now take ``clk`` on
+  their nearest gated leaf, since all eight ``pclk`` spares of release 1.3 hung on that one leaf
+  and the farthest stood 111 um from it.
+- The three spare flip-flops of group ``chan3`` stand 75 um from the nearest gated ``clk`` leaf.
+  The ECO stage on the routed database moves each spare flip-flop farther than 30 um from its
+  leaf's driver to the leaf of the nearest register of its clock (18 to 20 um away).
+
+8.1 What Binds the Engine
+-------------------------
+
+With the groups moved, the engine's worst paths still ran from an output queue FIFO's read
+pointer to the queue's update register (``make report-spare-paths``). They stand 12 to 23 um
+from the nearest group, no nearer than in release 1.3, and met with +50.5 ps on the flow's
+extraction against +46.5 ps in release 1.3's layout. The groups were not the cause.
+
+Release 1.2's commit was built again from a clean checkout for comparison. Its queue paths met
+with +106.5 to +135.5 ps (one per destination), release 1.4's with +50.5 to +72.0 ps. Both
+clock the read pointer and the update register within 2 ps of each other. The data path is the
+difference: 25 cells and 1,002.5 ps in release 1.2's netlist, 26 cells and 1,049.5 ps in release
+1.4's, with more RVT cells. The netlists come from different synthesis runs, and the flow's
+setup repair leaves a path alone once it meets, so their slack followed each synthesis.
+
+.. code-block:: text
+
+   release 1.2  u_xbar.g_destination[5].u_queue ... read_ptr[0] -> update_q[14]  arrival 1409.3  slack 106.5
+   release 1.4  u_xbar.g_destination[2].u_queue ... read_ptr[0] -> update_q[14]  arrival 1457.6  slack  50.5
+
+8.2 Setup Margin
+----------------
+
+Three ways of giving these paths a margin were tried, each on the same netlist and floorplan.
+
+=============================== ========== ========== ========== ===========
+Figure                          No margin  Placement  Global     Routed
+                                           and global routes     database
+                                           routes     alone      (taken)
+=============================== ========== ========== ========== ===========
+Setup, final (ps)               +50.5      +104.0     (failed)   +79.6
+Setup, sign-off command (ps)    ..         +116.0     ..         +90.9
+Cells, final                    52,622     52,462     ..         52,624
+Hold buffers at the top         3,032      1,963      ..         3,033
+Idle power (mW, share)          2.450,     2.555,     ..         2.462,
+                                5.9%       6.2%                  5.9%
+Two scattering (mW, share)      13.400,    13.481,    ..         13.412,
+                                32.4%      32.6%                 32.4%
+=============================== ========== ========== ========== ===========
+
+A repair to 60 ps at placement and on the global routes gave the best slack and the fewest hold
+buffers, but the moved placement changed the clock tree: 1,838 clock buffers against 1,675, and
+the ungated part of the tree took 1.282 mW in the idle window against 1.176 mW, so idle power
+went over release 1.2's target of 2.542 mW and 6.0%. At the global routes alone the repair
+stopped at -5.3 ps and the routing stage failed. The ECO stage on the routed database now
+repairs setup to 80 ps by sizing alone, with the tree fixed: the cells, the hold buffers and the
+power stay those of the layout without margin, and the sign-off command read +90.9 ps. The last
+column is that layout with the clock changes of section 8.3.
+
+8.3 Clock Slew
+--------------
+
+The engine's worst clock slew at TT was 52.8 ps in release 1.3, on a ``pclk`` spare of ``west3``.
+With the ``pclk`` spares beside their leaf it moved to the ``chan3`` spares (47.4 ps), and with
+those on a near leaf to the two stages of the core reset synchronizer (53.4 ps). The clock tree
+stage hangs both stages on the tree net above their leaf, which clocks them early, and that net's
+driver stood far from them. The ECO stage now moves them to a copy of that driver placed beside
+them, fed from the same net. The worst clock slew at TT is then 37.8 ps, at an SRAM clock pin
+(sign-off command's timing at TT, read from its per-pin report).
+
+Moving spare clocks or splitting leaves before or at the tree was also tried. Hanging the
+``chan3`` spares on a free leaf at the tree stage changed everything after it and left 3,230
+hold buffers. Splitting every leaf whose clock slew at SS exceeded 56 ps on the routed database
+split 11 leaves and added 357 hold buffers. Neither was kept.
