@@ -14,9 +14,9 @@ hazards, reset and clock-domain behaviour, area against the floorplan, and the p
 budgets. A second reading added five cases (R2-1 to R2-5), and a reading of the test structure
 after release 1.0 added three (T-1 to T-3), and a reading of release 1.1's power and hold
 figures added two (P-1 and P-2). A reading of release 1.2 for late changes and for repeatable
-builds added five (L-1 to L-5), and the release runs of releases 1.3 and 1.3.1 three more (L-6
-to L-8). Each row gives the failing case, its
-severity, the fix taken or the reason for none, and the test or run that covers it. Run names
+builds added five (L-1 to L-5), the release runs of releases 1.3 and 1.3.1 three more (L-6
+to L-8), and a reading of release 1.3.1 for the next full-layer spin six (L-9 to L-14). Each row
+gives the failing case, its severity, the fix taken or the reason for none, and the test or run that covers it. Run names
 refer to the engine bench (tests/README.rst), the tile bench and the protocol models (formal/).
 
 2. Findings
@@ -293,6 +293,57 @@ The findings are listed below in the order they were raised.
        the top's own logic left 12 survivors there, most in the BIST data path to
        ``collar_fail`` and in resets of the band registers.
      - medium
-     - Open. Release 1.3.1's testbench may gain checks of the new function only, so better
-       tests of the existing logic are left to a later release (tests/README.rst, section 8.4).
-     - None yet.
+     - Superseded by L-11.
+     - L-11.
+   * - L-9
+     - Release 1.3.1's function stood only in a patch of eco/, while rtl/, model/ and tb/ held
+       release 1.3's. New base layers would have started from the function before the one that
+       shipped, and the equivalence checks took release 1.3's RTL as their reference.
+     - high
+     - The patch is folded into the RTL, the model and the bench. ``make signoff`` builds every
+       level from the sources and runs no ECO stage. The ECO stages stay and take a late change's
+       patch as ``ECO_PATCH``.
+     - Release 1.4's run (runs/release.rst, section 1): sign-off equivalence and bench checks on
+       the folded sources.
+   * - L-10
+     - With ``+period_ns`` at 1.111, 1.052 or 1.000 ns, the engine bench's run ``reset_core``
+       failed every time: its ``STATUS`` read and refused ``COMMAND``, placed by ``pclk`` counts,
+       no longer fit inside the 64-cycle minimum core reset. A faster speed grade holds the bench
+       fixed.
+     - high
+     - The refused ``COMMAND`` follows the first read of ``core_reset`` 1. Time-outs, the
+       watchdog and the lane checks count ``clk`` cycles, and the crossing sweep scales with the
+       period.
+     - ``make bench-periods``: every run of both benches passes at 1.000, 1.052, 1.111 and
+       1.176 ns (tests/README.rst, section 9).
+   * - L-11
+     - The whole-engine draw at seed 1 caught 23 of 30, below the bar of 26, and the draw held to
+       the register block and the top's own logic 23 of 30 and 13 of 20. Nine survivors of the
+       release draws rested on reading alone.
+     - medium
+     - New checks in five runs (tests/README.rst, section 10), each seen failing on its mutant,
+       and proofs by ``make equal`` of survivors that change no output. What no check or proof
+       reaches is listed with its reason.
+     - The release draws of release 1.4's run and ``make mutant-review`` (README, section 4).
+   * - L-12
+     - The east spare group of each band slot stood among its output queue's logic, and the
+       engine's setup slack fell from +105.2 to +60.0 ps.
+     - medium
+     - The groups move to the pocket beside the sum macros. The queue paths still bound, 12 to
+       23 um from any group, since their data delay came out of synthesis 47 ps longer than in
+       release 1.2; the ECO stage repairs setup to an 80 ps margin on the routed database.
+     - Spare cells record (runs/spares.rst), section 8; release 1.4's run.
+   * - L-13
+     - A ``pclk`` spare flip-flop of ``west3`` stood 111 um from the only gated ``pclk`` leaf, and
+       the engine's clock slew at TT reached 52.8 ps in release 1.3 (55.0 ps in release 1.3.1)
+       against 60 ps.
+     - medium
+     - Only ``west1``, moved beside that leaf, carries ``pclk`` spares. Spares far from any gated
+       leaf, and the reset synchronizer's early clock, take near drivers on the routed database.
+     - Spare cells record, section 8.3; release 1.4's run.
+   * - L-14
+     - The two registers that release 1.3.1's ECO put on spare flip-flops were not scanned, so the
+       capture check did not reach ``IRQ_STATUS.refused`` and ``IRQ_ENABLE[1]``.
+     - low
+     - With the function in the RTL they are ordinary registers on the ``pclk`` chain.
+     - Release 1.4's run: own scan shift and capture checks.

@@ -533,9 +533,9 @@ Tile                ``r0c0`` to ``r2c2``, a 3 x 3 grid over the core (row from t
 Engine, west        ``west0`` to ``west3`` at 31, 105, 151 and 211 um up the west control     116
                     region; ``west1`` stands 10 um below the channel, beside the gated
                     ``pclk`` leaf of the command crossing
-Engine, bands       ``slotTw`` west of tile T's SRAMs at the band's mid-height, and ``slotTe``  464
-                    in the pocket between tile T's sum banks and the die edge, outside the
-                    output queue's logic (from release 1.4)
+Engine, bands       ``slotTw`` west of tile T's SRAMs at the band's mid-height, and           464
+                    ``slotTe`` in the pocket between tile T's sum banks and the die edge,
+                    outside the output queue's logic (from release 1.4)
 Engine, channels    ``chan0`` to ``chan3`` between the tile rows, ``gap0`` to ``gap5``      290
                     between the tiles of each row
 =================== ====================================================================== =======
