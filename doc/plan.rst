@@ -556,8 +556,9 @@ Both levels run the flow's own synthesis, floorplan, scan swap, chain stitching,
 repair scripts on copies of the functional constraints (``make study-950``, which writes under
 its own build folder only). ``make study-850`` runs the same at 1.176 ns for comparison, and its
 tile placement is byte-equal to that of release 1.3.1's run, whose tile sources and scripts are
-those of release 1.4. The copies differ from the functional mode's constraints as listed below
-(ps).
+those of release 1.4. The figures of this section come from both targets run on the sources and
+scripts of commit 6e881ac, which are release 1.4's. The copies differ from the functional mode's
+constraints as listed below (ps).
 
 ===================================================== ======== ======== ===========================
 Constraint                                            1.176 ns 1.052 ns Derivation
@@ -584,12 +585,12 @@ Tile, synthesized                15,745 cells, 2,199.8 um2  16,255 cells, 2,252.
 Tile outline (um)                65.016 x 64.800            65.934 x 65.340
 Tile, placed, without taps       17,269 cells               17,736 cells
 Top, synthesized                 40,706 cells               40,549 cells
-Top, placed, without taps        47,586 cells               47,978 cells
+Top, placed, without taps        47,568 cells               47,573 cells
 Die (um)                         322.056 x 241.920          325.512 x 244.080
 SLVT share, placed               0% at both levels          0% at both levels
 Worst setup slack, tile          +38.9 ps                   -3.7 ps
-Worst setup slack, engine        +128.9 ps                  +119.8 ps
-Worst setup slack, flat          +65.4 ps                   +7.5 ps
+Worst setup slack, engine        +57.9 ps                   +54.2 ps
+Worst setup slack, flat          +57.9 ps                   +7.5 ps
 ================================ ========================== ==========================
 
 At both periods the tile's worst path is the ``rst_n`` feed-through to ``upd_ready`` under the
@@ -629,12 +630,12 @@ Group                            Tile     Engine   Flat     Flat at 1.176 ns
 ================================ ======== ======== ======== =================
 Tile adder stages                +17.8    .        +17.8    +90.1
 Accumulate adder, A3 only        +24.8    .        +24.8    +91.4
-Bank read and forward select     +37.6    +276.5   +37.6    +65.4
-Crossbar queues and picker       .        +128.2   +128.2   +128.9
-Residual reduction               .        +119.8   +119.8   +142.4
-Ports                            -3.7     +163.8   +163.8   +185.1
+Bank read and forward select     +37.6    +264.3   +37.6    +65.4
+Crossbar queues and picker       .        +54.2    +54.2    +57.9
+Residual reduction               .        +60.0    +60.0    +68.4
+Ports                            -3.7     +102.9   +102.9   +156.4
 Tile multipliers                 +7.5     .        +7.5     +73.4
-Other                            +283.2   +160.4   +160.4   +220.2
+Other                            +283.2   +121.1   +121.1   +154.9
 ================================ ======== ======== ======== =================
 
 At the engine the bank group's worst path runs from a tile's write mask output through the BIST
@@ -655,15 +656,16 @@ Accumulate adder, A3             24    LVT 84%, RVT 16% 6%    LVT, then SLVT swa
 Bank read and forward select,    21    LVT 86%, RVT 14% 8%    LVT swap
 A1 read register to the align
 stage through the A2 select
-Crossbar queues and picker,      22    LVT 87%, RVT 13% 11%   none at placement
-FIFO read pointer to the
-queue's output register
-Residual reduction, second       24    LVT 100%         7%    none at placement, and SLVT if routing
-stage of the adder                                            takes the margin, since the cells are LVT
-                                                              already
-Ports, reset synchronizer to     11    LVT 100%         38%   none at placement, and placement if
-``edge_ready``                                                routing takes the margin, since the wires
-                                                              make over a third of the path from the
+Crossbar queues and picker,      22    LVT 87%, RVT 13% 11%   LVT swap, and the routed database's setup
+FIFO read pointer to the                                      repair to a margin, which took these paths
+queue's output register                                       from +57.9 ps at placement to +90.9 ps at
+                                                              sign-off at 1.176 ns
+Residual reduction, adder's      19    LVT 60%, RVT 40% 8%    LVT swap
+first stage from the running
+total
+Ports, reset synchronizer to     6     LVT 100%         47%   none at placement, and placement if
+``result_valid``                                              routing takes the margin, since the wires
+                                                              make nearly half of the path from the
                                                               synchronizer in the row channel to the
                                                               south edge
 Tile ports, ``rst_n`` to         7     LVT 100%         36%   budgets, since the feed-through takes both
@@ -671,8 +673,9 @@ Tile ports, ``rst_n`` to         7     LVT 100%         36%   budgets, since the
                                                               path through it has +172.6 ps
 Tile multipliers, apply's        21    LVT 59%, RVT 41% 5%    LVT swap, then SLVT
 damping multiplier, first stage
-Other, reset synchronizer into   20    LVT 86%, RVT 14% 29%   none at placement
-a tile's scatter output register
+Other, north result register     10    RVT 91%, LVT 9%  60%   none at placement; an LVT swap or a
+to the top's result busy flag                                 buffer on its long wire if routing takes
+                                                              the margin
 ================================ ===== ================ ===== ===========================================
 
 No group needs an RTL change at this estimate. Should the accumulate adder still miss after the
@@ -689,8 +692,8 @@ A trial on the placed levels, which writes no layout, swaps every cell of each p
 to its LVT twin and then, for what is still below, to its SLVT twin, round by round within the
 25% share (``make study-950``, after the path reports). Paths from or to a port are left out,
 since their slack rests on the port budgets. The target of 65 ps is the worst internal slack of
-the tile placed at 1.176 ns, which is also the flat worst there (+65.4 ps), the margin from which
-release 1.3.1 signed off with +31.1 ps in the flat timing check (release record). The results
+the tile placed at 1.176 ns (+65.4 ps), the margin from which release 1.3.1 signed off with
++31.1 ps in the flat timing check (release record). The results
 are listed below (ps, SS, estimates).
 
 ================================ ======== ======== ======== ========
@@ -699,12 +702,13 @@ Group                            Before   After    To LVT   To SLVT
 Tile adder stages                +17.8    +65.8    378      145
 Bank read and forward select     +37.6    +66.6    35       0
 Tile multipliers                 +7.5     +65.1    156      98
-Crossbar queues and picker       +128.2   +128.2   0        0
+Crossbar queues and picker       +54.2    +67.7    6        0
+Residual reduction               +60.0    +71.6    8        0
 Flat, worst endpoint             +7.5     +65.1    .        .
 ================================ ======== ======== ======== ========
 
-Each tile then holds 243 SLVT cells of 17,736 (1.4%) and 27.4% LVT cells. The top has no path
-below the target and takes no swap. The share stays far below its limit, so a swap in the flow's
+Each tile then holds 243 SLVT cells of 17,736 (1.4%) and 27.4% LVT cells. The top takes 14
+swaps to LVT and none to SLVT. The share stays far below its limit, so a swap in the flow's
 placement repair, with SLVT allowed and its share checked, is the fix to carry forward.
 
 11.5 Not Done
@@ -712,8 +716,8 @@ placement repair, with SLVT allowed and its share checked, is the fix to carry f
 
 The study stops at placement. The clock tree, routing, extraction, hold at FF, the shift mode
 and the sign-off checks were not run at 1.052 ns. The tile's model holds no insertion delay, so
-skew between the top's tree and each tile's is not seen. At 1.176 ns the flat worst slack fell
-from +65.4 ps at placement to +31.1 ps in release 1.3.1's flat timing check at sign-off, whose
+skew between the top's tree and each tile's is not seen. At 1.176 ns the tile's worst internal
+slack fell from +65.4 ps at placement to +31.1 ps in release 1.3.1's flat timing check at sign-off, whose
 worst endpoint, in apply's residual adder, has +111.1 ps at placement (``make study-850``). The
 figures of section 11.3 without the swaps are therefore not expected to meet at sign-off
 (estimate). The leakage and power ratios with the swapped cells, the IR drop and the engine
