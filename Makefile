@@ -59,11 +59,14 @@ ci-early: tile-ci engine-synth
 .PHONY: mutant-review
 # Draws beside the release draw of each level: one held to the register
 # block and the top's own logic, and whole-engine draws at two more seeds.
-# They are reviews and gate nothing.
+# They are reviews and gate nothing. Every draw runs to its end, and the
+# target then fails if any draw fell below its bars.
 mutant-review:
-	$(SIGNOFF) run signoff/engine_review.toml --only mutants -j $(THREADS) --out build/signoff/engine-review
-	$(SIGNOFF) run signoff/engine.toml --only mutants --seed 1 -j $(THREADS) --out build/signoff/engine-seed1
-	$(SIGNOFF) run signoff/engine.toml --only mutants --seed 2 -j $(THREADS) --out build/signoff/engine-seed2
+	status=0; \
+	$(SIGNOFF) run signoff/engine_review.toml --only mutants -j $(THREADS) --out build/signoff/engine-review || status=1; \
+	$(SIGNOFF) run signoff/engine.toml --only mutants --seed 1 -j $(THREADS) --out build/signoff/engine-seed1 || status=1; \
+	$(SIGNOFF) run signoff/engine.toml --only mutants --seed 2 -j $(THREADS) --out build/signoff/engine-seed2 || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
