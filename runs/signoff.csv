@@ -6,19 +6,19 @@ engine,bench_scatter_end_ns,4797.49
 engine,bench_scatter_start_ns,697.3
 engine,bench_two_scatter_end_ns,4308.28
 engine,bench_two_scatter_start_ns,697.3
-engine,cell_area_um2,9494.47
+engine,cell_area_um2,9572.86
 engine,core_area_um2,76698.3
 engine,die_area_um2,77911.8
-engine,excepted_endpoints,32952
+engine,excepted_endpoints,32956
 engine,exceptions,19
-engine,hold_slack_ns,0.005099
+engine,hold_slack_ns,0.006038
 engine,max_delays_ns,11.176
 engine,period_ns,1.176
-engine,power_mw,130.089
-engine,setup_slack_ns,0.060042
-engine,synth_cells,40641
-engine,timed_endpoints,92320
-engine,wire_length_um,946908
+engine,power_mw,130.333
+engine,setup_slack_ns,0.090936
+engine,synth_cells,40684
+engine,timed_endpoints,92330
+engine,wire_length_um,948094
 tile,bench_edges_per_cycle,6.883
 tile,bench_idle_end_ns,20737.3
 tile,bench_idle_start_ns,677.3
