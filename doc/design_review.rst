@@ -276,7 +276,7 @@ The findings are listed below in the order they were raised.
      - low
      - The check counts the spares' SE pins apart and reports them. Release 1.3 is commit
        bd1354b, a45d282 with that check and no other change.
-     - Release 1.3's run of bd1354b (runs/release.rst, section 2).
+     - Release 1.3's run of bd1354b (runs/release.rst, section 3).
    * - L-7
      - The sign-off command's draw over all modules puts no mutant in release 1.3.1's new lines,
        and a hand mutant that loads ``irq`` from the flag registers, one ``pclk`` cycle late,

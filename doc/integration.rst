@@ -374,13 +374,13 @@ bumps is not part of either figure. The measured static drops at full load are l
 =========== ========== =========== ==========================================================
 Level       Share      Drop        Run
 =========== ========== =========== ==========================================================
-Tile        0.4%       0.177%      tile sign-off of the release run, VSS (VDD 0.174%)
-Top         2.0%       1.006%      engine sign-off of the release run, VSS (VDD 1.002%)
-Sum         2.4%       1.18%
+Tile        0.4%       0.187%      tile sign-off of release 1.4's run, worst rail
+Top         2.0%       1.011%      engine sign-off of release 1.4's run, worst rail
+Sum         2.4%       1.20%
 =========== ========== =========== ==========================================================
 
-The top's drop rests on estimated SRAM currents (section 11). The same run gives 131.3 mW for the
-whole engine at full load, 114.9 mW of it the SRAMs and the tiles taken as blocks, which is also
+The top's drop rests on estimated SRAM currents (section 11). The same run gives 130.3 mW for the
+whole engine at full load, 114.5 mW of it the SRAMs and the tiles taken as blocks, which is also
 an estimate.
 
 8. Power-ratio Figures
@@ -388,8 +388,8 @@ an estimate.
 
 Standard-cell power is measured at TT from bench activity by the project's power check,
 ``make check-power`` (``flow/checks.mk``), which writes ``build/checks/power.txt``. The figures
-below come from its run in the release run, on the routed engine with the routed tile in all eight
-instances. Each window runs between the two FIGURE lines that its bench run prints. Full load is
+below come from its run in release 1.4's run (commit d55ef28), on the routed engine with the routed
+tile in all eight instances. Each window runs between the two FIGURE lines that its bench run prints. Full load is
 the ``workload`` run, in which all eight tiles scatter at the sustained rate. In ``two_scatter``
 tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate, and ``idle`` holds
 20 us of APB reads of ``STATUS`` and ``ID`` after an init, with all streams quiet.
@@ -398,11 +398,11 @@ tiles 0 and 1 scatter 3,000 edges each at full rate while all eight accumulate, 
 Condition        Bench run and window (ns)    Tile 0 Tiles  Top    Engine Ratio  Limit Verdict
                                               (mW)   (mW)   (mW)   (mW)
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
-Full load        ``workload``,                3.155  25.520 15.820 41.340 1.000
+Full load        ``workload``,                3.135  25.360 16.027 41.387 1.000
                  697.300 to 4,797.492
-Idle             ``idle``,                    0.122  0.977  1.346  2.323  0.056  0.15  pass
+Idle             ``idle``,                    0.129  1.034  1.428  2.462  0.059  0.15  pass
                  677.300 to 20,737.300
-Two scattering   ``two_scatter``,             2.034  7.967  5.387  13.354 0.323  0.35  pass
+Two scattering   ``two_scatter``,             2.032  7.959  5.453  13.412 0.324  0.35  pass
                  697.300 to 4,308.276
 ================ ============================ ====== ====== ====== ====== ====== ===== =======
 
@@ -412,10 +412,10 @@ ratio is the engine's power over its full load. The runs clocked ``clk`` at 1.17
 glitches are not counted. Tile power uses the tile's extracted wires, and the top's uses the
 engine's. In each run 99% of the pins of the top and of each tile were annotated from the dump
 (the check's logs under ``build/checks/power/``), against the check's floor of 95%. The 24 SRAMs
-and the tiles' timing models are not standard cells. The SRAMs took 38.4 mW at full load, 3.1 mW
+and the tiles' timing models are not standard cells. The SRAMs took 38.3 mW at full load, 3.1 mW
 idle and 13.1 mW with two tiles scattering, from their typical-only views, which is an estimate.
 
-The free clock tree of the top draws 1.11 mW in every window and is most of the idle figure. The
+The free clock tree of the top draws 1.19 mW in every window and is most of the idle figure. The
 check also breaks each window down by unit and place (``build/checks/power.txt``), and the
 power recovery record, section 5, gives the top's power by kind of cell against release 1.1.
 
@@ -497,15 +497,15 @@ Figure                        Value             Rests on
 SRAM read access              218 ps, 240 ps    The typical view, derated by 10% each way at every
                               derated           corner (``flow/sdc/engine_func.sdc``,
                                                 Implementation Plan, section 3.2)
-Worst setup and hold slack    +129.7, +5.6 ps   The same derated view on the paths to and from
-                                                the SRAMs, which these include (sign-off of the
-                                                release run)
-Engine power at full load     131.3 mW          The SRAMs' typical view and the specification's
+Worst setup and hold slack    +90.9, +6.0 ps    The same derated view on the paths to and from
+                                                the SRAMs, which these include (sign-off of
+                                                release 1.4's run)
+Engine power at full load     130.3 mW          The SRAMs' typical view and the specification's
                                                 2.0 mW for each sum macro and 2.5 mW for each rank
                                                 macro, in the ``[power]`` table of
-                                                ``signoff/engine.limits.toml`` (sign-off of the
-                                                release run)
-Static IR drop of the top     1.006%            The same SRAM currents (sign-off of the release
+                                                ``signoff/engine.limits.toml`` (sign-off of
+                                                release 1.4's run)
+Static IR drop of the top     1.011%            The same SRAM currents (sign-off of release 1.4's
                                                 run)
 SRAM power in the ratio runs  3.1 to 38.3 mW    The typical view, not counted in the ratios
                                                 (``build/checks/power.txt``)

@@ -370,7 +370,7 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - 51,424 top cells with 870 spares; idle 2.346 mW (5.7%), two 13.239 mW (32.2%)
-   * - Release 1.3, first run (release.rst section 4, a45d282)
+   * - Release 1.3, first run (release.rst section 5, a45d282)
      - SIGNOFF PASS at both levels
      - +60.0 (tile +44.5)
      - 0
@@ -378,7 +378,7 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - own checks PASS but flat timing in the shift mode (spare SE pins; check corrected in 78dc1c2); 1,087 hold buffers; flat +31.1 / +6.6
-   * - Release 1.3.1, first run, ECO on release 1.3 (release.rst section 3, 78dc1c2)
+   * - Release 1.3.1, first run, ECO on release 1.3 (release.rst section 4, 78dc1c2)
      - SIGNOFF PASS at both levels
      - +60.0 (tile +44.5)
      - 0
@@ -386,7 +386,7 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; frozen: 0 cells added, removed, resized or moved, 48 nets rerouted; 21 spares used; idle 2.347 mW (5.7%), two 13.239 mW (32.2%); 1,087 hold buffers
-   * - Release 1.3, whole run at one commit (release.rst section 2, bd1354b)
+   * - Release 1.3, whole run at one commit (release.rst section 3, bd1354b)
      - SIGNOFF PASS at both levels
      - +60.0 (tile +44.5)
      - 0
@@ -394,7 +394,7 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; layout byte-equal to a45d282's run; idle 2.346 mW (5.7%), two 13.239 mW (32.2%); 1,087 hold buffers; flat +31.1 / +6.6
-   * - Release 1.3.1, ECO on release 1.3, whole run at one commit (release.rst section 1, 6b17c65)
+   * - Release 1.3.1, ECO on release 1.3, whole run at one commit (release.rst section 2, 6b17c65)
      - SIGNOFF PASS at both levels
      - +60.0 (tile +44.5)
      - 0
@@ -402,6 +402,54 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; ECO DEF and GDS byte-equal to 78dc1c2's run; frozen: 0 cells added, removed, resized or moved, 48 nets rerouted; idle 2.347 mW (5.7%), two 13.239 mW (32.2%); 1,087 hold buffers; mutant review 23 of 30 and 13 of 20 (3 of 3 in the new lines)
+   * - Release 1.4 sources, spares moved, no margin (spares.rst section 8, f68c6fa with margin 0)
+     - GDS, flow's own timing
+     - +50.5 (flow)
+     - 0
+     - +6.4 (flow)
+     - 0
+     - -
+     - 52,622 top cells; 3,032 hold buffers; idle 2.450 mW (5.9%), two 13.400 mW (32.4%)
+   * - Setup margin 60 ps at placement and global routes (spares.rst section 8.2, f68c6fa)
+     - GDS, sign-off slack check
+     - +116.0 (flow +104.0)
+     - 0
+     - +6.5 (flow)
+     - 0
+     - -
+     - 52,462 top cells; 1,963 hold buffers; idle 2.555 mW (6.2%, over release 1.2's target)
+   * - Setup margin at global routes alone (spares.rst section 8.2)
+     - global route; routing failed
+     - -5.3 (flow, GR)
+     - -10.5
+     - -
+     - 0
+     - -
+     - not kept
+   * - Margin 80 ps on the routed database, far spares and reset synchronizer on near drivers (spares.rst section 8, e454757)
+     - GDS, sign-off slack check
+     - +90.9 (flow +79.6)
+     - 0
+     - +6.0
+     - 0
+     - -
+     - 52,624 top cells; 3,033 hold buffers; idle 2.462 mW (5.9%), two 13.412 mW (32.4%); clock slew 37.8 ps at TT
+   * - Release 1.4, first run (release.rst section 1, 2acb55b)
+     - SIGNOFF PASS tile; engine FAIL on the record check alone
+     - +90.9 (tile +44.5)
+     - 0
+     - +6.0 (tile +8.4)
+     - 0
+     - 0 judged markers
+     - every own check PASS; record held release 1.3.1's setup slack and excepted endpoints
+   * - Release 1.4, whole run at one commit (release.rst section 1, d55ef28)
+     - SIGNOFF PASS at both levels
+     - +90.9 (tile +44.5)
+     - 0
+     - +6.0 (tile +8.4)
+     - 0
+     - 0 judged markers
+     - every own check PASS; layout byte-equal to 2acb55b's run; idle 2.462 mW (5.9%), two 13.412 mW (32.4%); 3,033 hold buffers; flat +31.1 / +6.7
 
 2. Records
 ==========
@@ -428,7 +476,8 @@ engine_scan.rst     Engine scan segments behind the tile chains, free scan enabl
 power_recovery.rst  Power by place, hold buffers by cause, the layouts of release 1.2's power
                     and hold changes, estimates against measured savings
 spares.rst          Spare cell groups: tied and clocked spare flip-flops, the west groups,
-                    the clock tree stage run twice, power of the spare clocks
-release.rst         Releases 1.0 to 1.3.1: the whole run at each release commit, both
+                    the clock tree stage run twice, power of the spare clocks, release 1.4's
+                    places, setup margin and clock slew
+release.rst         Releases 1.0 to 1.4: the whole run at each release commit, both
                     verdicts, own checks, hand-off
 =================== ========================================================================

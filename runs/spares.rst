@@ -238,3 +238,46 @@ Moving spare clocks or splitting leaves before or at the tree was also tried. Ha
 ``chan3`` spares on a free leaf at the tree stage changed everything after it and left 3,230
 hold buffers. Splitting every leaf whose clock slew at SS exceeded 56 ps on the routed database
 split 11 leaves and added 357 hold buffers. Neither was kept.
+
+8.4 Worst Paths and the Nearest Groups
+--------------------------------------
+
+``make report-spare-paths`` lists each level's ten worst setup paths at SS on the flow's own
+extraction, one per endpoint, with the group nearest to any cell of the path and its distance
+from that cell's centre. The figures below come from release 1.4's run (Release Runs, section 1),
+with register names shortened. The tile is release 1.3's: its groups stand on the 3 x 3 grid,
+and its worst paths in apply's residual and damping units and accumulate's adder pass 0.6 to
+5.8 um from a group, with the tile's slack 14.2 ps above release 1.2's.
+
+.. code-block:: text
+
+   rank  slack_ps  cells group     dist_um  startpoint -> endpoint
+   1         31.1     29 r2c0          1.4  u_apply.u_residual.large_significand_q[2] -> u_apply.u_residual.sum[6]
+   2         31.2     29 r2c0          1.4  u_apply.u_residual.large_significand_q[2] -> u_apply.u_residual.sum[13]
+   3         31.6     29 r2c0          1.4  u_apply.u_residual.large_significand_q[2] -> u_apply.u_residual.sum[9]
+   4         31.6     29 r2c0          1.4  u_apply.u_residual.large_significand_q[2] -> u_apply.u_residual.sum[10]
+   5         31.9     29 r2c0          1.4  u_apply.u_residual.large_significand_q[2] -> u_apply.u_residual.sum[12]
+   6         37.2     25 r2c2          2.8  u_apply.sum_operand[15] -> u_apply.u_damp.partial_high_q[23]
+   7         39.6     31 r1c2          1.8  u_accumulate.u_add.subtract_q -> u_accumulate.u_add.sum[10]
+   8         39.7     21 r0c2          5.8  u_accumulate.a2_own_select[3][5] -> u_accumulate.u_add.small_aligned_q[0]
+   9         39.7     31 r1c2          1.8  u_accumulate.u_add.subtract_q -> u_accumulate.u_add.sum[14]
+   10        40.2     27 r2c0          0.6  u_apply.u_residual.small_aligned_q[22] -> u_apply.u_residual.sum[4]
+
+At the engine nine of the ten run from an output queue's read pointer to its update register, all
+within 3 ps of the 80 ps margin that the routed database's repair gives them. The east groups
+stand 6.2 to 23.8 um from them, and the three groups within 4 um of a path are ``slot7w`` and
+``slot3w``, west of the rank macros, and ``west2`` beside the residual adder.
+
+.. code-block:: text
+
+   rank  slack_ps  cells group     dist_um  startpoint -> endpoint
+   1         79.6     23 slot6w       10.5  u_xbar.g_destination[5].u_queue.g_fifo[3].u_fifo.read_ptr[0] -> u_xbar.g_destination[5].u_queue.update_q[16]
+   2         79.7     23 slot7w       22.3  u_xbar.g_destination[6].u_queue.g_fifo[5].u_fifo.read_ptr[0] -> u_xbar.g_destination[6].u_queue.update_q[6]
+   3         80.0     23 slot6e       19.4  u_xbar.g_destination[6].u_queue.g_fifo[5].u_fifo.read_ptr[0] -> u_xbar.g_destination[6].u_queue.update_q[1]
+   4         80.1     24 slot1w       13.0  u_xbar.g_destination[0].u_queue.g_fifo[0].u_fifo.read_ptr[1] -> u_xbar.g_destination[0].u_queue.update_q[14]
+   5         80.2     25 slot5e       23.8  u_xbar.g_destination[5].u_queue.g_fifo[3].u_fifo.read_ptr[1] -> u_xbar.g_destination[5].u_queue.update_q[20]
+   6         80.3     25 slot7w        3.6  u_xbar.g_destination[7].u_queue.g_fifo[3].u_fifo.read_ptr[0] -> u_xbar.g_destination[7].u_queue.update_q[0]
+   7         81.2     23 slot6e        6.2  u_xbar.g_destination[6].u_queue.g_fifo[5].u_fifo.read_ptr[0] -> u_xbar.g_destination[6].u_queue.update_q[13]
+   8         81.6     26 slot5e       19.7  u_xbar.g_destination[5].u_queue.g_fifo[7].u_fifo.read_ptr[0] -> u_xbar.g_destination[5].u_queue.update_q[11]
+   9         81.9     25 slot3w        3.9  u_xbar.g_destination[3].u_queue.g_fifo[6].u_fifo.read_ptr[1] -> u_xbar.g_destination[3].u_queue.update_q[24]
+   10        82.1     19 west2         3.4  u_residual_sum.operand_q[0] -> u_residual_sum.u_adder.small_aligned_q[14]
