@@ -113,6 +113,22 @@ EQUAL_READ_LOST   := s/(sum0_ren || sum0_wen || sum1_ren/(sum0_wen || sum1_ren/
 EQUAL_M17         := s/band_bist_mode_q\[b\]  <= 1.b0;/if (b == 0) band_bist_mode_q[b]  <= 1\x27b0;/
 EQUAL_MODE_STUCK  := s/band_bist_mode_q\[b\]  <= bist_mode;/band_bist_mode_q[b]  <= 1\x27b1;/
 EQUAL_READ_RESET  := s/      a0_read0 <= 1.b0;/      a0_read0 <= 1\x27b1;/
+EQUAL_OTHER_FLIP  := s/: {a4_other, sum_q};/: {a4_other ^ 32\x27h0001_0000, sum_q};/
+EQUAL_OTHER_STUCK := s/: {a4_other, sum_q};/: {a4_other \& ~32\x27h0008_0000, sum_q};/
+EQUAL_OWN_FLIP    := s/: {a4_other, sum_q};/: {a4_other, sum_q ^ 32\x27h0001_0000};/
+EQUAL_STAGE_ON    := s/in_valid | skid_nonempty | (|credit_return) | (|returned)/in_valid | skid_nonempty | 1\x27b1 | (|returned)/
+EQUAL_RETURN_LOST := s/in_valid | skid_nonempty | (|credit_return) | (|returned)/in_valid | skid_nonempty | (|returned)/
+EQUAL_LOAD_FREE   := s/  assign s0_load   = s0_free & (skid_valid | edge_move);/  assign s0_load   = s0_free;/
+EQUAL_RANK_FREE   := $(EQUAL_LOAD_FREE);s/  assign rank_ce   = advance & s0_valid & s0_word.head;/  assign rank_ce   = advance \& s0_word.head;/
+EQUAL_NO_VALID    := s/  assign edge_move  = edge_valid & ready_q;/  assign edge_move  = ready_q;/
+EQUAL_VALID_HELD  := s/        band_bist_valid_q\[b\] <= 1.b0;/        if (b == 1) band_bist_valid_q[b] <= 1\x27b0;/
+EQUAL_ADDR_HELD   := s/        band_bist_addr_q\[b\] <= 8.d0;/        if (b == 0) band_bist_addr_q[b] <= 8\x27d0;/
+EQUAL_VALID_STUCK := s/        band_bist_valid_q\[b\] <= bist_valid;/        band_bist_valid_q[b] <= 1\x27b1;/
+EQUAL_EDGE_OPEN   := s/      .enable      (edge_open_q\[t\] || edge_port_out_valid\[t\]/      .enable      (edge_open_q[t] || (t == 7) || edge_port_out_valid[t]/
+EQUAL_EDGE_RESET  := s/|| !edge_port_ready\[t\] || !core_rst_n),/|| !edge_port_ready[t] || (!core_rst_n \&\& t != 0)),/
+EQUAL_EDGE_READY  := s/|| !edge_port_ready\[t\] || !core_rst_n),/|| !core_rst_n),/
+EQUAL_PORT2_COPY  := s/  gas_stream_reg u_edge_port2 (/  gas_stream_reg_control u_edge_port2 (/
+EQUAL_PORT_GATE   := s/^module gas_stream_reg \#(/module gas_stream_reg_control \#(/;s/    .enable      (in_valid | main_valid | skid_valid | ~ready_q | ~rst_n),/    .enable      (in_valid | main_valid | skid_valid | ~ready_q),/
 
 # One copy: name, source, edit
 define equal_mutant
@@ -121,10 +137,11 @@ define equal_mutant
 	  echo "equal $(1): FAIL, edit did not apply"; exit 1; fi
 endef
 
-# One job: name, parallel tasks
+# One job: name, parallel tasks. A job given one task at a time runs its
+# tasks in sequence, since sby otherwise starts every task at once.
 define equal_run
 	@start=$$(date +%s); status=0; \
-	( cd formal/equal && sby -f -j $(2) --prefix ../../$(EQUAL_DIR)/$(1) $(1).sby ) \
+	( cd formal/equal && sby -f -j $(2) $(if $(filter 1,$(2)),--sequential) --prefix ../../$(EQUAL_DIR)/$(1) $(1).sby ) \
 	  > $(EQUAL_DIR)/$(1).log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -E '\] DONE' $(EQUAL_DIR)/$(1).log | sed 's/^SBY [0-9:]* \[[./]*//'; \
@@ -141,7 +158,29 @@ equal:
 	$(call equal_mutant,engine_m17.sv,rtl/top/gas_engine.sv,$(EQUAL_M17))
 	$(call equal_mutant,engine_mode_stuck.sv,rtl/top/gas_engine.sv,$(EQUAL_MODE_STUCK))
 	$(call equal_mutant,accumulate_read_reset.sv,rtl/tile/gas_accumulate.sv,$(EQUAL_READ_RESET))
+	$(call equal_mutant,accumulate_other_inverted.sv,rtl/tile/gas_accumulate.sv,$(EQUAL_OTHER_FLIP))
+	$(call equal_mutant,accumulate_other_stuck.sv,rtl/tile/gas_accumulate.sv,$(EQUAL_OTHER_STUCK))
+	$(call equal_mutant,accumulate_own_inverted.sv,rtl/tile/gas_accumulate.sv,$(EQUAL_OWN_FLIP))
+	$(call equal_mutant,xbar_input_always_on.sv,rtl/xbar/gas_xbar_input.sv,$(EQUAL_STAGE_ON))
+	$(call equal_mutant,xbar_input_return_dropped.sv,rtl/xbar/gas_xbar_input.sv,$(EQUAL_RETURN_LOST))
+	$(call equal_mutant,scatter_load_free.sv,rtl/tile/gas_scatter.sv,$(EQUAL_LOAD_FREE))
+	$(call equal_mutant,scatter_rank_unqualified.sv,rtl/tile/gas_scatter.sv,$(EQUAL_RANK_FREE))
+	$(call equal_mutant,scatter_valid_ignored.sv,rtl/tile/gas_scatter.sv,$(EQUAL_NO_VALID))
+	$(call equal_mutant,engine_valid_held.sv,rtl/top/gas_engine.sv,$(EQUAL_VALID_HELD))
+	$(call equal_mutant,engine_addr_held.sv,rtl/top/gas_engine.sv,$(EQUAL_ADDR_HELD))
+	$(call equal_mutant,engine_valid_stuck.sv,rtl/top/gas_engine.sv,$(EQUAL_VALID_STUCK))
+	$(call equal_mutant,engine_edge_open.sv,rtl/top/gas_engine.sv,$(EQUAL_EDGE_OPEN))
+	$(call equal_mutant,engine_edge_reset.sv,rtl/top/gas_engine.sv,$(EQUAL_EDGE_RESET))
+	$(call equal_mutant,engine_edge_ready.sv,rtl/top/gas_engine.sv,$(EQUAL_EDGE_READY))
+	$(call equal_mutant,engine_port_control.sv,rtl/top/gas_engine.sv,$(EQUAL_PORT2_COPY))
+	$(call equal_mutant,stream_reg_control.sv,rtl/top/gas_stream_reg.sv,$(EQUAL_PORT_GATE))
 	$(call equal_run,update_ready,1)
 	$(call equal_run,sram_gate,1)
 	$(call equal_run,tile_reset,1)
 	$(call equal_run,bist_mode,3)
+	$(call equal_run,write_word,1)
+	$(call equal_run,xbar_stage,1)
+	$(call equal_run,scatter_load,1)
+	$(call equal_run,tile_edge_data,1)
+	$(call equal_run,band_reset,1)
+	$(call equal_run,edge_port,1)

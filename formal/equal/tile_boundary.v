@@ -5,7 +5,8 @@
 // both designs. The one rule kept is the one that tile_reset.sby proves on
 // the tile: no SRAM enable in the cycle after a rising edge in reset. It is
 // built in by masking the enables rather than assumed, so that the proof
-// carries no constraint.
+// carries no constraint. With MASK_EDGE_DATA the edge word reaches the black
+// box only with its valid, the rule that tile_edge_data.sby proves.
 module gas_tile (
   input         clk,
   input         rst_n,
@@ -77,7 +78,11 @@ module gas_tile (
     .residual       (residual),
     .edge_valid     (edge_valid),
     .edge_ready     (edge_ready),
+`ifdef MASK_EDGE_DATA
+    .edge_data      (edge_valid ? edge_data : 64'd0),
+`else
     .edge_data      (edge_data),
+`endif
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .result_data    (result_data),
