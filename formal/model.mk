@@ -149,6 +149,21 @@ define equal_run
 	else echo "equal $(1): FAIL (status $$status), see $(EQUAL_DIR)/$(1).log"; exit 1; fi
 endef
 
+# One job, one sby run for each task, with two engines racing: name, tasks.
+# Each of band_reset's engines alone has left one task or another undecided
+# after 1,800 s that the other settles in about 130 s.
+define equal_tasks
+	@start=$$(date +%s); status=0; rm -f $(EQUAL_DIR)/$(1).log; \
+	for task in $(2); do \
+	  ( cd formal/equal && sby -f -j 2 --prefix ../../$(EQUAL_DIR)/$(1) $(1).sby $$task ) \
+	    >> $(EQUAL_DIR)/$(1).log 2>&1 || status=$$?; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '\] DONE' $(EQUAL_DIR)/$(1).log | sed 's/^SBY [0-9:]* \[[./]*//'; \
+	if [ $$status -eq 0 ]; then echo "equal $(1): pass, $$seconds s"; \
+	else echo "equal $(1): FAIL (status $$status), see $(EQUAL_DIR)/$(1).log"; exit 1; fi
+endef
+
 .PHONY: equal
 equal:
 	@command -v sby > /dev/null || { echo "equal: FAIL, sby not found"; exit 1; }
@@ -182,5 +197,5 @@ equal:
 	$(call equal_run,xbar_stage,1)
 	$(call equal_run,scatter_load,1)
 	$(call equal_run,tile_edge_data,1)
-	$(call equal_run,band_reset,1)
+	$(call equal_tasks,band_reset,valid_held addr_held valid_stuck)
 	$(call equal_run,edge_port,1)
