@@ -58,9 +58,13 @@ presetn   4 ``pclk`` periods (40 ns)                          every ``pclk`` fli
 
 While a domain is in reset, no port of that domain accepts or offers a transfer:
 ``edge_ready`` and ``result_valid`` are 0 from the moment ``rst_n`` falls until the core
-synchronizer releases, and ``pready`` is 0 from the moment ``presetn`` falls until the APB
-synchronizer releases. An APB access that starts while ``pready`` is held low, or is under way
-when ``presetn`` falls, is held and completes normally once the synchronizer releases. The SRAM contents are not cleared by either reset.
+synchronizer releases, and ``pready`` is 0 from the moment ``presetn`` falls until the first
+rising ``pclk`` edge after the APB synchronizer releases. An APB access that starts while
+``pready`` is held low, or is under way when ``presetn`` falls, is held and completes with one
+wait state, at the second rising edge after the release. A held access is decoded after the
+release, against the registers as the reset left them, so a held ``COMMAND`` write is accepted or
+refused by section 4.1 and runs with ``INIT_RANK``, ``TELEPORT`` and ``DAMPING`` at their reset
+values. The SRAM contents are not cleared by either reset.
 
 **Core reset alone** (``rst_n`` low, ``presetn`` high). Every core-domain flip-flop is cleared.
 A running command is abandoned and does not complete: no ``done`` is reported for it, and
@@ -75,7 +79,9 @@ it updates hold its correct values. APB registers keep their values.
 
 **APB reset alone** (``presetn`` low, ``rst_n`` high). Every APB register returns to its reset
 value and ``irq`` falls. The core is not disturbed: a running command continues with the
-settings that it sampled when it started. A completion that falls while the APB domain is in
+settings that it sampled when it started. A command accepted less than 2 ``clk`` periods before
+``presetn`` falls may be lost. It then never starts, and ``STATUS.busy`` reads 0 after the
+release. A completion that falls while the APB domain is in
 reset, or within 4 ``pclk`` periods after ``presetn`` rises, may be lost; one after that window
 is reported. After the APB
 domain leaves reset, ``STATUS.busy`` reads 1 until the core is idle, and ``COMMAND`` writes are
@@ -174,16 +180,18 @@ of local index 2k in bits 31:0 and of local index 2k+1 in bits 63:32.
 4. Registers
 ============
 
-The APB interface is APB3 with no wait states once out of reset. The access is decoded in its
-setup phase, and ``prdata`` and ``pslverr`` come from registers loaded then, so a read returns
-the register's value at the setup phase. ``prdata`` and ``pslverr`` are valid only in the access
-phase. Addresses are
+The APB interface is APB3 with no wait states once out of reset, except the one of an access
+held across a reset (section 2.2). The access is decoded in its setup phase, and ``prdata`` and
+``pslverr`` come from registers loaded then, so a read returns the register's value at the setup
+phase. ``prdata`` and ``pslverr`` are valid only in the access phase. A write takes effect at the
+rising ``pclk`` edge that ends its access phase. Addresses are
 byte addresses of 32-bit registers, and ``paddr[1:0]`` is ignored. ``pslverr`` is 1 in the access
 phase of a refused access. A refused write changes nothing, except that a refused write to
 ``COMMAND`` sets ``IRQ_STATUS.refused`` (section 4.1). A read of an unmapped address returns 0
 with ``pslverr``. A write to a read-only register or an unmapped address is refused.
 
-The registers are listed below.
+The registers are listed below. Bits that the table does not list read 0, and writes to them are
+ignored.
 
 ======= ============= ====== ============ =================================================
 Offset  Name          Access Reset        Description
@@ -209,7 +217,8 @@ Offset  Name          Access Reset        Description
 ======= ============= ====== ============ =================================================
 
 ``irq`` is (``IRQ_STATUS.done`` AND ``IRQ_ENABLE[0]``) OR (``IRQ_STATUS.refused`` AND
-``IRQ_ENABLE[1]``), from a register. ``IRQ_STATUS.refused`` and ``IRQ_ENABLE[1]`` exist from
+``IRQ_ENABLE[1]``), from a register. ``irq`` changes at the same edge as the bits that it
+follows. ``IRQ_STATUS.refused`` and ``IRQ_ENABLE[1]`` exist from
 release 1.3.1. In earlier releases both bits read 0 and writes to them have no effect, and
 ``irq`` follows ``done`` alone.
 
@@ -230,7 +239,8 @@ a core reset (section 2.2) is not refused and does not set it.
 
 At completion the core reports done, which sets ``IRQ_STATUS.done`` and clears ``STATUS.busy`` in
 the same ``pclk`` cycle, and updates ``RESIDUAL`` (apply), ``BIST_RESULT`` (BIST) or ``UPDATES``
-(scatter) in that cycle.
+(scatter) in that cycle. A completion at the edge of a write that clears ``done`` leaves ``done``
+set.
 
 The commands are described below.
 
