@@ -18,11 +18,11 @@ chip carries sixteen engines, each an instance of the same layout with its own b
 at the ports and registers is specified in the Quilting-GAS Engine Interface Specification, and
 the implementation is described in the Quilting-GAS Implementation Plan.
 
-The design is signed off. One ``make signoff`` from an empty build folder, the release run,
-rebuilt both levels to GDS, gave SIGNOFF PASS at both levels in the sign-off command's release
-mode, and passed every check of the project's own (release record). Unless a row names another
-run, the figures below come from that run and its layouts, the release layout. The run records
-stand in runs/ and are indexed in its run table.
+The design is signed off. One ``make signoff`` from an empty build folder, the release run
+(release 1.4, commit d55ef28), rebuilt both levels to GDS, gave SIGNOFF PASS at both levels in the
+sign-off command's release mode, and passed every check of the project's own (release record).
+Unless a row names another run, the figures below come from that run and its layouts, the release
+layout. The run records stand in runs/ and are indexed in its run table.
 
 2. Outline and Layers
 =====================
@@ -44,7 +44,7 @@ South edge pins             1,056 on M5 for the eight stream lanes, lane t in fr
 West edge pins              167 on M4 for APB, ``irq``, both clocks, both resets, ``scan_en``,
                             ``scan_in`` and ``scan_out``
 North and east edges        no pins
-``clk`` pin                 west edge at y = 120.54 um, the middle of the channel between the rows
+``clk`` pin                 west edge at y = 120.732 um, in the channel between the rows
 =========================== ======================================================================
 
 The layers in use are listed below (``flow/engine/settings.tcl``, ``flow/engine/pdn.tcl``,
@@ -89,8 +89,8 @@ APB3           ``paddr``,          ``prdata``,          pclk   5,000      5,000
                ``pwrite``,
                ``pwdata``
 Interrupt                          ``irq``              pclk              5,000
-Scan, core     ``scan_in[35:0]``   ``scan_out[35:0]``   clk    5,000      5,000
-Scan, APB      ``scan_in[39:36]``  ``scan_out[39:36]``  pclk   5,000      5,000
+Scan, core     ``scan_in[38:0]``   ``scan_out[38:0]``   clk    5,000      5,000
+Scan, APB      ``scan_in[39]``     ``scan_out[39]``     pclk   5,000      5,000
 ============== =================== ==================== ====== ========== ===========
 
 The delays count from the clock's arrival at the engine's registers, taken at the register nearest
@@ -110,15 +110,15 @@ The timing of the release layout against these budgets is listed below.
 =================================== ============ ==============================================
 Figure                              Value        Check
 =================================== ============ ==============================================
-Setup slack, worst, at SS           +129.7 ps    sign-off command, slack
-Hold slack, worst, at FF            +5.6 ps      sign-off command, slack
-Port register skew                  42.1 ps      sign-off command, clocks (at most 58.8 ps)
-Flat setup and hold, func           +34.1 ps SS, own flat timing check
-                                    +7.1 ps FF
+Setup slack, worst, at SS           +90.9 ps     sign-off command, slack
+Hold slack, worst, at FF            +6.0 ps      sign-off command, slack
+Port register skew                  58.0 ps      sign-off command, clocks (at most 58.8 ps)
+Flat setup and hold, func           +31.1 ps SS, own flat timing check
+                                    +6.7 ps FF
 =================================== ============ ==============================================
 
 The flat check takes the ports' reference from the mean clock arrival over the tiles' registers
-too, which lies about 11 ps ahead of the top's own at FF. The clk-side input ports are repaired
+too, which lies about 9 ps ahead of the top's own at FF. The clk-side input ports are repaired
 against that earlier reference, so their hold holds in both views (engine sign-off record,
 section 11).
 
@@ -146,17 +146,17 @@ the domains passes a two-stage synchronizer, and the data beside each toggle is 
 1,176 ps in the functional mode and to 10 ns in the shift mode, with no hold check.
 
 The clock arrival at the register clock pins, late at SS from the engine's clock pins, is listed
-below (own clocks report of the release run). The tiles' registers were timed flat, with each
-instance's extracted wires. Each tile's SRAMs are clocked about 30 ps ahead of the tile's
-registers and the edge port stages about 25 ps ahead of the top's mean, from early taps of the
-tree (plan, section 5).
+below (own clocks report of the release run). The counts include the reset synchronizers and the
+spare flip-flops (section 12). The tiles' registers were timed flat, with each instance's
+extracted wires. Each tile's SRAMs and the edge port stages hang on early taps of the tree (plan,
+section 5); each tile's SRAM clock pins stand 21 to 91 ps ahead of the mean of its registers.
 
 =============================== ========= ========== =========== ==========
 Registers                       Count     Min (ps)   Mean (ps)   Max (ps)
 =============================== ========= ========== =========== ==========
-Top, clk                        15,267    363.9      421.0       443.8
-Tiles in the engine, clk        22,808    374.3      386.8       401.8
-Top, pclk                       257       97.1       98.8        102.4
+Top, clk                        15,355    353.9      413.9       457.4
+Tiles in the engine, clk        22,952    380.3      395.0       407.1
+Top, pclk                       261       96.0       97.7        104.7
 =============================== ========= ========== =========== ==========
 
 4.2 Resets
@@ -197,25 +197,25 @@ below, from the chain description of the release layout (section 5.1).
 =============== ======= ========= ===========================================
 Chains          Clock   Length    Stream at ``scan_out``
 =============== ======= ========= ===========================================
-0 to 31         clk     976       as shifted in, but 12 and 24 inverted
+0 to 31         clk     976       as shifted in, but 24 inverted
 32, 33          clk     978       as shifted in
 34 to 38        clk     977       inverted
-39              pclk    255       inverted
+39              pclk    257       inverted
 =============== ======= ========= ===========================================
 
 A pattern shifts in 978 cycles, against 3,817 in release 1.0, and the longest ``clk`` chain is
 0.2% over the mean of the 39 ``clk`` chains (976.2). The scan flip-flops have an inverted output
-only, and each takes its scan input from the inverted output of the one before. Chains 12 and 24
-also pass an inverter that repair put on the way to their ``scan_out`` port.
+only, and each takes its scan input from the inverted output of the one before. Chain 24 also
+passes an inverter that repair put on the way to its ``scan_out`` port.
 
 Two modes are constrained, ``func`` and ``shift``. The functional mode holds ``scan_en`` at 0. The
 shift mode leaves it free with an input delay of 5 ns on both clocks, so it times the shift
 paths, a capture cycle at the 10 ns test clock and the switching of ``scan_en`` itself. The
-enable reaches 15,922 SE pins at the top and 2,867 in each tile through 426 buffers at the top and
-140 in each tile. Its latest arrival at SS is 2,363.5 ps after the port, at an SE pin in
-``u_tile6``, which leaves +2,468.4 ps of setup against the 5 ns budget. Its hold slack at FF is
-+23.5 ps (own flat timing check of the release run). In the netlist each ``scan_out`` is the last
-flip-flop of its chain, and its value in the functional mode is not specified.
+enable reaches 16,004 SE pins at the top and 2,867 in each tile through 517 buffers and inverters
+at the top and 129 in each tile. Its latest arrival at SS is 1,995.4 ps after the port, at an SE
+pin of the top, and its worst setup slack is +2,837.8 ps against the 5 ns budget. Its hold slack
+at FF is +22.4 ps (own flat timing check of the release run). In the netlist each ``scan_out`` is
+the last flip-flop of its chain, and its value in the functional mode is not specified.
 
 5.1 Chain Description
 ---------------------
@@ -482,8 +482,8 @@ carries the engine's clock insertion delay (section 4.1), and the chip's tree de
 hold with the SS and FF models. The paths inside the engine are covered by its sign-off.
 For a flat check, the engine's netlist and SPEF are read with the tile's netlist and SPEF for
 each of the eight instances, as the project's flat timing check does. That check annotated
-100.00% of the top's drivers and 99.90% of the tile's in the release run, where 19 full-adder
-carry outputs of each tile (152 in all) have no parasitics (own checks record, section 5.1).
+100.00% of the top's drivers and 99.93% of the tile's in the release run, where 14 full-adder
+carry outputs of each tile (112 in all) drive no load and have no parasitics.
 
 11. Estimates
 =============
