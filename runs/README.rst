@@ -450,6 +450,22 @@ estimates. A dash marks a figure that the stage does not produce.
      - 0
      - 0 judged markers
      - every own check PASS; layout byte-equal to 2acb55b's run; idle 2.462 mW (5.9%), two 13.412 mW (32.4%); 3,033 hold buffers; flat +31.1 / +6.7
+   * - Release 1.4 rebuilt for the integration notes' figures (release.rst section 1.7, d55ef28)
+     - SIGNOFF PASS at both levels
+     - +90.9 (tile +44.5)
+     - 0
+     - +6.0 (tile +8.4)
+     - 0
+     - 0 judged markers
+     - every own check PASS; layout byte-equal to release 1.4's run; clocks report, flat timing and chain description read into the notes
+   * - Release 1.4.1, documents only (release.rst section 1.7, 628091f)
+     - SIGNOFF PASS at both levels
+     - +90.9 (tile +44.5)
+     - 0
+     - +6.0 (tile +8.4)
+     - 0
+     - 0 judged markers
+     - every own check PASS; hand-off PASS, faults 8 of 8; layout byte-equal to release 1.4's run
 
 2. Records
 ==========
@@ -478,6 +494,6 @@ power_recovery.rst  Power by place, hold buffers by cause, the layouts of releas
 spares.rst          Spare cell groups: tied and clocked spare flip-flops, the west groups,
                     the clock tree stage run twice, power of the spare clocks, release 1.4's
                     places, setup margin and clock slew
-release.rst         Releases 1.0 to 1.4: the whole run at each release commit, both
+release.rst         Releases 1.0 to 1.4.1: the whole run at each release commit, both
                     verdicts, own checks, hand-off
 =================== ========================================================================
